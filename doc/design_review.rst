@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+each hunting one kind of fault: ordinary operation (O), limits, errors and
+mode changes (L), and budgets (B). A second reading of the plan added the
+cases R1 to R6. Every finding below has a failing case that was worked
+through by hand, the change made, and the test or run that shows it covered.
+A cover marked "open" has no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - O1
+     - The FFT's stage-1 delay also holds the differences x[n] - x[n+1024].
+       With 16-bit filter output a full-scale tone at bin 1 gives
+       32767 - (-32767) = 65534, which wraps and corrupts the odd bins.
+     - serious
+     - The filter output is rounded and clipped to 15 bits, so every stage
+       grows one bit and stage 1 fits 16 bits. The FFT output is 26 bits.
+     - bench run ``tones`` (full-scale tones at bins 1 and 1,023, every
+       bin's power checked against the model)
+   * - O2
+     - The FFT's flip-flop stages (about 11,000 flops) did not fit the
+       narrow band between the state macros.
+     - serious
+     - The floorplan places the FFT's flop stages in the wide western bands.
+     - floorplan band-density check at the first placement (open)
+   * - O3
+     - Clearing an epoch's bit is a read-modify-write of all 1,024 words. At
+       one hop per 5 cycles about 100 hops arrive during a 512-cycle clear.
+     - moderate
+     - The next epoch's bit is cleared ahead, during the current epoch, in
+       free cycles, so hops never wait.
+     - bench run ``confirmer`` (hops every 5 cycles across epoch
+       boundaries, count checked)
+   * - O4
+     - In the quarters whose exponent steps by 2 or 3 a twiddle multiplier
+       needs a new word every cycle, not every 2 cycles.
+     - moderate
+     - Each twiddle memory is read up to once per cycle. The W_2048 memory
+       holds a quarter wave and the W_512 memory the whole circle.
+     - bench run ``tones`` (single tones at several bins)
+   * - O5
+     - With log writes first, about 19% of matcher reads meet a write in the
+       same bank, giving 5.19 cycles per burst against 5.0.
+     - moderate
+     - The matcher prefetches the next entry into a holding register.
+     - bench run ``workload`` (``FIGURE burst_interval_cycles``)
+   * - L1
+     - With each bridge half reset only by its own pin, ``rst_n`` alone after
+       an odd number of accesses leaves the request toggle at 1 and the
+       acknowledge toggle at 0, so the next access repeats or is lost.
+     - serious
+     - Both halves are reset while either pin is low, each released through
+       its own domain's synchronizer.
+     - bench runs ``reset_core``, ``reset_port``, ``reset_both``
+   * - L2
+     - Gated registers get no clock edge during reset, so a confirmer count
+       of 7 survives it and one hop fires ``radar_confirmed``.
+     - serious
+     - The ``clock_gate`` wrapper ORs the domain's reset into the enable.
+     - four-state simulation after reset; bench run ``reset_both`` from a
+       random start
+   * - L3
+     - Moving the channel's bin range leaves the count of the old range's
+       bits, which are later cleared outside the new range and never
+       subtracted, so the count is wrong.
+     - serious
+     - Settings are written only while ``run`` is 0, and setting ``run``
+       clears the history and the count.
+     - bench runs ``confirmer`` (restart) and ``registers`` (refused write)
+   * - L4
+     - Detection started by itself after reset, before software could load
+       3,072 coefficient and twiddle words, and seeded floors from garbage.
+     - serious
+     - A ``run`` bit that resets to 0; tables are written only while it is 0.
+     - bench run ``startup``
+   * - L5
+     - The draft limits named a throughput figure that no bench run prints,
+       and bound ``test_mode`` only by the catch-all.
+     - moderate
+     - The figure was dropped and ``test_mode`` joined the scan entry. The
+       cell ceiling stays at twice the plan, since synthesis settings alone
+       move the count by half.
+     - ``signoff validate`` on the limits (passed); the goals check once the
+       workload prints its figures
+   * - B1
+     - The band between x 175 and 255 offered 2,640 um2 for 3,700 um2 of FFT
+       flops plus the detector and correlator.
+     - serious
+     - Same as O2.
+     - floorplan band-density check (open)
+   * - B2
+     - The south macro row needed 345 to 372 um in a 334 um core.
+     - serious
+     - Macros in mirrored pairs with 7 to 8 um channels; the floorplan script
+       checks both row lengths from the LEFs.
+     - floorplan row-length check, seen to fail on a core that is too narrow
+       (open)
+   * - B3
+     - A goal on a figure that no run prints.
+     - serious
+     - Same as L5.
+     - same as L5
+   * - B4
+     - Hold into a fakeram needs 58 ps with uncertainty, and a scan flop at
+       the band's edge gives 38 to 55 ps at FF. North-row clock pins were up
+       to 86 um from the band.
+     - moderate
+     - North-row macros are MX or R180, so clock and control pins face the
+       band, and one hold cell per macro input is budgeted.
+     - hold at FF in the first full sign-off run (open)
+   * - B5
+     - 80,000 cells plus hold cells, trees and repair come to 91,000 to
+       110,000, against about 110,000 that one level fits.
+     - moderate
+     - If the first routed database holds more than 105,000 cells, SLOTS
+       comes down.
+     - cell count of the first routed run (open)
+   * - R1
+     - After a 12 dB gain step every bin's noise rises 16 times over a frozen
+       floor, so nearly every bin declares a pulse, the floors stay frozen
+       and the detector is blind until ``run`` is cycled.
+     - serious
+     - Every blanked stretch is followed by a new seed and new training of
+       the floors, and a pulse as long as ``max_pulse_width`` lets the
+       floor move again.
+     - bench run ``blanking`` (gain step with the noise raised 16 times)
+   * - R2
+     - A hop and the clear read-modify-write one visit word a cycle apart;
+       the later write restores the older copy, so a bit is lost or
+       restored and the count drifts.
+     - serious
+     - A word is never under two read-modify-writes: a clear in flight is
+       abandoned if a hop reads its word, and the count changes only at a
+       write.
+     - bench run ``confirmer``; the confirmer's unit test of the overlap
+   * - R3
+     - An asynchronously cleared synchronizer output falls inside the setup
+       window of synchronous resets and clock-gate enables of a domain that
+       is still running.
+     - serious
+     - Each reset synchronizer is two asynchronously cleared flops followed
+       by two plain flops, and only the last drives the domain.
+     - structure of ``reset_synchronizer``; crossing check at sign-off (open)
+   * - R4
+     - A core reset during a register access either hangs the requester or
+       serves the access, depending on a reading of two conflicting rules.
+     - serious
+     - ``reg_req`` is held until ``reg_ack``; a request still held after the
+       resets is served from the start and acknowledged once.
+     - bench runs ``reset_core``, ``reset_port``, ``reset_both``
+   * - R5
+     - A 128-bit per-bin word read in four accesses while the detector
+       rewrites it mixes two bursts.
+     - moderate
+     - Reading part 0 takes the whole word into a snapshot, and the other
+       parts come from it.
+     - bench run ``registers`` (snapshot reads)
+   * - R6
+     - A clock tree built to 60 ps slew at the typical corner exceeds it at
+       the slow corner.
+     - moderate
+     - The tree is built and checked for 60 ps at the slow corner, right
+       after clock tree synthesis and on the final layout.
+     - clock slew script on the routed layout (open)
