@@ -1,0 +1,18 @@
+// Two-flop synchronizer for a level that changes at most once per handshake
+module synchronizer (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk) begin
+    stage_1 <= data_in;
+    stage_2 <= stage_1;
+  end
+
+  assign data_out = stage_2;
+
+endmodule

@@ -1,0 +1,27 @@
+include = "signoff/dfs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dfs.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dfs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfs_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
