@@ -172,8 +172,9 @@ may change the fields for a new access or lower ``reg_req``. The port takes a
 new access at the first edge after an acknowledge at which ``reg_req`` is 1.
 Accesses are 32 bits. Addresses are word addresses.
 
-An access takes about 3 ``reg_clk`` and 4 ``clk`` cycles, plus any wait for a
-free memory cycle. While either domain is in reset no access is taken and
+An access is acknowledged 4 ``reg_clk`` edges after the edge that takes it
+(about 5 ``clk`` cycles of it on the core side), plus any wait for a free
+memory cycle. While either domain is in reset no access is taken and
 ``reg_ack`` stays 0. A request still held when both resets have ended is
 served then, from the start, and acknowledged once.
 
@@ -348,7 +349,8 @@ returns part 0; reading another part of the same word returns it from the
 snapshot, so the parts always belong together. Reading another part of a word
 that is not in the snapshot reads the word afresh into the snapshot. A 64-bit
 write takes two accesses: writing half 0 holds it, and writing half 1 writes
-both halves into the memory.
+both halves into the memory. ``rst_n`` clears the held half, so after a reset
+software writes both halves again.
 
 Per-bin state word, 128 bits:
 

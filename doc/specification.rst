@@ -130,7 +130,8 @@ Blanking
 ~~~~~~~~
 
 Frame f is flagged when any of its samples is flagged. Frame f is blanked
-when f < 3, or when any of frames f - 3 - H .. f is flagged, where H is
+when it is one of the first three frames after the start (f < 3, counted
+without wrapping), or when any of frames f - 3 - H .. f is flagged, where H is
 ``DETECT.holdoff_frames``. The first term covers the filter's four-frame
 window, and the second the front end's settling after a gain change. The
 channelizer marks each frame's bins with the window term; the detector adds
@@ -239,8 +240,8 @@ with T = max(1, ``DETECT.train_frames``).
 thr is ``DETECT.threshold`` (unsigned, 4 fractional bits). The average is
 floor + ((P - floor) >>> alpha), with alpha = ``DETECT.alpha``, on a signed
 difference. In a detecting frame the floor is averaged when the bin has no
-pulse, or when the pulse's width (below) has reached
-``DETECT.max_pulse_width``; a carrier that stays on is thus taken into the
+pulse, or when the pulse's width including this frame (width_now, below) has
+reached ``DETECT.max_pulse_width``; a carrier that stays on is thus taken into the
 floor instead of blinding the bin. Because every blanked stretch is followed
 by a new seed and new training, the floors follow a gain change.
 
@@ -279,7 +280,9 @@ D + 2m cycles after the cycle of frame f's last sample (sample
 2048 f + 2047), where m is its output position and D = 94 is fixed by the
 pipeline (see Latency). It is also written into the burst log. When the log
 already holds 1,024 unread entries, it is reported but not logged, and
-``LOG_OVERFLOWS`` counts it.
+``LOG_OVERFLOWS`` counts it. The log decides this in the cycle after
+``burst_valid``, with the read pointer as the takes before that cycle left
+it, so a take in the same cycle does not make room.
 
 Burst log
 ~~~~~~~~~
@@ -294,7 +297,7 @@ holding register, so a bank conflict never delays a take.
 Track matcher
 -------------
 
-Each of the SLOTS slots holds one candidate hop train: valid, bin (10 bits),
+Each of the SLOTS slots holds one candidate hop train: valid,
 last (14, the last pulse frame of its newest burst), pri (12), width (4),
 amp (5), hops (6, saturating) and age (8, saturating). Every 64 frames, in the
 cycle of the first sample of frame f with f mod 64 = 0 and f > 0, each valid
@@ -313,7 +316,7 @@ matches when it is valid, not stale (age < ``MATCH.stale_age``) and
    score = |dt - S.pri| + |B.pri - S.pri|
 
 with the tolerances of ``MATCH``. The winner is the matching slot of lowest
-score, and of lowest index among equal scores. The winner takes B's bin, last,
+score, and of lowest index among equal scores. The winner takes B's last,
 pri, width and amp, its hops rise by one and its age returns to 0. With no
 match, the free slot (invalid or stale) of lowest index is loaded from B with
 hops = 1 and age 0. With no free slot, B is dropped and ``DROPPED_BURSTS``
@@ -361,7 +364,8 @@ cycle of the first sample of a frame.
 
 A hop for bin b sets bit e of word b by read-modify-write. When the bit was 0
 and ``CHANNEL.low`` <= b <= ``CHANNEL.high``, the count rises by one; when it
-then equals ``CONFIRM_THRESHOLD``, ``radar_confirmed`` pulses for one cycle,
+then equals ``CONFIRM_THRESHOLD`` (a hop's rise counts before a clear's fall
+in the same cycle), ``radar_confirmed`` pulses for one cycle,
 ``STATUS.confirmed`` is set and ``CONFIRMATIONS`` counts it.
 
 The macros have no write mask, so clearing an epoch's bit is a
@@ -480,11 +484,13 @@ registers and delay lines have no reset; their valid bits do.
    * - ``rst_n``
      - the ``clk`` domain: configuration (``run`` = 0), every unit, and
        both halves of the bridge
-     - 8 ``reg_clk`` cycles (32 ns) with both clocks running
+     - 8 cycles of the slower clock (32 ns at the specified periods), with
+       both clocks running
    * - ``reg_rst_n``
      - the ``reg_clk`` domain and both halves of the bridge; the datapath
        and configuration are untouched
-     - 8 ``reg_clk`` cycles (32 ns) with both clocks running
+     - 8 cycles of the slower clock (32 ns at the specified periods), with
+       both clocks running
 
 The minimum covers the slower domain's synchronizer (5 cycles) with margin,
 so both halves of the bridge are seen in reset together. Each half of the
