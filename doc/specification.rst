@@ -187,8 +187,12 @@ holds the whole circle, e = 0..511. Word w of either memory holds two
 factors: bits 15..0 C(N, 2w), bits 31..16 S(N, 2w), bits 47..32 C(N, 2w + 1)
 and bits 63..48 S(N, 2w + 1). In the quarters whose exponent steps by 2 or 3,
 a multiplier needs a new word every cycle, so each memory is read up to once
-per cycle. Stages 6, 8 and 10 use W_128, W_32 and W_8 from constant tables in
-logic, which ``model/twiddles.py`` generates with the same rounding.
+per cycle. Stages 6 and 8 use W_128 and W_32 from constant tables in logic,
+which ``model/twiddles.py`` generates with the same rounding. Stage 10 needs
+only 1, -j and the factors of magnitude C(8, 1) = 11585, so it multiplies by
+that constant with shifts and adds. Each complex product is formed from three
+real products (with the factors C, C + S and C - S), which gives the same
+integer sums before rounding as four.
 
 Delay lines. Stage 1 delays 1,024 real values of 16 bits (four to a word, one
 256-word memory). Stage 2 delays 512 complex values and stage 3 256, one
@@ -598,10 +602,10 @@ Latency
 -------
 
 The latency from a frame's last sample to the report of its last output
-position is D + 2 x 1023 cycles, with D = 94: 8 cycles of input capture and
+position is D + 2 x 1023 cycles, with D = 94: 10 cycles of input capture and
 filter, 2,047 cycles of FFT delay (position 0 leaves just after the frame's
-last sample) plus 56 of FFT pipeline, 22 of detector and correlator and 8 to
-carry the report to the east edge. That is 2,140 cycles, within the 4,200
+last sample) plus 54 of FFT pipeline and output registers, 22 of detector and
+correlator and 8 to carry the report to the east edge. That is 2,140 cycles, within the 4,200
 allowed, and it never depends on the data.
 
 Timing budget

@@ -4,7 +4,7 @@
 W_N^e = C - jS with C = round(16384 cos(2 pi e / N)) and
 S = round(16384 sin(2 pi e / N)), rounded half away from zero. Run as a
 script to write rtl/fft_twiddle_constants.sv, the constant tables of
-stages 6, 8 and 10.
+stages 6 and 8. Stage 10 multiplies by C(8, 1) = 11585 with shifts and adds.
 """
 
 import math
@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 SCALE = 16384
-CONSTANT_SIZES = (128, 32, 8)
+CONSTANT_SIZES = (128, 32)
 
 
 def _round(value):
