@@ -53,7 +53,31 @@ boundaries are registered on both sides.
      - one access per request
      - windows onto the memories
 
-SLOTS is 64.
+SLOTS is 31. The slot count sets the block's size but not its throughput,
+since every slot follows one candidate train and all are compared at once. It
+was chosen from the first synthesis of the whole RTL (build of commit
+a721e2b with the slow-corner libraries), as the count that comes nearest to
+the planned 80,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLOTS
+     - Synthesized cells
+     - Cells in the slots
+   * - 64
+     - 95,968
+     - 25,824
+   * - 32
+     - 80,580
+     - 13,177
+   * - 31
+     - 79,954
+     - about 12,640
+
+The channelizer holds about 47,000 of the cells (the FFT's flip-flop delay
+lines and its five complex multipliers most of them), so the slots are a
+sixth of the block rather than the half first estimated.
 
 Time base
 ---------

@@ -1,7 +1,7 @@
 package dfs_pkg;
 
   // Sizing
-  parameter int SLOTS = 64;
+  parameter int SLOTS = 31;
 
   // Frame and bin geometry
   parameter int FRAME_LENGTH = 2048;
