@@ -73,7 +73,7 @@ the planned 80,000 cells:
      - 13,177
    * - 31
      - 79,954
-     - about 12,640
+     - 12,638
 
 The channelizer holds about 47,000 of the cells (the FFT's flip-flop delay
 lines and its five complex multipliers most of them), so the slots are a
