@@ -1,0 +1,22 @@
+# Tool commands and fixed options; the Makefile includes this file
+
+THREADS ?= 6
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads the SYNTH_* variables
+SYNTH_TOOL := gatesyn
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?=
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl
+
+# Layout: laypnr takes OpenROAD's command line and Tcl
+LAYOUT_TOOL := laypnr
+LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_RUN = $(EQUIV_TOOL) --config
