@@ -1,0 +1,156 @@
+# DFS radar detector: build targets. The tools and their options are in tools/.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOOLS_DIR := $(ROOT)/tools
+include $(TOOLS_DIR)/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+
+TOP := dfs
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+
+# Sources: those of design.json in its order, then any other rtl/*.sv;
+# without design.json the package comes first
+ifneq ($(wildcard design.json),)
+LISTED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+LISTED_RTL := rtl/dfs_pkg.sv
+endif
+RTL_FILES ?= $(LISTED_RTL) $(filter-out $(LISTED_RTL),$(sort $(wildcard rtl/*.sv)))
+
+MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
+FLOW_SDC := constraints/dfs_flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all flow synth floorplan scan place picture check-floorplan check-placed ci bench early clean-flow FORCE
+all: flow
+
+flow: synth check-floorplan floorplan place picture check-placed
+
+# Content stamps: a stamp file changes only when the sha256 of its inputs
+# does, so that a stage reruns when what it reads has changed, not when a
+# file was merely written again.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# ---------------------------------------------------------------- synthesis
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
+	@mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/run.json
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_MACROS="$(MACROS)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(LAYOUT_RUN) flow/cell_report.tcl > $(SYNTH_DIR)/cell_report.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/cell_report.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells.rpt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# ---------------------------------------------------------------- layout
+# Each stage is one script; it reads the checkpoint of the stage before and
+# writes its own (ODB and DEF) under $(FLOW_DIR).
+export FLOW_DIR SYNTH_DIR TOP FLOW_SDC
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+$(FLOW_DIR)/floorplan.sum: FORCE
+	$(call stamp,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum $(FLOW_DIR)/plan.ok
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/1_floorplan.def $(FLOW_COMMON) flow/scan.tcl,)
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/scan.log flow/scan.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/scan.log; exit 1; }
+
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_scan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_scan.def $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/timing.tcl,)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/timing.log flow/timing.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/timing.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/place_timing.rpt
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# ---------------------------------------------------------------- checks
+# The plan is checked on the netlist before the outline is frozen
+$(FLOW_DIR)/plan.ok: $(NETLIST) $(FLOW_COMMON) flow/check_floorplan.tcl
+	@mkdir -p $(FLOW_DIR)
+	@rm -f $@
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
+	  || { grep -E '^(FAIL|ERROR|Error)' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(FLOW_DIR)/check_floorplan.log
+	@touch $@
+
+check-floorplan: $(FLOW_DIR)/plan.ok
+
+check-placed: $(FLOW_DIR)/3_place.odb
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/check_placed.log flow/check_placed.tcl > /dev/null \
+	  || { grep -E '^(FAIL|ERROR|Error)' $(FLOW_DIR)/check_placed.log; exit 1; }
+	@grep -E '^(PASS|OPEN)' $(FLOW_DIR)/check_placed.log
+
+# ---------------------------------------------------------------- picture
+picture: runs/placed.png
+runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------- sign-off
+SIGNOFF_CONFIG := signoff/dfs.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# ---------------------------------------------------------------- CI
+# Steps run in order and the first failure ends the run. Each prints its
+# verdict, its time and the verdict lines of its log.
+CI_STEPS := model bench synth check-floorplan place check-placed early
+CI_model := python3 model/check_model.py
+CI_bench := $(MAKE) --no-print-directory bench
+CI_synth := $(MAKE) --no-print-directory synth
+CI_check-floorplan := $(MAKE) --no-print-directory check-floorplan
+CI_place := $(MAKE) --no-print-directory place
+CI_check-placed := $(MAKE) --no-print-directory check-placed
+CI_early := $(MAKE) --no-print-directory early
+
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	$(foreach step,$(CI_STEPS),\
+	if [ $$failed -eq 0 ]; then \
+	  start=$$(date +%s); \
+	  if $(CI_$(step)) > $(BUILD)/ci/$(step).log 2>&1; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$verdict $(step) ($$(($$(date +%s) - start)) s)"; \
+	  grep -E '^(SIGNOFF|FAIL|OPEN|setup WNS)' $(BUILD)/ci/$(step).log | sed 's/^/    /'; \
+	  if [ $$verdict = FAIL ]; then tail -15 $(BUILD)/ci/$(step).log | sed 's/^/    | /'; fi; \
+	fi; ) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sum $(FLOW_DIR)/plan.ok
+
+FORCE:

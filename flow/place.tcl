@@ -1,0 +1,30 @@
+# dfs placement: a first global placement for the scan stitch, then
+# timing-driven global placement, design repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stitch.tcl]
+set start [clock milliseconds]
+
+open_stage 2_scan
+
+# Rough placement for the stitch
+global_placement -density $place_density -random_seed $place_seed
+stage_time "place: first global placement" $start
+
+stitch_chains
+stage_time "place: scan stitch" $start
+
+# Timing-driven placement from the stitched netlist
+global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
+stage_time "place: timing-driven global placement" $start
+
+estimate_parasitics -placement
+repair_design
+stage_time "place: repair_design" $start
+
+detailed_placement
+check_placement -verbose
+stage_time "place: detailed placement" $start
+
+save_stage 3_place
+stage_time place $start

@@ -1,0 +1,132 @@
+Runs
+====
+
+Each run of the layout flow that decided something is listed here, with a
+short record of its own. Timing is at SS in func mode, with ideal clocks and
+wires estimated from the placement (``flow/timing.tcl``). Overflow is global
+placement's final overflow. Area is the placed design area, and cells are
+the synthesized cells. A commit with a ``+`` is that commit with the flow
+files of the run not yet committed on top. A dash marks a figure that the
+run did not reach or did not keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - standin
+     - 49ee0c1+
+     - placement
+     - -397.6
+     - -196,153
+     - -5.8
+     - 0.0995
+     - \-
+     - 41,819
+     - 103,086
+   * - :doc:`cells_by_unit`
+     - a721e2b+
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 95,968
+   * - :doc:`band_plan`
+     - 9c05f5e+, 0afea67+
+     - floorplan plan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 103,086; 79,954
+   * - :doc:`north_macros`
+     - 9c05f5e+
+     - placement
+     - -302.7
+     - -154,668
+     - -5.0
+     - \-
+     - \-
+     - 41,766
+     - 105,209
+   * - :doc:`port_budgets`
+     - 5806908+
+     - placement
+     - -275.3
+     - -168,429
+     - -5.1
+     - \-
+     - \-
+     - 41,798
+     - 105,209
+   * - :doc:`narrow_core`
+     - 5806908+
+     - floorplan plan (fails)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`spoiled_placement`
+     - 5806908+
+     - placed check (fails)
+     - -275.3
+     - -168,429
+     - \-
+     - \-
+     - \-
+     - \-
+     - 105,209
+   * - :doc:`placed_timing`
+     - a721e2b+
+     - placement
+     - -190.8
+     - -45,918
+     - 0.3
+     - 0.0988
+     - \-
+     - 41,927
+     - 95,968
+   * - :doc:`placed_timing` at SLOTS = 31
+     - 0afea67+
+     - placement
+     - -209.1
+     - -29,813
+     - -2.1
+     - 0.0984
+     - \-
+     - 39,018
+     - 79,954
+
+The run ``standin`` was made before the window confirmer was written, with
+a stand-in module in its place, and is kept only as the starting point. No
+run has been routed yet, so there is no DRC count. The picture
+``placed.png`` is written by ``flow/picture.tcl`` (``make picture``) from
+the placed DEF of the last run. It shows the macros, their keep-outs and the
+placement density.
+
+.. toctree::
+   :hidden:
+
+   cells_by_unit
+   band_plan
+   north_macros
+   port_budgets
+   narrow_core
+   spoiled_placement
+   placed_timing
