@@ -72,6 +72,12 @@ module dfs
   );
 
   // Register port and crossing
+  logic port_ack;
+  logic [31:0] port_rdata;
+
+  assign reg_ack = port_ack & !test_mode;
+  assign reg_rdata = port_rdata & {32{!test_mode}};
+
   logic port_request_valid;
   logic port_request_write;
   logic [15:0] port_request_address;
@@ -88,8 +94,8 @@ module dfs
     .reg_we(reg_we),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
+    .reg_ack(port_ack),
+    .reg_rdata(port_rdata),
     .request_valid(port_request_valid),
     .request_write(port_request_write),
     .request_address(port_request_address),
@@ -365,16 +371,26 @@ module dfs
   );
 
   // East output pipeline
+  logic [63:0] report_tdata;
+  logic report_tvalid;
+  logic report_confirmed;
+
   output_pipeline u_output_pipeline (
     .clk(clk),
     .reset(core_reset),
     .burst_valid(burst_valid),
     .burst_report(burst_report),
     .confirm_event(confirm_event),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .radar_confirmed(radar_confirmed)
+    .m_axis_tdata(report_tdata),
+    .m_axis_tvalid(report_tvalid),
+    .radar_confirmed(report_confirmed)
   );
+
+  // Functional outputs are held low in test mode, so that scan shift does
+  // not toggle the chip's report and register buses.
+  assign m_axis_tdata = report_tdata & {64{!test_mode}};
+  assign m_axis_tvalid = report_tvalid & !test_mode;
+  assign radar_confirmed = report_confirmed & !test_mode;
 
   // Scan outputs stay low until the chains are stitched
   assign scan_out = '0;
