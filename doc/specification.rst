@@ -158,8 +158,10 @@ when it is one of the first three frames after the start (f < 3, counted
 without wrapping), or when any of frames f - 3 - H .. f is flagged, where H is
 ``DETECT.holdoff_frames``. The first term covers the filter's four-frame
 window, and the second the front end's settling after a gain change. The
-channelizer marks each frame's bins with the window term; the detector adds
-the hold-off.
+channelizer marks a frame's bins when any of frames f - 3 .. f is flagged,
+and also marks frames 0 to 2; the detector adds the hold-off. Frames 0 to 2
+are blanked by their index alone and only a flagged window is extended by H
+frames, so without flags frame 3 seeds the floors.
 
 FFT
 ~~~
@@ -320,7 +322,10 @@ i mod 4 at word i div 4. It has an 11-bit write pointer and an 11-bit read
 pointer, both cleared at the start; it is full when they differ by 1,024. In
 a bank, the correlator's write goes first, then the matcher's read, then a
 register read. The matcher's prefetch keeps the next unread entry in a
-holding register, so a bank conflict never delays a take.
+holding register, so a bank conflict never delays a take. An entry logged
+while the log holds no unfetched entry is held within 4 cycles of the log's
+decision, so the first take of a busy stretch comes 2 to 5 cycles after that
+decision.
 
 Track matcher
 -------------

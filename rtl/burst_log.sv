@@ -2,8 +2,10 @@
 // (entry i in bank i mod 4, word i div 4) until the track matcher takes them.
 // A two-entry prefetch queue holds the oldest unread entries, so a take is
 // followed by the next entry in the next cycle and the queue refills while
-// the matcher works. In each bank the report write goes first, then the
-// prefetch read, then a register window read.
+// the matcher works. An entry written while every older one is fetched
+// already goes to the queue from the write register instead of the bank.
+// In each bank the report write goes first, then the prefetch read, then a
+// register window read.
 module burst_log
   import dfs_pkg::*;
 (
@@ -59,7 +61,10 @@ module burst_log
   logic [2:0] fetch_step;
   logic [1:0] fetch_bank [3];
   logic [1:0] queued;
+  logic queue_room;
   logic fetch_request;
+  logic forward_request;
+  logic [2:0] forward_step;
 
   assign log_full = (write_pointer[10] != read_pointer[10]) && (write_pointer[9:0] == read_pointer[9:0]);
   assign write_request = incoming_valid & ~log_full & ~start;
@@ -73,12 +78,18 @@ module burst_log
     end
   end
 
+  assign queue_room = (queued - 2'(take) < 2'd2) && !start;
+
   always_comb begin
-    fetch_request = (fetch_pointer != write_pointer) && (queued - 2'(take) < 2'd2) && !start;
+    fetch_request = (fetch_pointer != write_pointer) && queue_room;
     if (write_request && write_pointer[1:0] == fetch_pointer[1:0]) begin
       fetch_request = 1'b0;
     end
   end
+
+  // A read of the bank could start only after the write, which would hold
+  // the first entry of a busy stretch for 5 cycles. The forward keeps it to 4.
+  assign forward_request = write_request && (fetch_pointer == write_pointer) && queue_room;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -86,15 +97,17 @@ module burst_log
       read_pointer <= '0;
       fetch_pointer <= '0;
       fetch_step <= '0;
+      forward_step <= '0;
     end else begin
-      fetch_step <= {fetch_step[1:0], fetch_request};
+      fetch_step <= {fetch_step[1:0], fetch_request | forward_request};
+      forward_step <= {forward_step[1:0], forward_request};
       if (write_request) begin
         write_pointer <= write_pointer + 11'd1;
       end
       if (take) begin
         read_pointer <= read_pointer + 11'd1;
       end
-      if (fetch_request) begin
+      if (fetch_request || forward_request) begin
         fetch_pointer <= fetch_pointer + 11'd1;
       end
     end
@@ -274,13 +287,24 @@ module burst_log
     end
   end
 
+  // Forwarded entry. The write register keeps the report until the cycle
+  // after the decision, and the next forward copies it no earlier than the
+  // cycle in which this one arrives, so one register serves both.
+  logic [63:0] forward_entry;
+
+  always_ff @(posedge clk) begin
+    if (forward_step[0]) begin
+      forward_entry <= incoming_report;
+    end
+  end
+
   // Prefetch queue
   logic arrival;
   logic [63:0] arrival_entry;
   logic [63:0] second_entry;
 
   assign arrival = fetch_step[2];
-  assign arrival_entry = captured[fetch_bank[2]];
+  assign arrival_entry = forward_step[2] ? forward_entry : captured[fetch_bank[2]];
   assign entry_valid = head_valid;
 
   always_ff @(posedge clk) begin

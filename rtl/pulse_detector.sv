@@ -203,7 +203,10 @@ module pulse_detector
   logic [1:0] frame_kind;
   logic frame_blanked;
 
-  assign flag_distance_next = flagged_2 ? 9'd0 : (flag_distance[8] ? flag_distance : flag_distance + 9'd1);
+  // The channelizer marks the first three frames too. They are blanked on
+  // their own and start no hold-off, so their mark is ignored here; frame 3's
+  // window still carries any flagged sample of frames 0 to 3.
+  assign flag_distance_next = (flagged_2 && !first_frames_2) ? 9'd0 : (flag_distance[8] ? flag_distance : flag_distance + 9'd1);
   assign frame_blanked = first_frames_2 | (flag_distance_next <= {1'b0, holdoff_frames});
 
   always_ff @(posedge clk) begin
