@@ -192,9 +192,11 @@ def check_matcher():
     check(backend.counters["hops"] == 3 and backend.count == 2 and backend.counters["confirmations"] == 1,
           f"hops {backend.counters['hops']}, count {backend.count}")
     settings = dm.Settings(dm.encode_settings(tol_time=0, min_hops=1))
-    reports = [(5000 + 10 * i, burst(i, 10 + 3 * i, 10 + 3 * i)) for i in range(66)]
+    bursts = dm.SLOTS + 2
+    reports = [(5000 + 10 * i, burst(i, 10 + 3 * i, 10 + 3 * i)) for i in range(bursts)]
     backend = dm.BackEnd(settings, dm.Timing()).run(reports, 20000)
-    check(backend.counters["dropped"] == 2, f"66 unrelated bursts in 64 slots drop 2, got {backend.counters}")
+    check(backend.counters["dropped"] == 2,
+          f"{bursts} unrelated bursts in {dm.SLOTS} slots drop 2, got {backend.counters}")
 
 
 def check_confirmer():

@@ -2,15 +2,26 @@
 """Bit-exact reference model of the DFS radar detector."""
 
 from pathlib import Path
+import re
 import sys
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from twiddles import cos_factor, sin_factor  # noqa: E402
 
+
+def package_slots():
+    """SLOTS as the RTL package sets it."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "dfs_pkg.sv"
+    found = re.search(r"^\s*parameter\s+int\s+SLOTS\s*=\s*(\d+)\s*;", package.read_text(), re.MULTILINE)
+    if found is None:
+        raise ValueError(f"no SLOTS parameter in {package}")
+    return int(found.group(1))
+
+
 FRAME = 2048
 BINS = 1024
-SLOTS = 64
+SLOTS = package_slots()
 LOG_ENTRIES = 1024
 TIME_MASK = (1 << 14) - 1
 POWER_MAX = (1 << 24) - 1
