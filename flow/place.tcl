@@ -22,6 +22,11 @@ estimate_parasitics -placement
 repair_design
 stage_time "place: repair_design" $start
 
+# Setup repair on placed wires, ahead of the tree, so that sizing and
+# threshold swaps are judged at the placement stage
+repair_timing -setup -setup_margin 10
+stage_time "place: repair_timing" $start
+
 detailed_placement
 check_placement -verbose
 stage_time "place: detailed placement" $start
