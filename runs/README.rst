@@ -112,6 +112,16 @@ run did not reach or did not keep.
      - \-
      - 39,018
      - 79,954
+   * - :doc:`placement_repair`
+     - 4fe9e73
+     - placement
+     - -22.0
+     - -24
+     - -1.5
+     - 0.1000
+     - \-
+     - 39,008
+     - 79,954
 
 The run ``standin`` was made before the window confirmer was written, with
 a stand-in module in its place, and is kept only as the starting point. No
@@ -130,3 +140,4 @@ placement density.
    narrow_core
    spoiled_placement
    placed_timing
+   placement_repair
