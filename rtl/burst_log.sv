@@ -333,11 +333,25 @@ module burst_log
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(arrival && head_valid && second_valid && !take))
         else $error("prefetch queue overrun");
     end
   end
+`endif
 
 endmodule

@@ -274,12 +274,26 @@ module channelizer
     bin_im <= fft_im;
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The FFT's own position label must agree with the counters
   always_ff @(posedge clk) begin
-    if (!reset && next_running) begin
+    if (checks_armed && !reset && next_running) begin
       assert (fft_position == next_position)
         else $error("FFT position %0d where %0d was expected", fft_position, next_position);
     end
   end
+`endif
 
 endmodule

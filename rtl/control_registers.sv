@@ -511,16 +511,30 @@ module control_registers
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One access at a time, and one window ack per request
   always_ff @(posedge clk) begin
-    if (!reset && access_valid) begin
+    if (checks_armed && !reset && access_valid) begin
       assert (!waiting && !access_done)
         else $error("register access arrived while another was in progress");
     end
-    if (!reset && window_ack) begin
+    if (checks_armed && !reset && window_ack) begin
       assert (waiting)
         else $error("memory window acknowledged with no request out");
     end
   end
+`endif
 
 endmodule

@@ -682,14 +682,28 @@ module pulse_detector
     burst_report <= delayed_report;
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Bins are two cycles apart, so a bank's read and write never meet
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(bin_valid && valid_1))
         else $error("bins on consecutive cycles");
       assert (!(read_request && write_request && position_1[1:0] == tag[8].position[1:0]))
         else $error("state read and write in one bank");
     end
   end
+`endif
 
 endmodule

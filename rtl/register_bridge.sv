@@ -108,12 +108,26 @@ module register_bridge (
 
   assign response_rdata = response_word;
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge reg_clk) begin
+    if (bridge_reset_port) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The port keeps its fields still while a request is out
   always_ff @(posedge reg_clk) begin
-    if (!bridge_reset_port && pending && !response_valid) begin
+    if (checks_armed && !bridge_reset_port && pending && !response_valid) begin
       assert ($stable(request_address) && $stable(request_write) && $stable(request_wdata))
         else $error("register request fields changed while in flight");
     end
   end
+`endif
 
 endmodule

@@ -349,9 +349,22 @@ module track_matcher
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!entry_take || entry_valid)
         else $error("entry taken while the log shows none");
       assert (!stage_valid[5] || target_drop || $onehot(slot_write))
@@ -360,5 +373,6 @@ module track_matcher
         else $error("group match flags disagree with the best score");
     end
   end
+`endif
 
 endmodule

@@ -551,9 +551,22 @@ module window_confirmer
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks count only once the reset has acted, since a random start state
+  // means nothing before it
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(hop_valid && (|hop_stage[3:0])))
         else $error("hops closer than 5 cycles");
       assert (!(hop_valid && sweep_active))
@@ -570,5 +583,6 @@ module window_confirmer
       end
     end
   end
+`endif
 
 endmodule
