@@ -77,7 +77,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tones",
+      "+test=blanking",
+      "+test=overflow",
+      "+test=confirmer",
+      "+test=startup",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1604 @@
+// Self-checking top-level testbench of the DFS radar detector
+module dfs_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dfs_pkg::*;
+
+  localparam int REPORT_DELAY = 94;
+  localparam real RESET_NS = 32.0;
+  localparam int ACCESS_TIMEOUT = 20000;
+
+  localparam logic [15:0] COEFFICIENT_WINDOW = 16'h1000;
+  localparam logic [15:0] TWIDDLE_WINDOW = 16'h1800;
+  localparam logic [15:0] STATE_WINDOW = 16'h2000;
+  localparam logic [15:0] LOG_WINDOW = 16'h4000;
+  localparam logic [15:0] HISTORY_WINDOW = 16'h5000;
+
+  localparam logic [31:0] STATUS_CONFIRMED = 32'h1;
+  localparam logic [31:0] STATUS_CONFIG_ERROR = 32'h2;
+  localparam logic [31:0] STATUS_SWEEP_BUSY = 32'h4;
+  localparam logic [31:0] STATUS_LOG_OVERFLOWED = 32'h8;
+  localparam logic [31:0] STATUS_STICKY = 32'hB;
+  localparam logic [31:0] STICKY_BITS [3] = '{STATUS_CONFIRMED, STATUS_CONFIG_ERROR,
+                                              STATUS_LOG_OVERFLOWED};
+
+  // Settings registers
+  localparam int SETTING_COUNT = 6;
+  localparam logic [15:0] SETTING_ADDRESS [SETTING_COUNT] = '{
+    ADDRESS_DETECT, ADDRESS_BURST, ADDRESS_MATCH, ADDRESS_CONFIRM, ADDRESS_CHANNEL,
+    ADDRESS_CONFIRM_THRESHOLD
+  };
+  localparam logic [31:0] SETTING_RESET [SETTING_COUNT] = '{
+    RESET_DETECT, RESET_BURST, RESET_MATCH, RESET_CONFIRM, RESET_CHANNEL,
+    RESET_CONFIRM_THRESHOLD
+  };
+  localparam logic [31:0] SETTING_MASK [SETTING_COUNT] = '{
+    32'hFFFF_FFFF, 32'h0001_FFFF, 32'hFFFF_FFFF, 32'h003F_FFFF, 32'h03FF_03FF, 32'h0001_FFFF
+  };
+
+  // Read-only registers and their reset values
+  localparam int READ_ONLY_COUNT = 12;
+  localparam logic [15:0] READ_ONLY_ADDRESS [READ_ONLY_COUNT] = '{
+    ADDRESS_ID, ADDRESS_SLOTS, ADDRESS_FRAME, ADDRESS_GAP_COUNT, ADDRESS_LOG_POINTERS,
+    ADDRESS_LOG_OVERFLOWS, ADDRESS_HOPS, ADDRESS_DROPPED_BURSTS, ADDRESS_CONFIRM_COUNT,
+    ADDRESS_CONFIRMATIONS, ADDRESS_PERF_BUSY, ADDRESS_PERF_TAKEN
+  };
+  localparam logic [31:0] READ_ONLY_RESET [READ_ONLY_COUNT] = '{
+    BLOCK_ID, 32'(SLOTS), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  // Reset kinds of the reset runs
+  localparam int RESET_CORE = 0;
+  localparam int RESET_PORT = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Variables read by the clock processes carry initial values, so that a
+  // random start (+verilator+rand+reset) cannot wake a watch before reset.
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [15:0] s_axis_tdata;
+  logic s_axis_tuser;
+  logic s_axis_tvalid;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic radar_confirmed;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n;
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  dfs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tvalid(s_axis_tvalid),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .radar_confirmed(radar_confirmed),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_root;
+  real clk_period_ns;
+  real reg_period_ns;
+
+  // Errors
+  int error_count = 0;
+  string context_text;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void error(input string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR at %s: %s%s", now_text(), context_text, message);
+    end else if (error_count == 41) begin
+      $display("ERROR at %s: further errors are only counted", now_text());
+    end
+  endfunction
+
+  task automatic fatal(input string message);
+    $display("ERROR at %s: %s", now_text(), message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    check_ack_balance();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  task automatic start_clocks();
+    fork
+      forever #(clk_period_ns / 2.0 * 1ns) clk = ~clk;
+      begin
+        #0.113ns;
+        forever #(reg_period_ns / 2.0 * 1ns) reg_clk = ~reg_clk;
+      end
+    join_none
+  endtask
+
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns * 1ns);
+        fatal($sformatf("watchdog: run %s still going after %0.0f ns", test_name, limit_ns));
+      end
+    join_none
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_edge(input longint target);
+    while (clk_edge < target) @(posedge clk);
+  endtask
+
+  task automatic wait_reg_clk(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  // Sample stream and output watch, both on clk
+
+  typedef enum int {
+    STREAM_IDLE,
+    STREAM_PRELUDE,
+    STREAM_SAMPLES,
+    STREAM_NOISE
+  } stream_mode_t;
+
+  typedef struct {
+    int frame;
+    int position;
+    logic [63:0] bits;
+  } expected_report_t;
+
+  longint clk_edge = 0;
+  longint watch_edge;
+  stream_mode_t stream_mode = STREAM_IDLE;
+  logic [17:0] prelude_words[$];
+  logic [17:0] sample_words[$];
+  int stream_line;
+  bit prelude_done;
+  bit samples_started;
+  longint first_sample_edge;
+  int noise_gap_cycles;
+
+  bit outputs_watched = 1'b0;
+  bit outputs_quiet;
+  bit case_running;
+  bit previous_tvalid;
+  bit previous_confirmed;
+  expected_report_t expected_reports[$];
+  logic [63:0] seen_reports[$];
+  bit seen_bins[BINS];
+  int confirmations_seen;
+  int reports_matched;
+  longint latency_min;
+  longint latency_max;
+  real bin_interval_max;
+  longint previous_report_edge;
+  longint previous_report_bin;
+
+  task automatic drive_word(input logic [17:0] word);
+    s_axis_tvalid <= word[17];
+    s_axis_tuser <= word[16];
+    s_axis_tdata <= word[15:0];
+  endtask
+
+  function automatic logic [17:0] noise_word();
+    logic [11:0] sample;
+    sample = 12'($urandom);
+    return {1'b1, 1'b0, {4{sample[11]}}, sample};
+  endfunction
+
+  task automatic drive_stream();
+    int line;
+    case (stream_mode)
+      STREAM_IDLE: begin
+        drive_word(18'h0);
+      end
+      STREAM_PRELUDE: begin
+        if (stream_line < prelude_words.size()) begin
+          drive_word(prelude_words[stream_line]);
+          stream_line++;
+        end else begin
+          drive_word(18'h0);
+          prelude_done = 1'b1;
+        end
+      end
+      STREAM_SAMPLES: begin
+        if (stream_line == 0) begin
+          first_sample_edge = clk_edge + 1;
+          samples_started = 1'b1;
+        end
+        line = stream_line;
+        if (line >= sample_words.size()) begin
+          int replay = (sample_words.size() < FRAME_LENGTH) ? sample_words.size() : FRAME_LENGTH;
+          line = sample_words.size() - replay + ((line - sample_words.size()) % replay);
+        end
+        drive_word(sample_words[line]);
+        stream_line++;
+      end
+      STREAM_NOISE: begin
+        if (noise_gap_cycles > 0) begin
+          drive_word(18'h0);
+          noise_gap_cycles--;
+        end else begin
+          drive_word(noise_word());
+        end
+      end
+      default: drive_word(18'h0);
+    endcase
+  endtask
+
+  function automatic longint due_edge(input expected_report_t report);
+    return first_sample_edge + longint'(report.frame) * FRAME_LENGTH + FRAME_LENGTH - 1
+           + REPORT_DELAY + 2 * report.position;
+  endfunction
+
+  function automatic longint samples_end_edge();
+    return first_sample_edge + longint'(sample_words.size());
+  endfunction
+
+  function automatic void check_report();
+    expected_report_t expected;
+    longint last_sample_edge;
+    longint due;
+    longint latency;
+    longint bin_index;
+    if (outputs_quiet) begin
+      error($sformatf("report %h before run was set", m_axis_tdata));
+      return;
+    end
+    if (previous_tvalid) begin
+      error("m_axis_tvalid high at two edges in a row");
+    end
+    if (!case_running) begin
+      return;
+    end
+    if (!samples_started) begin
+      error($sformatf("report %h before the first sample", m_axis_tdata));
+      return;
+    end
+    if (watch_edge >= samples_end_edge()) begin
+      error($sformatf("report %h during the replay, edge %0d after the last sample",
+                      m_axis_tdata, watch_edge - samples_end_edge() + 1));
+      return;
+    end
+    seen_reports.push_back(m_axis_tdata);
+    seen_bins[m_axis_tdata[9:0]] = 1'b1;
+
+    // Expected reports already due and not this one are missing; a report
+    // with the head's bits is that report, on time or not
+    while (expected_reports.size() > 0 && due_edge(expected_reports[0]) < watch_edge
+           && expected_reports[0].bits !== m_axis_tdata) begin
+      expected = expected_reports.pop_front();
+      error($sformatf("missing report %h of frame %0d position %0d, due at sample edge %0d",
+                      expected.bits, expected.frame, expected.position,
+                      due_edge(expected) - first_sample_edge));
+    end
+    if (expected_reports.size() == 0) begin
+      error($sformatf("extra report %h at sample edge %0d", m_axis_tdata,
+                      watch_edge - first_sample_edge));
+      return;
+    end
+    expected = expected_reports[0];
+    due = due_edge(expected);
+    if (expected.bits !== m_axis_tdata && due != watch_edge) begin
+      error($sformatf("extra report %h at sample edge %0d; next due is %h at %0d", m_axis_tdata,
+                      watch_edge - first_sample_edge, expected.bits, due - first_sample_edge));
+      return;
+    end
+    void'(expected_reports.pop_front());
+    last_sample_edge = first_sample_edge + longint'(expected.frame) * FRAME_LENGTH + FRAME_LENGTH - 1;
+    if (m_axis_tdata !== expected.bits) begin
+      error($sformatf("report of frame %0d position %0d: got %h, expected %h", expected.frame,
+                      expected.position, m_axis_tdata, expected.bits));
+    end
+    if (watch_edge != due) begin
+      error($sformatf("report %h of frame %0d position %0d at sample edge %0d, due at %0d",
+                      expected.bits, expected.frame, expected.position,
+                      watch_edge - first_sample_edge, due - first_sample_edge));
+    end
+    latency = watch_edge - last_sample_edge - 2 * expected.position + 2 * (BINS - 1);
+    reports_matched++;
+    if (reports_matched == 1 || latency < latency_min) latency_min = latency;
+    if (reports_matched == 1 || latency > latency_max) latency_max = latency;
+    bin_index = longint'(expected.frame) * BINS + expected.position;
+    if (reports_matched > 1 && bin_index > previous_report_bin) begin
+      real interval;
+      interval = real'(watch_edge - previous_report_edge) / real'(bin_index - previous_report_bin);
+      if (interval > bin_interval_max) bin_interval_max = interval;
+    end
+    previous_report_edge = watch_edge;
+    previous_report_bin = bin_index;
+  endfunction
+
+  function automatic void check_confirmation();
+    if (outputs_quiet) begin
+      error("radar_confirmed before run was set");
+      return;
+    end
+    if (previous_confirmed) begin
+      error("radar_confirmed high at two edges in a row");
+    end
+    if (!case_running) begin
+      return;
+    end
+    if (!samples_started || watch_edge < first_sample_edge) begin
+      error("radar_confirmed before the first sample");
+    end else if (watch_edge >= samples_end_edge()) begin
+      error("radar_confirmed during the replay");
+    end else begin
+      confirmations_seen++;
+    end
+  endfunction
+
+  // Outputs are watched and inputs driven at the falling edge, clear of
+  // the rising edge and of any clock gate or buffer behind it. What is seen
+  // here is what the next rising edge takes, and what is driven here is
+  // taken by that edge.
+  always @(posedge clk) begin
+    clk_edge = clk_edge + 1;
+  end
+
+  always @(negedge clk) begin
+    watch_edge = clk_edge + 1;
+    if (outputs_watched) begin
+      if (m_axis_tvalid) check_report();
+      if (radar_confirmed) check_confirmation();
+      previous_tvalid = m_axis_tvalid;
+      previous_confirmed = radar_confirmed;
+    end
+    drive_stream();
+  end
+
+  // Register port: driver and watch, on reg_clk
+
+  longint reg_edge = 0;
+  bit port_watched = 1'b0;
+  bit previous_ack;
+  int acks_seen;
+  int acks_taken;
+  int acks_dropped;
+  int access_count;
+  bit trace_accesses;
+  bit resets_low;
+  bit reset_seen;
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+
+  // A domain is in reset from 2 to 3 cycles after its pin falls until 4 to 5
+  // cycles after it rises. The port's acknowledge flop can still show an
+  // access that finished just before, so we allow its edges 1 to 4.
+  function automatic bit in_reset_window();
+    if (!reset_seen) return 1'b0;
+    if (resets_low) return reg_edge > reset_fall_edge + 4;
+    return reg_edge <= reset_rise_edge + 5;
+  endfunction
+
+  function automatic bit in_reset_grace();
+    return reset_seen && reg_edge > reset_fall_edge && reg_edge <= reset_fall_edge + 4;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    reg_edge = reg_edge + 1;
+    if (port_watched && reg_ack) begin
+      acks_seen++;
+      if (trace_accesses) $display("%s ack edge %0d", now_text(), reg_edge);
+      if (previous_ack) begin
+        error("reg_ack high at two edges in a row");
+      end
+      if (in_reset_window()) begin
+        error($sformatf("reg_ack while a domain is in reset (edge %0d after the pin fell)",
+                        reg_edge - reset_fall_edge));
+      end else if (!reg_req) begin
+        if (in_reset_grace()) begin
+          acks_dropped++;
+        end else begin
+          error("reg_ack with no request");
+        end
+      end
+    end
+    previous_ack = port_watched && reg_ack;
+  end
+
+  // The requester sees reg_ack half a cycle before its edge, so wait for
+  // that edge before comparing the counts.
+  task automatic check_ack_balance();
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (port_watched && acks_seen != acks_taken + acks_dropped) begin
+      error($sformatf("%0d acknowledges seen for %0d accesses (%0d dropped by a reset)",
+                      acks_seen, acks_taken, acks_dropped));
+    end
+  endtask
+
+  // The requester works on the falling edge of reg_clk, because the
+  // simulator may let a write made by a process woken at the rising edge
+  // reach the design's flops at that same edge. The fields are held through
+  // the rising edge that shows reg_ack and change at the falling edge after
+  // it, where the next access, if any, takes over a still high reg_req.
+  bit release_request = 1'b0;
+  realtime release_time;
+
+  always @(negedge reg_clk) begin
+    if (release_request && $realtime > release_time) begin
+      reg_req = 1'b0;
+      release_request = 1'b0;
+    end
+  end
+
+  function automatic void release_after_ack();
+    release_request = 1'b1;
+    release_time = $realtime;
+  endfunction
+
+  task automatic raise_request(input bit write, input logic [15:0] address,
+                               input logic [31:0] data);
+    release_request = 1'b0;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'($urandom);
+  endtask
+
+  task automatic reg_access(input bit write, input logic [15:0] address,
+                            input logic [31:0] data, output logic [31:0] rdata);
+    int waited;
+    @(negedge reg_clk);
+    raise_request(write, address, data);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fatal($sformatf("%sno reg_ack for %s of %h after %0d reg_clk cycles", context_text,
+                        write ? string'("write") : string'("read"), address, ACCESS_TIMEOUT));
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    release_after_ack();
+    acks_taken++;
+    access_count++;
+    if (trace_accesses) begin
+      $display("%s %s %h %h", now_text(), write ? "W" : "R", address, write ? data : rdata);
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      error($sformatf("%s: register %h reads %h, expected %h under mask %h",
+                      what, address, data, expected, mask));
+    end
+  endtask
+
+  // Four parts of a per-bin state word, lowest first
+  task automatic read_state(input int bin, output logic [127:0] word);
+    logic [31:0] part;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(STATE_WINDOW + 16'(4 * bin + k), part);
+      word[32 * k +: 32] = part;
+    end
+  endtask
+
+  task automatic read_wide(input logic [15:0] base, input bit high_first,
+                           output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    if (high_first) begin
+      reg_read(base + 16'd1, high);
+      reg_read(base, low);
+    end else begin
+      reg_read(base, low);
+      reg_read(base + 16'd1, high);
+    end
+    word = {high, low};
+  endtask
+
+  task automatic write_wide(input logic [15:0] base, input logic [63:0] word);
+    reg_write(base, word[31:0]);
+    reg_write(base + 16'd1, word[63:32]);
+  endtask
+
+  // Resets
+
+  task automatic pulse_resets(input bit core, input bit port, input real length_ns);
+    reset_fall_edge = reg_edge;
+    reset_seen = 1'b1;
+    resets_low = 1'b1;
+    if (core) rst_n = 1'b0;
+    if (port) reg_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reset_rise_edge = reg_edge;
+    resets_low = 1'b0;
+    access_count = 0;
+  endtask
+
+  // Start of every run: inputs quiet, both resets held well past their
+  // minimum, watches armed only once reset has acted.
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_reg_clk(12);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_reg_clk(8);
+    wait_clk(8);
+    previous_tvalid = 1'b0;
+    previous_confirmed = 1'b0;
+    previous_ack = 1'b0;
+    outputs_quiet = 1'b1;
+    outputs_watched = 1'b1;
+    port_watched = 1'b1;
+    access_count = 0;
+  endtask
+
+  task automatic set_run(input bit run);
+    reg_write(ADDRESS_CONTROL, {31'b0, run});
+    if (run) outputs_quiet = 1'b0;
+  endtask
+
+  // Case files
+
+  typedef string line_queue_t[$];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic line_queue_t read_lines(input string path);
+    line_queue_t lines;
+    string line;
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      error($sformatf("cannot open %s", path));
+      return lines;
+    end
+    while ($fgets(line, handle) > 0) begin
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"
+                                || line[line.len() - 1] == " ")) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() == 0) continue;
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      lines.push_back(line);
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  function automatic void read_stream_file(input string path, ref logic [17:0] words[$]);
+    line_queue_t lines;
+    logic [19:0] word;
+    lines = read_lines(path);
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h", word) != 1) begin
+        error($sformatf("%s: cannot read line '%s'", path, lines[i]));
+        continue;
+      end
+      words.push_back(word[17:0]);
+    end
+  endfunction
+
+  function automatic void read_table(input string path, input int length,
+                                     ref logic [63:0] words[$]);
+    line_queue_t lines;
+    logic [63:0] word;
+    lines = read_lines(path);
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h", word) != 1) begin
+        error($sformatf("%s: cannot read line '%s'", path, lines[i]));
+        continue;
+      end
+      words.push_back(word);
+    end
+    if (words.size() != length) begin
+      error($sformatf("%s holds %0d words, expected %0d", path, words.size(), length));
+    end
+  endfunction
+
+  logic [63:0] coefficient_table[$];
+  logic [63:0] twiddle_table[$];
+
+  // A case may bring its own coefficients in place of the common table
+  task automatic load_tables(input string case_folder);
+    string folder;
+    folder = {case_root, "/tables"};
+    coefficient_table.delete();
+    twiddle_table.delete();
+    if (case_folder != "" && file_exists({case_folder, "/coefficients.mem"})) begin
+      read_table({case_folder, "/coefficients.mem"}, 1024, coefficient_table);
+    end else begin
+      read_table({folder, "/coefficients.mem"}, 1024, coefficient_table);
+    end
+    read_table({folder, "/twiddles.mem"}, 512, twiddle_table);
+    foreach (coefficient_table[i]) write_wide(COEFFICIENT_WINDOW + 16'(2 * i), coefficient_table[i]);
+    foreach (twiddle_table[i]) write_wide(TWIDDLE_WINDOW + 16'(2 * i), twiddle_table[i]);
+  endtask
+
+  // A sample of the tables read back: first and last word of every memory
+  task automatic check_tables();
+    logic [63:0] word;
+    int index;
+    for (int memory = 0; memory < 6; memory++) begin
+      for (int which = 0; which < 2; which++) begin
+        index = (memory % 4) * 256 + which * 255;
+        if (memory < 4) begin
+          read_wide(COEFFICIENT_WINDOW + 16'(2 * index), which == 1, word);
+          if (word !== coefficient_table[index]) begin
+            error($sformatf("coefficient word %0d reads %h, loaded %h", index, word,
+                            coefficient_table[index]));
+          end
+        end else begin
+          index = (memory - 4) * 256 + which * 255;
+          read_wide(TWIDDLE_WINDOW + 16'(2 * index), which == 1, word);
+          if (word !== twiddle_table[index]) begin
+            error($sformatf("twiddle word %0d reads %h, loaded %h", index, word,
+                            twiddle_table[index]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Model cases
+
+  line_queue_t config_lines;
+  line_queue_t final_lines;
+  longint perf_points[$];
+
+  task automatic read_case(input string folder);
+    line_queue_t lines;
+    int frame;
+    int position;
+    logic [63:0] bits;
+    logic [31:0] index;
+    string kind;
+
+    config_lines = read_lines({folder, "/config.mem"});
+    if (file_exists({folder, "/prelude.mem"})) begin
+      read_stream_file({folder, "/prelude.mem"}, prelude_words);
+    end
+    read_stream_file({folder, "/samples.mem"}, sample_words);
+    if (sample_words.size() == 0) begin
+      fatal($sformatf("%s/samples.mem holds no samples", folder));
+    end
+    if (sample_words[0][17] !== 1'b1) begin
+      error("the first line of samples.mem has tvalid low");
+    end
+
+    lines = read_lines({folder, "/reports.mem"});
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h %h %h", frame, position, bits) != 3) begin
+        error($sformatf("reports.mem: cannot read line '%s'", lines[i]));
+        continue;
+      end
+      if (longint'(frame) * FRAME_LENGTH + FRAME_LENGTH - 1 + REPORT_DELAY + 2 * position
+          >= sample_words.size()) begin
+        error($sformatf("reports.mem expects a report of frame %0d after samples.mem ends", frame));
+      end
+      if (expected_reports.size() > 0) begin
+        expected_report_t previous;
+        previous = expected_reports[expected_reports.size() - 1];
+        if (longint'(frame) * FRAME_LENGTH + 2 * position
+            <= longint'(previous.frame) * FRAME_LENGTH + 2 * previous.position) begin
+          error($sformatf("reports.mem is out of order at line '%s'", lines[i]));
+        end
+      end
+      expected_reports.push_back('{frame: frame, position: position, bits: bits});
+    end
+
+    if (file_exists({folder, "/perf.mem"})) begin
+      lines = read_lines({folder, "/perf.mem"});
+      foreach (lines[i]) begin
+        if ($sscanf(lines[i], "%s %h", kind, index) != 2 || kind != "P") begin
+          error($sformatf("perf.mem: cannot read line '%s'", lines[i]));
+          continue;
+        end
+        perf_points.push_back(longint'(index));
+      end
+    end
+
+    final_lines = read_lines({folder, "/final.mem"});
+  endtask
+
+  task automatic apply_config();
+    string kind;
+    logic [15:0] address;
+    logic [31:0] data;
+    foreach (config_lines[i]) begin
+      if ($sscanf(config_lines[i], "%s %h %h", kind, address, data) != 3 || kind != "W") begin
+        error($sformatf("config.mem: cannot read line '%s'", config_lines[i]));
+        continue;
+      end
+      reg_write(address, data);
+    end
+  endtask
+
+  task automatic perf_capture(output logic [31:0] busy, output logic [31:0] taken);
+    reg_write(ADDRESS_PERF_CAPTURE, 32'h0);
+    reg_read(ADDRESS_PERF_BUSY, busy);
+    reg_read(ADDRESS_PERF_TAKEN, taken);
+  endtask
+
+  task automatic run_perf_points();
+    logic [31:0] busy[$];
+    logic [31:0] taken[$];
+    logic [31:0] busy_now;
+    logic [31:0] taken_now;
+    foreach (perf_points[i]) begin
+      wait_edge(first_sample_edge + perf_points[i]);
+      perf_capture(busy_now, taken_now);
+      busy.push_back(busy_now);
+      taken.push_back(taken_now);
+      $display("perf capture at sample %0d: busy %0d, taken %0d", perf_points[i], busy_now,
+               taken_now);
+    end
+    if (perf_points.size() == 2) begin
+      if (taken[1] == taken[0]) begin
+        error("no burst taken between the two perf captures");
+      end else begin
+        $display("FIGURE burst_interval_cycles %0.2f",
+                 real'(busy[1] - busy[0]) / real'(taken[1] - taken[0]));
+      end
+    end
+  endtask
+
+  task automatic run_final_checks();
+    string kind;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int bin;
+    logic [127:0] expected_state;
+    logic [127:0] state;
+    int count;
+    foreach (final_lines[i]) begin
+      kind = final_lines[i].substr(0, 0);
+      if (kind == "R") begin
+        if ($sscanf(final_lines[i], "R %h %h %h", address, data, mask) != 3) begin
+          error($sformatf("final.mem: cannot read line '%s'", final_lines[i]));
+          continue;
+        end
+        reg_check(address, data, mask, "final");
+      end else if (kind == "C") begin
+        if ($sscanf(final_lines[i], "C %h", count) != 1) begin
+          error($sformatf("final.mem: cannot read line '%s'", final_lines[i]));
+          continue;
+        end
+        if (count != confirmations_seen) begin
+          error($sformatf("radar_confirmed pulsed %0d times, expected %0d", confirmations_seen,
+                          count));
+        end
+      end else if (kind == "S") begin
+        if ($sscanf(final_lines[i], "S %h %h", bin, expected_state) != 2) begin
+          error($sformatf("final.mem: cannot read line '%s'", final_lines[i]));
+          continue;
+        end
+        read_state(bin, state);
+        if (state !== expected_state) begin
+          error($sformatf("per-bin state of bin %0d reads %h, expected %h", bin, state,
+                          expected_state));
+        end
+      end else begin
+        error($sformatf("final.mem: unknown line '%s'", final_lines[i]));
+      end
+    end
+  endtask
+
+  // Each sticky STATUS bit holds through a write of 0 and clears alone when
+  // its own bit is written.
+  task automatic check_status_clear();
+    logic [31:0] status;
+    logic [31:0] expected;
+    reg_read(ADDRESS_STATUS, status);
+    reg_write(ADDRESS_STATUS, 32'h0);
+    reg_check(ADDRESS_STATUS, status, STATUS_STICKY, "STATUS after writing 0");
+    expected = status & STATUS_STICKY;
+    foreach (STICKY_BITS[i]) begin
+      reg_write(ADDRESS_STATUS, STICKY_BITS[i]);
+      expected = expected & ~STICKY_BITS[i];
+      reg_check(ADDRESS_STATUS, expected, STATUS_STICKY | STATUS_SWEEP_BUSY,
+                $sformatf("STATUS after writing %h", STICKY_BITS[i]));
+    end
+  endtask
+
+  // The log pointers agree with the reports seen, the matcher has drained
+  // the log, and the last entries read back as they left on m_axis.
+  task automatic check_burst_log();
+    logic [31:0] overflows;
+    logic [31:0] pointers;
+    logic [31:0] busy;
+    logic [31:0] taken;
+    logic [63:0] entry;
+    int logged;
+    int first;
+
+    wait_edge(samples_end_edge() + 6000);
+    reg_read(ADDRESS_LOG_OVERFLOWS, overflows);
+    reg_read(ADDRESS_LOG_POINTERS, pointers);
+    logged = seen_reports.size() - int'(overflows);
+    if (pointers[10:0] != 11'(logged)) begin
+      error($sformatf("log write pointer %0d after %0d reports and %0d overflows",
+                      pointers[10:0], seen_reports.size(), overflows));
+    end
+    if (pointers[26:16] != pointers[10:0]) begin
+      error($sformatf("log read pointer %0d has not reached the write pointer %0d",
+                      pointers[26:16], pointers[10:0]));
+    end
+    perf_capture(busy, taken);
+    if (taken[10:0] != pointers[26:16]) begin
+      error($sformatf("PERF_TAKEN %0d disagrees with the log read pointer %0d", taken,
+                      pointers[26:16]));
+    end
+    if (overflows != 0) begin
+      $display("note: %0d reports were not logged, so the log entries are not read back",
+               overflows);
+      return;
+    end
+    first = (seen_reports.size() > 64) ? seen_reports.size() - 64 : 0;
+    for (int j = first; j < seen_reports.size(); j++) begin
+      read_wide(LOG_WINDOW + 16'(2 * (j % 1024)), j % 2 == 1, entry);
+      if (entry !== seen_reports[j]) begin
+        error($sformatf("log entry %0d reads %h, report %0d was %h", j % 1024, entry, j,
+                        seen_reports[j]));
+      end
+    end
+  endtask
+
+  // Only a reported bin can hop, so the words of every reported bin and of
+  // every sixteenth other bin are read. The others must be clear, and the
+  // set bits inside the channel add up to the confirmer's count.
+  task automatic check_visit_history();
+    logic [31:0] channel;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [63:0] word;
+    int in_channel;
+    reg_read(ADDRESS_CHANNEL, channel);
+    reg_read(ADDRESS_CONFIRM_COUNT, count_before);
+    in_channel = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!seen_bins[bin] && bin % 16 != 5) continue;
+      read_wide(HISTORY_WINDOW + 16'(2 * bin), bin % 2 == 1, word);
+      if (word != 0 && !seen_bins[bin]) begin
+        error($sformatf("visit history of bin %0d is %h but the bin was never reported", bin,
+                        word));
+      end
+      if (bin >= channel[9:0] && bin <= channel[25:16]) in_channel += $countones(word);
+    end
+    reg_read(ADDRESS_CONFIRM_COUNT, count_after);
+    if (count_after != count_before) begin
+      error($sformatf("CONFIRM_COUNT moved from %0d to %0d during the replay", count_before,
+                      count_after));
+    end else if (in_channel != int'(count_after)) begin
+      error($sformatf("%0d visit bits set inside the channel, CONFIRM_COUNT is %0d", in_channel,
+                      count_after));
+    end
+  endtask
+
+  // The case holds still for 16 frames of replay, and no longer
+  task automatic check_replay_length();
+    longint used;
+    used = clk_edge - samples_end_edge();
+    $display("checks after samples.mem took %0d cycles of replay", used);
+    if (used > 16 * FRAME_LENGTH) begin
+      error($sformatf("the checks ran %0d cycles into the replay, past the 16 frames a case covers",
+                      used));
+    end
+  endtask
+
+  // A settings write while running is refused; after run is cleared it is
+  // taken, and setting run again clears the confirmer's count.
+  task automatic change_channel();
+    logic [31:0] channel;
+    logic [31:0] changed;
+    reg_read(ADDRESS_CHANNEL, channel);
+    changed = (channel ^ 32'h0155_0155) & 32'h03FF_03FF;
+    reg_write(ADDRESS_STATUS, STATUS_CONFIG_ERROR);
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_CONFIG_ERROR, "config_error cleared");
+    reg_write(ADDRESS_CHANNEL, changed);
+    reg_check(ADDRESS_CHANNEL, channel, '1, "CHANNEL written while running");
+    reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+              "config_error after a CHANNEL write while running");
+    set_run(1'b0);
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after clearing run");
+    reg_write(ADDRESS_CHANNEL, changed);
+    reg_check(ADDRESS_CHANNEL, changed, '1, "CHANNEL written while stopped");
+    set_run(1'b1);
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after run is set again");
+  endtask
+
+  task automatic run_case(input string name);
+    string folder;
+    real limit_ns;
+    folder = {case_root, "/", name};
+    read_case(folder);
+    if (error_count > 0) fatal($sformatf("case %s cannot be read", name));
+
+    limit_ns = 6.0 * (real'(prelude_words.size() + sample_words.size()) + 40000.0) * clk_period_ns
+               + 40.0 * (3072.0 + 2500.0) * reg_period_ns + 200000.0;
+    start_watchdog(limit_ns);
+    start_clocks();
+    power_on_reset();
+
+    load_tables(folder);
+    check_tables();
+    apply_config();
+
+    if (prelude_words.size() > 0) begin
+      stream_line = 0;
+      stream_mode = STREAM_PRELUDE;
+      while (!prelude_done) @(posedge clk);
+    end
+    stream_mode = STREAM_IDLE;
+
+    set_run(1'b1);
+    wait_clk(20);
+    case_running = 1'b1;
+    stream_line = 0;
+    stream_mode = STREAM_SAMPLES;
+    while (!samples_started) @(posedge clk);
+    run_perf_points();
+    wait_edge(samples_end_edge());
+    $display("samples.mem played: %0d samples, %0d reports, %0d confirmations",
+             sample_words.size(), seen_reports.size(), confirmations_seen);
+
+    run_final_checks();
+    if (expected_reports.size() > 0) begin
+      error($sformatf("%0d expected reports never came, the first %h of frame %0d position %0d",
+                      expected_reports.size(), expected_reports[0].bits,
+                      expected_reports[0].frame, expected_reports[0].position));
+    end
+    check_status_clear();
+    if (name == "confirmer") check_visit_history();
+    check_burst_log();
+
+    if (name == "workload") begin
+      if (reports_matched < 2) begin
+        error("fewer than two workload reports matched, so its figures are missing");
+      end else begin
+        $display("FIGURE bin_interval_cycles %0.2f", bin_interval_max);
+        $display("FIGURE latency_cycles %0d", latency_max);
+        $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+      end
+      if (perf_points.size() != 2) begin
+        error($sformatf("the workload has %0d perf captures, two are needed", perf_points.size()));
+      end
+    end
+    check_replay_length();
+    if (name == "confirmer") change_channel();
+    finish_run();
+  endtask
+
+  // Registers
+
+  function automatic logic [63:0] window_pattern(input int memory, input int word);
+    return {16'hC0DE ^ 16'(memory * 4099), 16'(word * 613 + 7), 16'(memory * 256 + word),
+            16'hA5A5 ^ 16'(word)};
+  endfunction
+
+  function automatic logic [15:0] window_address(input int memory, input int word);
+    if (memory < 4) return COEFFICIENT_WINDOW + 16'(2 * (256 * memory + word));
+    return TWIDDLE_WINDOW + 16'(2 * (256 * (memory - 4) + word));
+  endfunction
+
+  // Words whose addresses differ in one bit, so a lost or swapped address
+  // bit shows as a wrong word.
+  function automatic int probe_word(input int index);
+    return (index == 0) ? 0 : (index == 9) ? 255 : (1 << (index - 1));
+  endfunction
+
+  function automatic logic [63:0] window_expected(input int memory, input int word,
+                                                   input bit from_tables);
+    if (!from_tables) return window_pattern(memory, word);
+    if (memory < 4) return coefficient_table[256 * memory + word];
+    return twiddle_table[256 * (memory - 4) + word];
+  endfunction
+
+  task automatic check_windows(input bit from_tables, input string what);
+    logic [63:0] word;
+    logic [63:0] expected;
+    for (int memory = 0; memory < 6; memory++) begin
+      for (int index = 0; index < 10; index++) begin
+        read_wide(window_address(memory, probe_word(index)), index % 2 == 1, word);
+        expected = window_expected(memory, probe_word(index), from_tables);
+        if (word !== expected) begin
+          error($sformatf("%s: window memory %0d word %0d reads %h, expected %h", what, memory,
+                          probe_word(index), word, expected));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_settings(input logic [31:0] expected[SETTING_COUNT], input string what);
+    foreach (SETTING_ADDRESS[i]) reg_check(SETTING_ADDRESS[i], expected[i], '1, what);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] expected[SETTING_COUNT];
+    logic [31:0] frame_before;
+    logic [31:0] frame_after;
+    logic [31:0] gaps_before;
+    logic [63:0] word;
+    logic [127:0] state;
+    logic [127:0] state_again;
+    logic [15:0] unmapped[$];
+    int changed_bins;
+    bit back_to_back;
+
+    start_watchdog(2.0e6);
+    start_clocks();
+    stream_mode = STREAM_NOISE;
+    power_on_reset();
+
+    // Reset values
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL reset value");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS reset value");
+    foreach (SETTING_ADDRESS[i]) reg_check(SETTING_ADDRESS[i], SETTING_RESET[i], '1, "reset value");
+    foreach (READ_ONLY_ADDRESS[i]) reg_check(READ_ONLY_ADDRESS[i], READ_ONLY_RESET[i], '1,
+                                            "reset value");
+
+    // Read-only registers ignore writes
+    foreach (READ_ONLY_ADDRESS[i]) begin
+      reg_write(READ_ONLY_ADDRESS[i], 32'hFFFF_FFFF);
+      reg_check(READ_ONLY_ADDRESS[i], READ_ONLY_RESET[i], '1, "read-only after writing ones");
+      reg_write(READ_ONLY_ADDRESS[i], 32'h5A5A_A5A5);
+      reg_check(READ_ONLY_ADDRESS[i], READ_ONLY_RESET[i], '1, "read-only after writing a pattern");
+    end
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after writing ones");
+    reg_write(ADDRESS_PERF_CAPTURE, 32'hFFFF_FFFF);
+    reg_check(ADDRESS_PERF_BUSY, 32'h0, '1, "PERF_BUSY captured while stopped");
+    reg_check(ADDRESS_PERF_TAKEN, 32'h0, '1, "PERF_TAKEN captured while stopped");
+
+    // Settings hold exactly their fields
+    foreach (SETTING_ADDRESS[i]) begin
+      reg_write(SETTING_ADDRESS[i], 32'hFFFF_FFFF);
+      reg_check(SETTING_ADDRESS[i], SETTING_MASK[i], '1, "setting after writing ones");
+      reg_write(SETTING_ADDRESS[i], 32'h0);
+      reg_check(SETTING_ADDRESS[i], 32'h0, '1, "setting after writing zero");
+      data = $urandom;
+      reg_write(SETTING_ADDRESS[i], data);
+      reg_check(SETTING_ADDRESS[i], data & SETTING_MASK[i], '1, "setting after writing a pattern");
+    end
+    foreach (SETTING_ADDRESS[i]) begin
+      expected[i] = (32'h3C96_5AA5 ^ 32'(i * 32'h0101_0101)) & SETTING_MASK[i];
+      reg_write(SETTING_ADDRESS[i], expected[i]);
+    end
+    check_settings(expected, "settings pattern");
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after writing all but run");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after stopped writes");
+
+    // Coefficient and twiddle windows while stopped
+    for (int memory = 0; memory < 6; memory++) begin
+      for (int index = 0; index < 10; index++) begin
+        write_wide(window_address(memory, probe_word(index)), window_pattern(memory, probe_word(index)));
+      end
+    end
+    check_windows(1'b0, "stopped");
+    word = window_pattern(2, 77);
+    write_wide(window_address(2, 77), word);
+    reg_write(window_address(2, 77), 32'h1234_5678);
+    read_wide(window_address(2, 77), 1'b0, word);
+    if (word !== window_pattern(2, 77)) begin
+      error($sformatf("a lone low-half write changed coefficient word: %h", word));
+    end
+    reg_write(window_address(2, 77), 32'h8765_4321);
+    reg_write(window_address(2, 77) + 16'd1, 32'h0FED_CBA9);
+    read_wide(window_address(2, 77), 1'b1, word);
+    if (word !== 64'h0FED_CBA9_8765_4321) begin
+      error($sformatf("coefficient word after a second low half reads %h", word));
+    end
+
+    // Unmapped addresses read 0 and ignore writes
+    unmapped = '{16'h000A, 16'h000F, 16'h001B, 16'h001F, 16'h0020, 16'h0103, 16'h0401,
+                 16'h0FFF, 16'h1C00, 16'h1C02, 16'h1FFF, 16'h3000, 16'h3FFF, 16'h4800,
+                 16'h4FFF, 16'h5800, 16'h6000, 16'h8001, 16'h8003, 16'h9000, 16'hC000,
+                 16'hFFFF};
+    foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address");
+    foreach (unmapped[i]) reg_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) reg_check(unmapped[i], 32'h0, '1, "unmapped address after a write");
+    check_settings(expected, "settings after unmapped writes");
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after unmapped writes");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after unmapped writes");
+    check_windows(1'b0, "after unmapped writes");
+
+    // Back to back, reg_req held high throughout
+    back_to_back = 1'b1;
+    fork
+      begin
+        while (reg_req !== 1'b1) @(posedge reg_clk);
+        while (back_to_back) begin
+          @(posedge reg_clk);
+          if (back_to_back && !reg_req) error("reg_req fell inside the back-to-back sequence");
+        end
+      end
+      begin
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [31:0] third;
+        logic [31:0] fourth;
+        reg_write(ADDRESS_CHANNEL, 32'h0123_0045);
+        reg_read(ADDRESS_CHANNEL, first);
+        reg_write(ADDRESS_CHANNEL, 32'h0321_0054);
+        reg_read(ADDRESS_ID, second);
+        reg_read(ADDRESS_CHANNEL, third);
+        reg_write(window_address(5, 200), 32'hCAFE_F00D);
+        reg_write(window_address(5, 200) + 16'd1, 32'hBEEF_0001);
+        reg_read(window_address(5, 200) + 16'd1, fourth);
+        back_to_back = 1'b0;
+        if (first !== 32'h0123_0045) error($sformatf("back to back: CHANNEL read %h", first));
+        if (second !== BLOCK_ID) error($sformatf("back to back: ID read %h", second));
+        if (third !== 32'h0321_0054) error($sformatf("back to back: CHANNEL read %h", third));
+        if (fourth !== 32'hBEEF_0001) error($sformatf("back to back: twiddle read %h", fourth));
+      end
+    join
+    reg_write(ADDRESS_CHANNEL, expected[4]);
+
+    // Tables and reset settings for the running part, so that the detector
+    // seeds and trains its floors from frame 3 on
+    foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], SETTING_RESET[i]);
+    load_tables("");
+    check_tables();
+
+    // Start: sweep busy, then zeroed state and history
+    set_run(1'b1);
+    reg_check(ADDRESS_STATUS, STATUS_SWEEP_BUSY, STATUS_SWEEP_BUSY, "sweep_busy after the start");
+    wait_clk(300);
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_SWEEP_BUSY, "sweep_busy after 300 cycles");
+    reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL while running");
+    for (int i = 0; i < 5; i++) begin
+      int bin;
+      bin = (i == 0) ? 0 : (i == 1) ? 1 : (i == 2) ? 513 : (i == 3) ? 700 : 1023;
+      read_state(bin, state);
+      if (state !== 128'h0) error($sformatf("per-bin state of bin %0d after the sweep: %h", bin, state));
+      read_wide(HISTORY_WINDOW + 16'(2 * bin), i % 2 == 1, word);
+      if (word !== 64'h0) error($sformatf("visit history of bin %0d after the sweep: %h", bin, word));
+    end
+
+    // Settings and windows are locked while running
+    foreach (SETTING_ADDRESS[i]) begin
+      reg_write(SETTING_ADDRESS[i], ~SETTING_RESET[i]);
+      reg_check(SETTING_ADDRESS[i], SETTING_RESET[i], '1, "setting written while running");
+      reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+                "config_error after a settings write while running");
+      reg_write(ADDRESS_STATUS, 32'h0);
+      reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+                "config_error after writing 0 to STATUS");
+      reg_write(ADDRESS_STATUS, STATUS_CONFIRMED | STATUS_LOG_OVERFLOWED | STATUS_SWEEP_BUSY);
+      reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+                "config_error after clearing the other bits");
+      reg_write(ADDRESS_STATUS, STATUS_CONFIG_ERROR);
+      reg_check(ADDRESS_STATUS, 32'h0, STATUS_CONFIG_ERROR, "config_error after its clear");
+    end
+    for (int memory = 0; memory < 6; memory++) begin
+      read_wide(window_address(memory, 255), memory % 2 == 1, word);
+      if (word !== 64'h0) error($sformatf("window memory %0d reads %h while running", memory, word));
+      write_wide(window_address(memory, 255), ~window_pattern(memory, 255));
+      reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+                "config_error after a window write while running");
+      reg_write(ADDRESS_STATUS, STATUS_CONFIG_ERROR);
+    end
+
+    // Snapshots of the per-bin state while the detector updates it
+    do begin
+      wait_clk(256);
+      reg_read(ADDRESS_FRAME, data);
+    end while (data < 5);
+    changed_bins = 0;
+    for (int i = 0; i < 4; i++) begin
+      int bin;
+      logic [31:0] part;
+      bin = 97 + 300 * i;
+      read_state(bin, state);
+      wait_clk(FRAME_LENGTH + 64);
+      for (int k = 3; k > 0; k--) begin
+        reg_read(STATE_WINDOW + 16'(4 * bin + k), part);
+        if (part !== state[32 * k +: 32]) begin
+          error($sformatf("bin %0d part %0d reads %h a frame later, the snapshot held %h", bin,
+                          k, part, state[32 * k +: 32]));
+        end
+      end
+      read_state(bin, state_again);
+      if (state_again[127:108] !== 20'h0) error($sformatf("bin %0d state has unused bits set: %h", bin, state_again));
+      if (state_again !== state) changed_bins++;
+    end
+    if (changed_bins == 0) begin
+      error("no per-bin state changed over a frame, so the snapshot was not exercised");
+    end
+
+    // A part of a word not in the snapshot is read afresh
+    for (int i = 0; i < 4; i++) begin
+      int bin;
+      int other;
+      logic [31:0] part;
+      logic [31:0] other_part;
+      bin = 40 + 250 * i;
+      other = bin + 1;
+      read_state(bin, state);
+      reg_read(STATE_WINDOW + 16'(4 * other), other_part);
+      reg_read(STATE_WINDOW + 16'(4 * bin + 2), part);
+      read_state(bin, state_again);
+      if (part !== state[95:64] && part !== state_again[95:64]) begin
+        error($sformatf("bin %0d part 2 read after another bin gives %h, the word holds %h", bin,
+                        part, state_again[95:64]));
+      end
+      reg_read(STATE_WINDOW + 16'(4 * other + 3), other_part);
+      reg_read(STATE_WINDOW + 16'(4 * bin + 1), part);
+      reg_read(STATE_WINDOW + 16'(4 * bin), data);
+      read_state(bin, state);
+      if (part !== state_again[63:32] && part !== state[63:32]) begin
+        error($sformatf("bin %0d part 1 read out of order gives %h, the word holds %h", bin, part,
+                        state[63:32]));
+      end
+    end
+
+    // Log and visit history parts in either order agree with each other
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] first;
+      logic [63:0] second;
+      read_wide(LOG_WINDOW + 16'(2 * (1 + 341 * i)), 1'b0, first);
+      read_wide(LOG_WINDOW + 16'(2 * (1 + 341 * i)), 1'b1, second);
+      if (first !== second) error($sformatf("log entry %0d reads %h, then %h", 1 + 341 * i, first, second));
+      read_wide(HISTORY_WINDOW + 16'(2 * (3 + 300 * i)), 1'b1, first);
+      read_wide(HISTORY_WINDOW + 16'(2 * (3 + 300 * i)), 1'b0, second);
+      if (first !== second) error($sformatf("visit history of bin %0d reads %h, then %h", 3 + 300 * i, first, second));
+    end
+
+    // Counting frames and gaps; run written again changes nothing
+    reg_read(ADDRESS_FRAME, frame_before);
+    if (frame_before < 4 || frame_before > 20) begin
+      error($sformatf("FRAME reads %0d some 8 frames after the start", frame_before));
+    end
+    reg_read(ADDRESS_GAP_COUNT, gaps_before);
+    noise_gap_cycles = 37;
+    wait_clk(100);
+    reg_check(ADDRESS_GAP_COUNT, gaps_before + 37, '1, "GAP_COUNT after 37 gaps");
+    set_run(1'b1);
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_SWEEP_BUSY, "sweep_busy after run is written again");
+    reg_read(ADDRESS_FRAME, frame_after);
+    if (frame_after < frame_before) error("FRAME went back after run was written again");
+    reg_check(ADDRESS_GAP_COUNT, gaps_before + 37, '1, "GAP_COUNT after run is written again");
+
+    // Clearing run stops the input side; setting it again starts clean
+    set_run(1'b0);
+    reg_read(ADDRESS_FRAME, frame_before);
+    reg_read(ADDRESS_GAP_COUNT, gaps_before);
+    noise_gap_cycles = 50;
+    wait_clk(2 * FRAME_LENGTH + 100);
+    reg_check(ADDRESS_FRAME, frame_before, '1, "FRAME while stopped");
+    reg_check(ADDRESS_GAP_COUNT, gaps_before, '1, "GAP_COUNT while stopped");
+    check_windows(1'b1, "after running");
+    set_run(1'b1);
+    reg_check(ADDRESS_GAP_COUNT, 32'h0, '1, "GAP_COUNT after a new start");
+    reg_check(ADDRESS_FRAME, 32'h0, '1, "FRAME after a new start");
+    reg_check(ADDRESS_LOG_OVERFLOWS, 32'h0, '1, "LOG_OVERFLOWS after a new start");
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after a new start");
+    reg_check(ADDRESS_STATUS, STATUS_SWEEP_BUSY, STATUS_SWEEP_BUSY, "sweep_busy after a new start");
+
+    // Reset brings every register back
+    set_run(1'b0);
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after reset");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after reset");
+    foreach (SETTING_ADDRESS[i]) reg_check(SETTING_ADDRESS[i], SETTING_RESET[i], '1, "after reset");
+    foreach (READ_ONLY_ADDRESS[i]) reg_check(READ_ONLY_ADDRESS[i], READ_ONLY_RESET[i], '1,
+                                            "after reset");
+    finish_run();
+  endtask
+
+  // Resets in mid-traffic
+
+  bit run_set;
+  bit settings_written;
+  logic [31:0] settings_pattern[SETTING_COUNT];
+
+  // Time from raising reg_req to the falling edge that shows reg_ack
+  task automatic measure_access(input bit write, output real length_ns);
+    realtime start;
+    int waited;
+    @(negedge reg_clk);
+    start = $realtime;
+    raise_request(write, write ? ADDRESS_CONTROL : ADDRESS_CHANNEL, {31'b0, run_set});
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACCESS_TIMEOUT) fatal("no reg_ack while measuring an access");
+    end while (reg_ack !== 1'b1);
+    release_after_ack();
+    acks_taken++;
+    access_count++;
+    length_ns = $realtime - start;
+  endtask
+
+  // One reset in the middle of one access. The access is a write of CONTROL
+  // or a read of CHANNEL. The write sets run at a core reset and clears it at
+  // a port reset, so the run bit afterwards shows whether the write was
+  // performed after the reset. The read returns CHANNEL's reset value only
+  // if it was served after a core reset. With drop set, the requester lowers
+  // reg_req when the reset comes and starts the access again in the first
+  // reg_clk cycle after the reset ends.
+  task automatic reset_trial(input int kind, input bit parity, input bit write,
+                             input bit drop, input real offset_ns);
+    bit core_domain;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic [31:0] channel_before;
+    logic [31:0] channel_after;
+    bit acknowledged;
+    bit served_before;
+    bit reset_started;
+    bit expect_run;
+    longint ack_edge;
+    int waited;
+
+    core_domain = kind != RESET_PORT;
+    context_text = "";
+
+    // Known settings, run set, and an even or odd number of accesses since
+    // the last reset
+    if (!settings_written) begin
+      if (run_set) reg_write(ADDRESS_CONTROL, 32'h0);
+      foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], settings_pattern[i]);
+      settings_written = 1'b1;
+      run_set = 1'b0;
+    end
+    if (!run_set) set_run(1'b1);
+    run_set = 1'b1;
+    if ((access_count % 2) != int'(parity)) reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID");
+    context_text = $sformatf("%s %s after %0d accesses, reset %0.3f ns in: ",
+                             drop ? string'("dropped") : string'("held"),
+                             write ? string'("write") : string'("read"), access_count, offset_ns);
+
+    address = write ? ADDRESS_CONTROL : ADDRESS_CHANNEL;
+    wdata = write ? {31'b0, core_domain} : 32'($urandom);
+    channel_before = settings_pattern[4];
+    channel_after = core_domain ? RESET_CHANNEL : settings_pattern[4];
+    acknowledged = 1'b0;
+    served_before = 1'b0;
+    reset_started = 1'b0;
+    rdata = 32'h0;
+
+    @(negedge reg_clk);
+    fork
+      begin
+        #(offset_ns * 1ns);
+        reset_started = 1'b1;
+        pulse_resets(kind != RESET_PORT, kind != RESET_CORE, RESET_NS);
+      end
+      begin
+        raise_request(write, address, wdata);
+        waited = 0;
+        forever begin
+          @(negedge reg_clk);
+          waited++;
+          if (reg_ack === 1'b1) begin
+            acknowledged = 1'b1;
+            ack_edge = reg_edge + 1;
+            served_before = !reset_started || ack_edge <= reset_fall_edge + 4;
+            rdata = reg_rdata;
+            release_after_ack();
+            acks_taken++;
+            access_count++;
+            break;
+          end
+          if (drop && resets_low) begin
+            reg_req = 1'b0;
+            break;
+          end
+          if (waited > ACCESS_TIMEOUT) fatal({context_text, "no reg_ack for the held access"});
+        end
+      end
+    join
+
+    if (acknowledged && !write) begin
+      if (rdata !== (served_before ? channel_before : channel_after)) begin
+        error($sformatf("CHANNEL read %s the reset returned %h, expected %h",
+                        served_before ? string'("before") : string'("after"), rdata,
+                        served_before ? channel_before : channel_after));
+      end
+    end
+    if (drop) begin
+      reg_access(write, address, wdata, rdata);
+      if (!write && rdata !== channel_after) begin
+        error($sformatf("CHANNEL read after the reset returned %h, expected %h", rdata,
+                        channel_after));
+      end
+    end
+
+    if (!write) expect_run = !core_domain;
+    else if (!core_domain) expect_run = 1'b0;
+    else expect_run = drop || (acknowledged && !served_before);
+    reg_check(ADDRESS_CONTROL, {31'b0, expect_run}, '1, "run after the reset");
+    run_set = expect_run;
+    foreach (SETTING_ADDRESS[i]) begin
+      reg_check(SETTING_ADDRESS[i], core_domain ? SETTING_RESET[i] : settings_pattern[i], '1,
+                core_domain ? string'("setting after rst_n") : string'("setting after reg_rst_n"));
+    end
+    if (core_domain) settings_written = 1'b0;
+    check_ack_balance();
+    acks_seen = 0;
+    acks_taken = 0;
+    acks_dropped = 0;
+    context_text = "";
+  endtask
+
+  task automatic run_resets(input int kind);
+    real write_ns;
+    real read_ns;
+    real span_ns;
+    int steps;
+    int trials;
+
+    foreach (settings_pattern[i]) begin
+      settings_pattern[i] = (32'h6B5D_3A29 ^ 32'(i * 32'h1357_9BDF)) & SETTING_MASK[i];
+      if (settings_pattern[i] == SETTING_RESET[i]) settings_pattern[i] ^= 32'h1;
+    end
+
+    start_watchdog(1.0e6);
+    start_clocks();
+    stream_mode = STREAM_NOISE;
+    power_on_reset();
+    reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID after power-on reset");
+
+    // The sweep covers the whole access and a reg_clk cycle past its ack
+    measure_access(1'b1, write_ns);
+    measure_access(1'b0, read_ns);
+    span_ns = ((write_ns > read_ns) ? write_ns : read_ns) + reg_period_ns;
+    steps = int'(span_ns / clk_period_ns + 0.5);
+    $display("an access takes %0.3f ns to write and %0.3f ns to read; %0d reset times per access",
+             write_ns, read_ns, steps);
+
+    trials = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int drop = 0; drop < 2; drop++) begin
+          for (int step = 0; step < steps; step++) begin
+            reset_trial(kind, parity[0], write[0], drop[0], step * clk_period_ns);
+            trials++;
+          end
+        end
+      end
+    end
+    $display("%0d resets applied", trials);
+    finish_run();
+  endtask
+
+  // Main
+
+  initial begin
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    s_axis_tdata = 16'h0;
+    s_axis_tuser = 1'b0;
+    s_axis_tvalid = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 16'h0;
+    reg_wdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+
+    error_count = 0;
+    context_text = "";
+    release_request = 1'b0;
+    release_time = 0.0;
+    clk_edge = 0;
+    watch_edge = 0;
+    reg_edge = 0;
+    stream_mode = STREAM_IDLE;
+    stream_line = 0;
+    prelude_done = 1'b0;
+    samples_started = 1'b0;
+    first_sample_edge = 0;
+    noise_gap_cycles = 0;
+    outputs_watched = 1'b0;
+    outputs_quiet = 1'b1;
+    case_running = 1'b0;
+    previous_tvalid = 1'b0;
+    previous_confirmed = 1'b0;
+    confirmations_seen = 0;
+    reports_matched = 0;
+    latency_min = 0;
+    latency_max = 0;
+    bin_interval_max = 0.0;
+    previous_report_edge = 0;
+    previous_report_bin = 0;
+    foreach (seen_bins[i]) seen_bins[i] = 1'b0;
+    port_watched = 1'b0;
+    previous_ack = 1'b0;
+    acks_seen = 0;
+    acks_taken = 0;
+    acks_dropped = 0;
+    access_count = 0;
+    resets_low = 1'b0;
+    reset_seen = 1'b0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    run_set = 1'b0;
+    settings_written = 1'b0;
+
+    trace_accesses = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.694;
+    if (test_name == "workload" || test_name.substr(0, 5) == "reset_") reg_period_ns = 4.0;
+    else reg_period_ns = 1.0;
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    $display("run %s: clk %0.3f ns, reg_clk %0.3f ns", test_name, clk_period_ns, reg_period_ns);
+
+    case (test_name)
+      "workload", "tones", "blanking", "overflow", "confirmer", "startup": run_case(test_name);
+      "registers": run_registers();
+      "reset_core": run_resets(RESET_CORE);
+      "reset_port": run_resets(RESET_PORT);
+      "reset_both": run_resets(RESET_BOTH);
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
