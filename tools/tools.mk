@@ -1,6 +1,6 @@
 # Tool commands and fixed options; the Makefile includes this file
 
-THREADS ?= 6
+THREADS ?= 8
 
 # Synthesis: gatesyn runs tools/synth.tcl, which reads the SYNTH_* variables
 SYNTH_TOOL := gatesyn
@@ -16,6 +16,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # Simulation
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
+SIM_FOUR_STATE_OPTIONS := --seed 1 --threads 2 --build-threads 2
 
 # Equivalence
 EQUIV_TOOL := eqcheck
