@@ -11,6 +11,7 @@ TOP := dfs
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+LAYOUT_DIR := $(BUILD)/layout
 
 # Sources: those of design.json in its order, then any other rtl/*.sv;
 # without design.json the package comes first
@@ -25,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan scan place picture check-floorplan check-placed ci bench early clean-flow FORCE
+.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -58,7 +59,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # ---------------------------------------------------------------- layout
 # Each stage is one script; it reads the checkpoint of the stage before and
 # writes its own (ODB and DEF) under $(FLOW_DIR).
-export FLOW_DIR SYNTH_DIR TOP FLOW_SDC
+export FLOW_DIR SYNTH_DIR LAYOUT_DIR TOP FLOW_SDC
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -84,9 +85,50 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
 	  || { tail -20 $(FLOW_DIR)/timing.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/place_timing.rpt
 
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_place.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl flow/cts.tcl,)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@head -8 $(FLOW_DIR)/reports/cts.rpt
+
+$(FLOW_DIR)/cts_repair.sum: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_cts.def $(SDC_FILES) $(FLOW_COMMON) flow/cts_repair.tcl,)
+$(FLOW_DIR)/5_cts_repair.odb: $(FLOW_DIR)/cts_repair.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/cts_repair.log flow/cts_repair.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/cts_repair.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/cts_repair.rpt
+
+$(FLOW_DIR)/global_route.sum: $(FLOW_DIR)/5_cts_repair.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_cts_repair.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl flow/global_route.tcl,)
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/global_route.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/global_route.rpt
+
+# The routed and filled database is the layout's: final.odb and final.def
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/6_global_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_global_route.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl flow/route.tcl flow/final_report.tcl,$(LAYOUT_DIR))
+$(LAYOUT_DIR)/final.odb: $(FLOW_DIR)/route.sum
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	$(LAYOUT_RUN) -log $(FLOW_DIR)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/final.rpt
+
+# The cells' layouts are merged into the routed DEF by KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$(LAYOUT_DIR)/final.def -rd layout_gds=$@ \
+	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/gds.log
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+layout: flow gds
 
 # ---------------------------------------------------------------- checks
 # The plan is checked on the netlist before the outline is frozen
@@ -120,12 +162,30 @@ bench:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
+# Mutants need the bench only, so CI runs them beside it
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+check-routed: route
+	python3 flow/check_routed.py $(FLOW_DIR) signoff/pending
+
+four-state:
+	sh tb/run_four_state.sh
+
+# The whole sign-off on the routed layout, with the project's own checks
+SIGNOFF_JOBS ?= 4
+signoff: layout four-state check-routed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-CI_STEPS := model bench synth check-floorplan place check-placed early
+CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed
 CI_model := python3 model/check_model.py
-CI_bench := $(MAKE) --no-print-directory bench
+CI_four-state := $(MAKE) --no-print-directory four-state
+CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
+CI_route := $(MAKE) --no-print-directory route
+CI_check-routed := $(MAKE) --no-print-directory check-routed
 CI_synth := $(MAKE) --no-print-directory synth
 CI_check-floorplan := $(MAKE) --no-print-directory check-floorplan
 CI_place := $(MAKE) --no-print-directory place
@@ -151,6 +211,6 @@ ci:
 
 # ----------------------------------------------------------------
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sum $(FLOW_DIR)/plan.ok
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.sum $(FLOW_DIR)/plan.ok $(LAYOUT_DIR)
 
 FORCE:

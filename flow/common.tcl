@@ -14,13 +14,22 @@ proc read_kit {{with_lef 1}} {
     foreach lib $slow_libs { read_liberty $lib }
 }
 
+# Slow and fast corners, for the stages from the clock tree on
+proc read_corners {} {
+    global slow_libs fast_libs
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
+
 # Wire values, with M8 and M9 (supply only) given a resistance, which the
 # platform leaves out
 proc set_wires {} {
-    global platform m8_resistance m9_resistance
+    global platform m8_resistance m9_resistance clock_wire_layer
     source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance $m8_resistance
     set_layer_rc -layer M9 -resistance $m9_resistance
+    set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc read_constraints {} {
@@ -35,6 +44,23 @@ proc open_stage {name {sdc ""}} {
     read_kit 0
     set_wires
     if {$sdc ne ""} { set flow_sdc $sdc }
+    read_constraints
+}
+
+# A stage behind the clock tree: both corners, propagated clocks, and port
+# budgets counted from the tree's mean arrival. The constraints are read
+# twice, since the register nearest the mean can only be found once the
+# wires are estimated.
+proc open_tree_stage {name {sdc ""} {parasitics placement}} {
+    global flow_dir flow_sdc
+    read_db $flow_dir/$name.odb
+    read_corners
+    set_wires
+    if {$sdc ne ""} { set flow_sdc $sdc }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -$parasitics
+    set ::clock_tree_built 1
     read_constraints
 }
 
@@ -66,6 +92,24 @@ proc um {dbu} {
 
 proc dbu {um} {
     expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Setup at the slow corner and hold at the fast one, into a stage's summary
+proc timing_summary {file title} {
+    set out [open $file a]
+    puts $out $title
+    puts $out [format "  setup WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+    puts $out [format "  hold WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]]
+    puts $out [format "  hold WNS %.1f ps (slow)" [worst_slack -min -scene slow]]
+    close $out
+}
+
+proc count_cells {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
 }
 
 proc stage_time {name start} {
@@ -221,7 +265,7 @@ proc snap {value step} {
 }
 
 proc plan_row {pairs side core_lx core_ly core_uy} {
-    global pair_pitch channel macro_halo site_width
+    global pair_pitch channel macro_halo site_width stack_gap
     set places {}
     set keepouts {}
     foreach pair $pairs {
@@ -238,9 +282,9 @@ proc plan_row {pairs side core_lx core_ly core_uy} {
                 set height [um [[$inst getMaster] getHeight]]
                 set y [expr {$side eq "south" ? $core_ly + $offset : $core_uy - $offset - $height}]
                 lappend places [list $inst $column_x $y $orient]
-                set offset [expr {$offset + $height}]
+                set offset [expr {$offset + $height + $stack_gap}]
             }
-            set reach [expr {max($reach, $offset)}]
+            set reach [expr {max($reach, $offset - $stack_gap)}]
         }
         set box_lx [expr {$west_x - $macro_halo}]
         set box_ux [expr {$east_x + $width + $macro_halo}]

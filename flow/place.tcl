@@ -7,6 +7,22 @@ set start [clock milliseconds]
 
 open_stage 2_scan
 
+# Capture fence
+lassign $capture_fence pattern box
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block capture_fence]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+set group [odb::dbGroup_create $region capture_fence]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "capture fence: $fenced registers"
+
 # Rough placement for the stitch
 global_placement -density $place_density -random_seed $place_seed
 stage_time "place: first global placement" $start
@@ -17,6 +33,9 @@ stage_time "place: scan stitch" $start
 # Timing-driven placement from the stitched netlist
 global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_initial_place
 stage_time "place: timing-driven global placement" $start
+
+# Every port that switches gets a buffer of its own
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

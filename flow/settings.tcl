@@ -1,12 +1,13 @@
 # dfs layout flow: settings, by stage
 
 # Run
-set threads 6
+set threads 8
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "dfs"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/dfs.v"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/dfs_flow.sdc"}]
 set report_dir $flow_dir/reports
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 
 # Kit
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -25,6 +26,9 @@ foreach flavour {RVT LVT SLVT} {
 foreach macro $macro_masters {
     lappend slow_libs $lib_dir/$macro.lib
 }
+# The fakerams have one view, which serves both corners
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set rcx_rules $platform/rcx_patterns.rules
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -66,6 +70,9 @@ set north_pairs {
     {252 {u_burst_log/u_log_bank_2} {u_burst_log/u_log_bank_3}}
 }
 set macro_leaf u_macro
+# Stacked macros stand apart by two rows: abutted, the upper one's first
+# read pin lies within M4 spacing of the lower one's obstruction.
+set stack_gap 0.54
 
 # Floorplan: bands of the central region, for the density plan
 #   Each band is an x range and the share of each unit's cells planned in
@@ -129,7 +136,50 @@ set scan_balance 0.10
 # Placement
 set place_density 0.68
 set place_seed 1
+#   The state banks' read pins lie at the far end of their channels, and
+#   the placer put the 512 capture registers west of the banks, in the
+#   register gap, so that every read net crossed the first bank on M6
+#   alone and global routing overflowed there. A fence keeps them at the
+#   channels' mouths, above the banks, from where their nets rise over the
+#   banks on M5 and M7.
+set capture_fence {u_pulse_detector.g_capture* {148.0 88.0 231.0 124.0}}
 set setup_target -35
+
+# Clock tree
+#   Clock wires are estimated as M5, which is what the tree is routed on
+#   below the trunk; the platform's default is for M2 and M3.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 25
+#   A leaf buffer that stands farther than this from the middle of its
+#   registers is moved there: one that legalization left at the capture
+#   fence's edge, 17 um from its registers, gave them 66 ps of slew once routed.
+set leaf_offset_max 5.0
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set trunk_layers M6-M7
+#   M6 and M7 take only the widths of their width table (0.032, 0.16, ...
+#   um), so the trunk's double width is the next one that the table has;
+#   wider, the spacing table asks 0.072 um, which is over double.
+set trunk_rule {-width {M6:M7 0.16} -spacing {M6:M7 0.072}}
+
+# Repair after the tree
+set tree_setup_margin 10
+set tree_hold_margin 10
+
+# Global route
+#   Capacity on M2 to M5 is cut by a quarter, as in the platform's own flow,
+#   to leave the detailed router room for pin access. M6 and M7 have no cell
+#   pins and carry the nets that cross the fakerams, so they keep more.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
+#   Detailed routing took about 7 ps of hold from the fast corner at global
+#   route, so hold is repaired there with twice that in hand.
+set route_setup_margin 5
+set route_hold_margin 15
+
+# Detailed route and fill
+set fill_cells [lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]
+set fill_cells [concat {*}$fill_cells]
 
 # Trials
 #   A file named by FLOW_SETTINGS is read last and may change any value

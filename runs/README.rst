@@ -7,7 +7,10 @@ wires estimated from the placement (``flow/timing.tcl``). Overflow is global
 placement's final overflow. Area is the placed design area, and cells are
 the synthesized cells. A commit with a ``+`` is that commit with the flow
 files of the run not yet committed on top. A dash marks a figure that the
-run did not reach or did not keep.
+run did not reach or did not keep. Routed runs give setup at SS and hold at
+FF on extracted parasitics in the flow constraints, global routing's
+overflow in gcell edges, the router's violations, the routed design area
+and the cells without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -122,12 +125,21 @@ run did not reach or did not keep.
      - \-
      - 39,008
      - 79,954
+   * - :doc:`first_route`
+     - 92d3d06+
+     - routed, GDS
+     - 9.5
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 39,692
+     - 94,508
 
 The run ``standin`` was made before the window confirmer was written, with
-a stand-in module in its place, and is kept only as the starting point. No
-run has been routed yet, so there is no DRC count. The picture
-``placed.png`` is written by ``flow/picture.tcl`` (``make picture``) from
-the placed DEF of the last run. It shows the macros, their keep-outs and the
+a stand-in module in its place, and is kept only as the starting point.
+The picture ``placed.png`` is written by ``flow/picture.tcl`` (``make
+picture``) from the placed DEF of the last run. It shows the macros, their keep-outs and the
 placement density.
 
 .. toctree::
@@ -141,3 +153,4 @@ placement density.
    spoiled_placement
    placed_timing
    placement_repair
+   first_route

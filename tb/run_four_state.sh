@@ -9,7 +9,7 @@ work=build/bench/four_state
 mkdir -p "$work"
 
 # The simulator's command comes from the tool include
-sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN)\n' | make -s -f - print)
+sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN) $(SIM_FOUR_STATE_OPTIONS)\n' | make -s -f - print)
 if [ -z "$sim_run" ]; then
   echo "four-state check: no simulator command in tools/tools.mk" >&2
   exit 1
@@ -59,7 +59,7 @@ echo $rtl tb/macros/fakeram7_128x64.sv "$work/fakeram_256x64.v" "$work/fakeram_2
   "$work/icg.sv" tb/four_state_tb.sv | tr ' ' '\n' > "$work/files.f"
 
 status=0
-$sim_run -f "$work/files.f" --top four_state_tb --seed 1 --threads 2 --build-threads 2 \
+$sim_run -f "$work/files.f" --top four_state_tb \
   > "$work/sim.log" 2>&1 || status=$?
 tail -n 20 "$work/sim.log"
 if [ "$status" -ne 0 ]; then

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Holds the routed database to the flow's closing targets.
+
+Fails on router violations, global-route overflow and negative setup or hold
+slack, unless signoff/pending lists the miss under the row's key.
+"""
+
+import re
+import sys
+from pathlib import Path
+
+
+def pending_rows(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and ":" not in words[0]:
+            rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+def figure(pattern, text, what):
+    found = re.findall(pattern, text, re.M)
+    if not found:
+        raise SystemExit(f"ERROR no {what} in the routed report")
+    return found[-1]
+
+
+def main():
+    flow_dir = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+    pending = pending_rows(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
+    report = (flow_dir / "reports" / "final.rpt").read_text()
+    route_log = (flow_dir / "global_route.log").read_text()
+
+    setup = float(figure(r"^\s*setup WNS (-?[\d.]+) ps.*\(slow\)", report, "setup slack at the slow corner"))
+    hold = float(figure(r"^\s*hold WNS (-?[\d.]+) ps.*\(fast\)", report, "hold slack at the fast corner"))
+    violations = int(figure(r"^router violations (\d+)$", report, "router violation count"))
+    congestion = figure(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) / +(\d+) / +(\d+)", route_log, "global route congestion")
+    overflow = sum(int(value) for value in congestion)
+
+    checks = [
+        ("routed_setup_slack", setup >= 0, f"setup WNS at SS {setup} ps"),
+        ("routed_hold_slack", hold >= 0, f"hold WNS at FF {hold} ps"),
+        ("routed_drc", violations == 0, f"router violations {violations}"),
+        ("routed_overflow", overflow == 0, f"global route congestion {' / '.join(congestion)}"),
+    ]
+    failed = 0
+    for key, met, text in checks:
+        if met and key in pending:
+            print(f"FAIL {key}: {text}, but signoff/pending still lists it")
+            failed += 1
+        elif met:
+            print(f"PASS {key}: {text}")
+        elif key in pending:
+            print(f"OPEN {key}: {text} (pending: {pending[key]})")
+        else:
+            print(f"FAIL {key}: {text}")
+            failed += 1
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
