@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds the routed database to the flow's closing targets.
 
-Fails on router violations, global-route overflow and negative setup or hold
-slack, unless signoff/pending lists the miss under the row's key.
+Fails on router violations, global-route overflow, negative setup or hold
+slack and clock-pin slew over 60 ps, unless signoff/pending lists the miss
+under the row's key.
 """
 
 import re
@@ -38,7 +39,12 @@ def main():
     congestion = figure(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) / +(\d+) / +(\d+)", route_log, "global route congestion")
     overflow = sum(int(value) for value in congestion)
 
+    slews = [float(value) for value in re.findall(r"clock-pin slew at most ([\d.]+) ps", report)]
+    if not slews:
+        raise SystemExit("ERROR no clock-pin slew in the routed report")
+
     checks = [
+        ("routed_clock_slew", max(slews) <= 60.0, f"worst clock-pin slew {max(slews)} ps over both corners (limit 60 ps at SS)"),
         ("routed_setup_slack", setup >= 0, f"setup WNS at SS {setup} ps"),
         ("routed_hold_slack", hold >= 0, f"hold WNS at FF {hold} ps"),
         ("routed_drc", violations == 0, f"router violations {violations}"),
