@@ -887,6 +887,16 @@ module dfs_tb;
       error($sformatf("PERF_TAKEN %0d disagrees with the log read pointer %0d", taken,
                       pointers[26:16]));
     end
+    if (taken != 32'(logged)) begin
+      error($sformatf("PERF_TAKEN %0d after %0d entries were logged and drained", taken, logged));
+    end
+
+    // A busy stretch of k entries lasts at most 5k + 1 cycles, since its
+    // first take comes within 5 cycles and the rest 5 apart.
+    if (busy < taken || busy > 6 * taken) begin
+      error($sformatf("PERF_BUSY %0d is outside %0d to %0d for %0d entries taken", busy, taken,
+                      6 * taken, taken));
+    end
     if (overflows != 0) begin
       $display("note: %0d reports were not logged, so the log entries are not read back",
                overflows);
@@ -1334,6 +1344,38 @@ module dfs_tb;
     reg_check(ADDRESS_LOG_OVERFLOWS, 32'h0, '1, "LOG_OVERFLOWS after a new start");
     reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after a new start");
     reg_check(ADDRESS_STATUS, STATUS_SWEEP_BUSY, STATUS_SWEEP_BUSY, "sweep_busy after a new start");
+
+    // Test mode alone leaves the settings, and the pins then reset directly
+    set_run(1'b0);
+    foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], expected[i]);
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    wait_reg_clk(4);
+    test_mode = 1'b1;
+    wait_reg_clk(20);
+    test_mode = 1'b0;
+    wait_reg_clk(4);
+    check_settings(expected, "settings after test_mode with the reset pins high");
+    reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL after test_mode with the reset pins high");
+    set_run(1'b0);
+    foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], expected[i]);
+    wait_reg_clk(4);
+    test_mode = 1'b1;
+    wait_reg_clk(4);
+    pulse_resets(1'b1, 1'b1, 3.0 * reg_period_ns);
+    wait_reg_clk(8);
+    test_mode = 1'b0;
+    wait_reg_clk(8);
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after a reset in test mode");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after a reset in test mode");
+    check_settings(SETTING_RESET, "setting after a reset in test mode");
+    reg_write(ADDRESS_CHANNEL, expected[4]);
+    reg_check(ADDRESS_CHANNEL, expected[4], '1, "CHANNEL written after a reset in test mode");
+    set_run(1'b1);
+    reg_check(ADDRESS_STATUS, STATUS_SWEEP_BUSY, STATUS_SWEEP_BUSY,
+              "sweep_busy after a start that follows a reset in test mode");
+    wait_clk(300);
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_SWEEP_BUSY,
+              "sweep_busy 300 cycles after that start");
 
     // Reset brings every register back
     set_run(1'b0);
