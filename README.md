@@ -20,9 +20,11 @@ are recorded in [runs/](runs/README.rst).
 ## Status
 
 The RTL, the reference model and the self-checking testbench are complete at
-full size, and the design is placed on its floorplan. The clock tree,
-routing, GDS and the whole sign-off run are not done yet, so the design is
-not signed off. What is not met yet stands in `signoff/pending`.
+full size, and the design is routed to GDS with no router violation. A whole
+sign-off run has been made on the routed layout; it is not signed off,
+because the static IR drop (7.5%) is over its limit, the mutant score is
+under its bar and a few entries were added after that run. What is not met
+yet stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -34,11 +36,11 @@ not signed off. What is not met yet stands in `signoff/pending`.
 | Synthesized cells | about 80,000 (ceiling 160,000) | 79,954 at SLOTS = 31 | 230e1e1, synthesis |
 | Outline | 2:1 at 62% starting utilization | 351.3 x 176.0 um core, 61.9% | 4fe9e73, `placement_repair` |
 | Setup at SS, placed, ideal clocks | WNS no worse than -35 ps at placement | -22.0 ps | 4fe9e73, `placement_repair` |
-| Clock period | 694 ps at SS with OCV | not yet routed | |
-| Hold at FF | met | not yet routed | |
+| Clock period | 694 ps at SS with OCV | setup slack +16.6 ps at sign-off | 5c8a4f5, sign-off run `full` |
+| Hold at FF | met | +9.5 ps at sign-off | 5c8a4f5, sign-off run `full` |
 | SLVT share | at most 35% of cells | 7.9% of placed cells | 4fe9e73, `placement_repair` |
-| Static IR drop | at most 3% per rail | not yet analysed | |
-| Sign-off | SIGNOFF PASS | not yet run in full | |
+| Static IR drop | at most 3% per rail | 7.45% VDD, 7.25% VSS (missed) | 5c8a4f5, sign-off run `full` |
+| Sign-off | SIGNOFF PASS | not passed | 5c8a4f5, sign-off run `full` |
 
 ## Building and testing
 
