@@ -1,4 +1,4 @@
-# dfs power grid: M1/M2 rails, M5/M6 straps, a coarse M7 set, M8 and M9 for
+# dfs power grid: M1/M2 rails, M5/M6 straps, M7 straps, M8 and M9 for
 # power only with the block's supply pins on M9, and the macros' M4 rails
 # joined to the M5 straps that run over them
 

@@ -22,4 +22,5 @@ save_stage 7_route
 file mkdir $layout_dir
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
 stage_time route $start

@@ -117,9 +117,9 @@ set m9_resistance 8.9e-3
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.544 21.6 2.0}
-set m8_strap {1.6 1.6 43.2 4.0}
-set m9_strap {1.6 1.6 43.2 4.0}
+set m7_strap {0.544 0.544 10.8 2.0}
+set m8_strap {1.6 1.6 10.8 2.0}
+set m9_strap {1.6 1.6 10.8 2.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
