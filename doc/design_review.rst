@@ -31,7 +31,8 @@ A cover marked "open" has no run yet.
        narrow band between the state macros.
      - serious
      - The floorplan places the FFT's flop stages in the wide western bands.
-     - floorplan band-density check at the first placement (open)
+     - ``make check-floorplan`` in CI: every band at most 60% from the
+       synthesized area (west band 57.4%, commit 1e898cd)
    * - O3
      - Clearing an epoch's bit is a read-modify-write of all 1,024 words. At
        one hop per 5 cycles about 100 hops arrive during a 512-cycle clear.
@@ -96,14 +97,15 @@ A cover marked "open" has no run yet.
        flops plus the detector and correlator.
      - serious
      - Same as O2.
-     - floorplan band-density check (open)
+     - same as O2
    * - B2
      - The south macro row needed 345 to 372 um in a 334 um core.
      - serious
      - Macros in mirrored pairs with 7 to 8 um channels; the floorplan script
        checks both row lengths from the LEFs.
-     - floorplan row-length check, seen to fail on a core that is too narrow
-       (open)
+     - floorplan row-length check in CI (north row 0.5 to 293.5 um of a
+       351.3 um core), seen to fail on a core that is too narrow (run
+       ``narrow_core``)
    * - B3
      - A goal on a figure that no run prints.
      - serious
@@ -123,7 +125,8 @@ A cover marked "open" has no run yet.
      - moderate
      - If the first routed database holds more than 105,000 cells, SLOTS
        comes down.
-     - cell count of the first routed run (open)
+     - routed runs ``first_route`` (94,508 cells) and ``power_grid``
+       (95,934), taps and fill aside; SLOTS stays at 31
    * - R1
      - After a 12 dB gain step every bin's noise rises 16 times over a frozen
        floor, so nearly every bin declares a pulse, the floors stay frozen
@@ -170,4 +173,5 @@ A cover marked "open" has no run yet.
      - moderate
      - The tree is built and checked for 60 ps at the slow corner, right
        after clock tree synthesis and on the final layout.
-     - clock slew script on the routed layout (open)
+     - ``flow/check_routed.py`` in CI fails above 60 ps at SS (worst
+       52.4 ps, run ``power_grid``)

@@ -715,10 +715,52 @@ one latency. Skew is within 30 ps at the port registers, clock-pin slew within
 60 ps at the slow corner, and insertion about 300 ps. ``reg_clk`` has a small
 tree of its own behind the south gap.
 
-Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6, a
-coarse M7 strap set, and M8 and M9 for power only. The block's supply pins
-are its M9 straps. Each macro's M4 rails are joined by M5 straps over it.
-Static IR drop is at most 3% of the supply on each rail.
+Signals use M1 to M7, and M8 and M9 carry power only. The block's supply
+pins are its M9 straps, which the chip's grid feeds, and each macro's M4
+rails are joined by the M5 straps that run over it. Static IR drop is at most
+3% of the supply on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+
+The pitches follow from the current. The workload draws about 0.39 A over a
+core of 61,800 um2, or about 6.3 uA/um2 on average. A strap fed at both ends
+of a span L, carrying the current of a stripe of width W, drops
+J W R L\ :sup:`2` / 8 at its middle, where R is its resistance per um. With
+the upper straps every 43.2 um this gave about 23 mV in M7 and 16 mV in M8,
+and sign-off read 7.45%. At 10.8 um each upper level drops less than 2 mV,
+the M5 and M6 straps about 3 mV together, and the vias and rails a few
+more, and sign-off reads 1.20%. The M7 straps take about 10% of that
+layer's tracks.
 
 Kit update
 ----------

@@ -135,6 +135,16 @@ and the cells without taps and fill.
      - 0
      - 39,692
      - 94,508
+   * - :doc:`power_grid`
+     - 1e898cd
+     - routed, GDS
+     - 22.0
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 39,895
+     - 95,934
 
 The run ``standin`` was made before the window confirmer was written, with
 a stand-in module in its place, and is kept only as the starting point.
@@ -154,3 +164,4 @@ placement density.
    placed_timing
    placement_repair
    first_route
+   power_grid
