@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff clean-flow FORCE
+.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -152,6 +152,66 @@ picture: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# ---------------------------------------------------------------- hand-off views
+# Views for the chip, from the routed layout. Each timing model is written
+# in a session of its own, with one corner loaded.
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_COMMON := $(FLOW_COMMON) flow/views_common.tcl
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+export VIEWS_DIR
+
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(VIEW_COMMON) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(LAYOUT_RUN) -log $(VIEWS_DIR)/logs/block.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/logs/block.log; exit 1; }
+	sha256sum $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds > $(VIEWS_DIR)/layout.sha256
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb $(SDC_FILES) $(VIEW_COMMON) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEW_MODE=$* $(LAYOUT_RUN) -log $(VIEWS_DIR)/logs/sdc_$*.log flow/views_sdc.tcl > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1; }
+
+# The func session of each corner also writes the corner's SPEF
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(SDC_FILES) $(VIEW_COMMON) flow/views_timing.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT_RUN) -log $(VIEWS_DIR)/logs/$*.log flow/views_timing.tcl > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
+
+views: THREADS := 4
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_MODELS)
+	python3 flow/check_views.py $(VIEWS_DIR) --layout $(LAYOUT_DIR)
+
+# ---------------------------------------------------------------- targets
+# The specification's targets that sign-off does not measure, on the routed
+# layout: each corner and mode in a session of its own, then the layout's
+# own figures and the summary of all
+TARGETS_DIR := $(BUILD)/targets
+TARGET_SCENES := slow:func slow:shift typical:func typical:shift fast:func fast:shift
+
+check-targets: THREADS := 4
+check-targets: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/clock_*.sum $(TARGETS_DIR)/summary.rpt
+	@for scene in $(TARGET_SCENES); do \
+	  corner=$${scene%:*}; mode=$${scene#*:}; \
+	  CORNER=$$corner MODE=$$mode TARGETS_DIR=$(TARGETS_DIR) timeout 300 $(LAYOUT_RUN) \
+	    -log $(TARGETS_DIR)/clock_$${corner}_$$mode.log flow/clock_report.tcl > /dev/null; \
+	done; \
+	TARGETS_DIR=$(TARGETS_DIR) CLOCK_SCENES="$(TARGET_SCENES)" timeout 300 $(LAYOUT_RUN) \
+	  -log $(TARGETS_DIR)/check_targets.log flow/check_targets.tcl > /dev/null; \
+	status=$$?; \
+	if [ -f $(TARGETS_DIR)/summary.rpt ]; then grep -E '^(PASS|FAIL|INFO)' $(TARGETS_DIR)/summary.rpt; \
+	else grep -E '^FAIL' $(TARGETS_DIR)/check_targets.log || echo "FAIL targets: no summary, see $(TARGETS_DIR)/check_targets.log"; fi; \
+	exit $$status
+
+# The same checks on inputs made bad on purpose; each must fail
+check-targets-bad: THREADS := 4
+check-targets-bad: $(LAYOUT_DIR)/final.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" TARGETS_DIR=$(TARGETS_DIR) sh tests/cases/targets/run_bad_inputs.sh
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
