@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views clean-flow FORCE
+.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -153,6 +153,12 @@ runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# ---------------------------------------------------------------- scan
+# Scan shift of the routed netlist through every chain
+scan-sim: $(LAYOUT_DIR)/final.odb
+	SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(LAYOUT_DIR)/final.v \
+	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --work $(BUILD)/scan_sim
+
 # ---------------------------------------------------------------- hand-off views
 # Views for the chip, from the routed layout. Each timing model is written
 # in a session of its own, with one corner loaded.
@@ -240,12 +246,13 @@ signoff: layout four-state check-routed
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed
+CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
 CI_route := $(MAKE) --no-print-directory route
 CI_check-routed := $(MAKE) --no-print-directory check-routed
+CI_scan-sim := $(MAKE) --no-print-directory scan-sim
 CI_synth := $(MAKE) --no-print-directory synth
 CI_check-floorplan := $(MAKE) --no-print-directory check-floorplan
 CI_place := $(MAKE) --no-print-directory place
