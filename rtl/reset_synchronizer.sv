@@ -29,6 +29,16 @@ module reset_synchronizer (
     stage_4 <= stage_3;
   end
 
-  assign reset = test_mode ? !reset_n_in : !stage_4;
+  // Test-mode bypass
+  //   Each arm is a kept net, gated by test_mode on its own. As a plain mux,
+  //   synthesis added the consensus term of the pin and the last stage,
+  //   which no constant on test_mode blocks, so the raw pin reached the
+  //   domain's logic in functional mode as far as the crossing check could see.
+  (* keep *) logic pin_reset;
+  (* keep *) logic synchronized_reset;
+
+  assign pin_reset = test_mode & !reset_n_in;
+  assign synchronized_reset = !test_mode & !stage_4;
+  assign reset = pin_reset | synchronized_reset;
 
 endmodule
