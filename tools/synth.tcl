@@ -56,7 +56,9 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The stages are kept as hints for the equivalence check
+file delete -force $env(SYNTH_STAGES)
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
 
 report_results
 report_results > $out_dir/results.rpt
