@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim clean-flow FORCE
+.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -153,6 +153,14 @@ runs/placed.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# ---------------------------------------------------------------- equivalence
+# The routed netlist against the RTL, and equiv-synth the synthesized one
+equiv: $(LAYOUT_DIR)/final.odb
+	$(EQUIV_CHECK) $(LAYOUT_DIR)/final.v layout
+
+equiv-synth: $(SYNTH_DIR)/$(TOP).v
+	$(EQUIV_CHECK) $(SYNTH_DIR)/$(TOP).v synth
+
 # ---------------------------------------------------------------- scan
 # Scan shift of the routed netlist through every chain
 scan-sim: $(LAYOUT_DIR)/final.odb
@@ -246,13 +254,14 @@ signoff: layout four-state check-routed
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim
+CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
 CI_route := $(MAKE) --no-print-directory route
 CI_check-routed := $(MAKE) --no-print-directory check-routed
 CI_scan-sim := $(MAKE) --no-print-directory scan-sim
+CI_equiv := $(MAKE) --no-print-directory equiv
 CI_synth := $(MAKE) --no-print-directory synth
 CI_check-floorplan := $(MAKE) --no-print-directory check-floorplan
 CI_place := $(MAKE) --no-print-directory place

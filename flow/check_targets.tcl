@@ -269,7 +269,7 @@ foreach scene $clock_scenes {
     }
     foreach line [lrange $clock_lines 1 end-1] {
         lappend lines $line
-        if {[regexp {clock-network slew at (\S+) \S+: ([\d.]+) ps} $line -> label slew]} {
+        if {[regexp {clock-(?:network|pin) slew at (\S+) \S+: ([\d.]+) ps} $line -> label slew]} {
             if {![dict exists $slews $label] || $slew > [dict get $slews $label]} { dict set slews $label $slew }
         }
     }
@@ -278,7 +278,7 @@ foreach scene $clock_scenes {
 if {[llength $clock_scenes] == 0} {
     note "clock reports not gathered, since CLOCK_SCENES is empty"
 } elseif {[dict size $slews]} {
-    note "worst clock-network slew by corner: [join [lmap {label slew} $slews { format "%s %.1f ps" $label $slew }] {, }]"
+    note "worst judged clock slew by corner: [join [lmap {label slew} $slews { format "%s %.1f ps" $label $slew }] {, }]"
 }
 
 foreach line $lines { puts $out $line }

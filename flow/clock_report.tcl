@@ -153,8 +153,11 @@ puts $out $layout_stamp
 puts $out "libraries: [llength [dict get $corner_libs $corner]] files, e.g. [file tail [lindex [dict get $corner_libs $corner] 0]]"
 
 # Clock-path slew limits
-#   None is set in the constraints today, so the 60 ps target is held at SS
-#   alone. One found there is held at every corner and mode.
+#   None is set in the constraints today, so the specification's 60 ps
+#   clock-pin target is held at SS alone, on the clock pins of registers,
+#   gates and macros; the inputs of tree buffers are reported. A limit found
+#   in the constraints is held on every pin of the network, at every corner
+#   and mode.
 set clock_path_limits {}
 foreach file [sdc_files $mode_sdc] {
     foreach line [split [read_text $file] \n] {
@@ -301,8 +304,13 @@ if {[catch {
             continue
         }
         set every [lsort -real -decreasing -index 0 $every]
+        if {[llength $clock_path_limits]} {
+            set judged $every
+        } else {
+            set judged [lsearch -all -inline -not -index 2 $every tree]
+        }
         set over 0
-        foreach entry $every {
+        foreach entry $judged {
             if {[lindex $entry 0] <= $slew_limit} break
             incr over
         }
@@ -310,10 +318,11 @@ if {[catch {
         foreach entry [lrange $every 0 [expr {max(9, $over - 1)}]] {
             puts $out [format "    %6.1f ps  %-9s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
         }
-        lassign [lindex $every 0] worst worst_pin worst_kind
+        lassign [lindex $judged 0] worst worst_pin worst_kind
         note "$clock_name worst slew by kind at $scene_label: [join $worst_by_kind {, }] ps[expr {[llength [dict get $sta_pins macros]] ? " (macros: $macro_note)" : ""}]"
-        set slew_text [format "%s clock-network slew at %s: %.1f ps at %s (%s), %d of %d pins over" \
-            $clock_name $scene_label $worst $worst_pin $worst_kind $over [llength $every]]
+        set judged_text [expr {[llength $clock_path_limits] ? "clock-network" : "clock-pin"}]
+        set slew_text [format "%s %s slew at %s: %.1f ps at %s (%s), %d of %d pins over" \
+            $clock_name $judged_text $scene_label $worst $worst_pin $worst_kind $over [llength $judged]]
         if {$slew_judged} {
             verdict [expr {$over == 0}] [format "%s (limit %.0f ps)" $slew_text $slew_limit]
         } else {

@@ -92,19 +92,25 @@ switch $case {
         puts "core now [um $width] um wide"
     }
     cells {
-        # 10,000 spare buffers, unplaced and unconnected
+        # Spare buffers, unplaced and unconnected, to 1,000 over the limit
         set master [$db findMaster BUFx2_ASAP7_75t_R]
-        for {set index 0} {$index < 10000} {incr index} {
+        set count [expr {106000 - [llength [standard_cells]]}]
+        for {set index 0} {$index < $count} {incr index} {
             odb::dbInst_create $block $master spare_buffer_$index
         }
-        puts "added 10000 spare buffers"
+        puts "added $count spare buffers"
     }
     slew {
-        # reg_clk's root buffer down to a hold buffer: every edge behind it
-        # slows, and the tree's skew stays as it was
-        set inst [$block findInst clkbuf_0_reg_clk]
-        if {![$inst swapMaster [$db findMaster HB1xp67_ASAP7_75t_R]]} { error "swap failed" }
-        puts "clkbuf_0_reg_clk is now HB1xp67_ASAP7_75t_R"
+        # reg_clk's leaf buffers down to hold buffers, so that the edges at
+        # the registers' clock pins slow
+        set swapped 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf_*_reg_clk [$inst getName]]} continue
+            if {![$inst swapMaster [$db findMaster HB1xp67_ASAP7_75t_R]]} { error "swap failed" }
+            incr swapped
+        }
+        if {$swapped == 0} { error "no leaf buffer of reg_clk" }
+        puts "$swapped leaf buffers of reg_clk are now HB1xp67_ASAP7_75t_R"
     }
     skew {
         # Four buffers in front of the leaf that clocks the flop behind

@@ -49,18 +49,19 @@ for entry in "slvt:SLVT share" "metal:signal and clock nets on M8 or M9" "supply
 done
 
 # Clock trees, at SS in func mode
-for entry in "slew:reg_clk clock-network slew" "skew:clk port-register skew"; do
+for entry in "slew:reg_clk clock-pin slew" "skew:clk port-register skew"; do
     name=${entry%%:*}
     spoil "$name"
     expect "$name" "${entry#*:}" flow/clock_report.tcl LAYOUT_DB="$bad_dir/$name.odb" CORNER=slow MODE=func
     rm -f "$bad_dir/$name.odb"
 done
 
-# A clock-path slew limit in the constraints holds 60 ps at every corner
+# A clock-path slew limit in the constraints holds every pin of the network,
+# the tree buffers' inputs too
 limited_sdc=$bad_dir/dfs_func_limited.sdc
 { echo "source constraints/dfs_func.sdc"; echo "set_max_transition -clock_path 60 [all_clocks]"; } > "$limited_sdc"
-expect clock_path_limit "clk clock-network slew at FF func" flow/clock_report.tcl \
-    LAYOUT_DB="$layout_db" CORNER=fast MODE=func MODE_SDC="$limited_sdc"
+expect clock_path_limit "clk clock-network slew at SS func" flow/clock_report.tcl \
+    LAYOUT_DB="$layout_db" CORNER=slow MODE=func MODE_SDC="$limited_sdc"
 
 # Inputs that cannot be read
 expect no_netlist "starting utilization: cannot measure" flow/check_targets.tcl \
