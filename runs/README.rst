@@ -145,6 +145,16 @@ and the cells without taps and fill.
      - 0
      - 39,895
      - 95,934
+   * - :doc:`reset_bypass`
+     - d78381c
+     - routed
+     - 26.1
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 39,728
+     - 94,234
 
 The run ``standin`` was made before the window confirmer was written, with
 a stand-in module in its place, and is kept only as the starting point.
@@ -165,3 +175,5 @@ placement density.
    placement_repair
    first_route
    power_grid
+   targets
+   reset_bypass
