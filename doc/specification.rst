@@ -656,7 +656,11 @@ Floorplan
 
 The outline is a rectangle twice as wide (east to west) as it is tall. Its
 core holds the synthesized cells, with scan flops, and the macros
-(22,492 um2) at 62% utilization. It is fixed at RTL freeze. The macros are
+(22,492 um2) at 62% utilization. It was fixed at RTL freeze (commit d78381c):
+the die is 353.484 x 178.200 um and the core 351.324 x 176.040 um, with its
+lower left corner at (1.080, 1.080) um. The macro origins and orientations
+and every pin's place are listed in :doc:`frozen_floorplan`, which
+``flow/floorplan_record.py`` writes from the floorplan DEF. The macros are
 16.72 um wide and 42 um (256x64), 84 um (256x128) or 21.6 um (128x64) tall.
 
 The fakerams block M1 to M4 and have every signal pin on their west face. They

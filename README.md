@@ -27,6 +27,16 @@ added after that run. The mutant score now meets its bar (26 of 30); the
 survivors are listed in [tb/README.rst](tb/README.rst). What is not met
 yet stands in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit d78381c. The outline is frozen with it: a die
+of 353.484 x 178.200 um and a core of 351.324 x 176.040 um, which the
+synthesized cells with their scan flops and the macros fill to 62%. The
+macro places and orientations and the pin places are listed in
+[doc/frozen_floorplan.rst](doc/frozen_floorplan.rst). From here on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in [runs/](runs/README.rst).
+
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
