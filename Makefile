@@ -236,9 +236,9 @@ bench:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-# Mutants need the bench only, so CI runs them beside it
+# Mutants and coverage need the bench only, so CI runs them beside it
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
 check-routed: route
 	python3 flow/check_routed.py $(FLOW_DIR) signoff/pending
