@@ -86,7 +86,9 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_port",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=spectrum",
+      "+test=matcher"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,6 +214,8 @@ module dfs_tb;
   real bin_interval_max;
   longint previous_report_edge;
   longint previous_report_bin;
+  bit reports_recorded;
+  longint report_cycles[$];
 
   task automatic drive_word(input logic [17:0] word);
     s_axis_tvalid <= word[17];
@@ -303,6 +305,12 @@ module dfs_tb;
     end
     seen_reports.push_back(m_axis_tdata);
     seen_bins[m_axis_tdata[9:0]] = 1'b1;
+
+    // Synthesized runs keep every report and its cycle for the back-end model
+    if (reports_recorded) begin
+      report_cycles.push_back(watch_edge - first_sample_edge);
+      return;
+    end
 
     // Expected reports already due and not this one are missing; a report
     // with the head's bits is that report, on time or not
@@ -1567,6 +1575,668 @@ module dfs_tb;
     finish_run();
   endtask
 
+  // Synthesized stimulus
+
+  localparam real PI = 3.141592653589793;
+  localparam int PULSE_LENGTH = 1536;
+
+  // xorshift32, so that every simulator draws the same stimulus
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real uniform_random();
+    return (real'(next_random() >> 8) + 0.5) / 16777216.0;
+  endfunction
+
+  function automatic real gaussian_random();
+    real radius;
+    radius = $sqrt(-2.0 * $ln(uniform_random()));
+    return radius * $cos(2.0 * PI * uniform_random());
+  endfunction
+
+  function automatic longint round_real(input real value);
+    if (value >= 0.0) return longint'($floor(value + 0.5));
+    return -longint'($floor(-value + 0.5));
+  endfunction
+
+  function automatic int bit_reverse(input int value, input int width);
+    int result;
+    result = 0;
+    for (int i = 0; i < width; i++) result |= ((value >> i) & 1) << (width - 1 - i);
+    return result;
+  endfunction
+
+  real synth_signal[$];
+
+  // One frame of Gaussian noise, repeated, so that the floors settle exactly
+  task automatic synth_noise(input int frames, input real sigma, input int unsigned seed);
+    real noise[FRAME_LENGTH];
+    random_state = seed;
+    foreach (noise[i]) noise[i] = sigma * gaussian_random();
+    synth_signal.delete();
+    for (int n = 0; n < frames * FRAME_LENGTH; n++) synth_signal.push_back(noise[n % FRAME_LENGTH]);
+  endtask
+
+  function automatic real carrier_phase(input int bin);
+    return 2.0 * PI * real'((longint'(bin) * 64'd2654435761) % 4096) / 4096.0;
+  endfunction
+
+  // Hann-shaped burst of bin-centred carriers, centred on the first sample of
+  // a frame, which the detector sees in the frame after it
+  task automatic synth_pulse(input int centre_frame, input int carriers[$], input real amplitude);
+    int first;
+    int n;
+    real envelope;
+    real total;
+    first = centre_frame * FRAME_LENGTH - PULSE_LENGTH / 2;
+    for (int k = 0; k < PULSE_LENGTH; k++) begin
+      n = first + k;
+      if (n < 0 || n >= synth_signal.size()) continue;
+      envelope = 0.5 - 0.5 * $cos(2.0 * PI * (real'(k) + 0.5) / real'(PULSE_LENGTH));
+      total = 0.0;
+      foreach (carriers[i]) begin
+        total += amplitude * $cos(2.0 * PI * real'((longint'(carriers[i]) * n) % FRAME_LENGTH)
+                                  / real'(FRAME_LENGTH) + carrier_phase(carriers[i]));
+      end
+      synth_signal[n] += envelope * total;
+    end
+  endtask
+
+  task automatic synth_words();
+    longint value;
+    sample_words.delete();
+    foreach (synth_signal[n]) begin
+      value = round_real(synth_signal[n]);
+      if (value > 2047) value = 2047;
+      if (value < -2048) value = -2048;
+      sample_words.push_back({2'b10, 16'(value)});
+    end
+  endtask
+
+  // Reference channelizer, from the specification's arithmetic
+
+  longint prototype_sum[FRAME_LENGTH];
+  longint reference_y[FRAME_LENGTH];
+  longint reference_re[FRAME_LENGTH];
+  longint reference_im[FRAME_LENGTH];
+  longint factor_cosine[12][FRAME_LENGTH];
+  longint factor_sine[12][FRAME_LENGTH];
+  int rounding_ties[12];
+  int reference_stages;
+
+  function automatic longint coefficient(input int index);
+    return longint'($signed(coefficient_table[index / 4][16 * (index % 4) +: 16]));
+  endfunction
+
+  // W_size^exponent as C and S: the loaded quarter wave with (-j)^q for
+  // W_2048, the loaded circle for W_512, and rounded constants below
+  function automatic void twiddle_factor(input int size, input int exponent,
+                                         output longint cosine, output longint sine);
+    logic [63:0] word;
+    longint swap;
+    int rest;
+    if (size == 2048 || size == 512) begin
+      rest = (size == 2048) ? exponent % 512 : exponent;
+      word = twiddle_table[((size == 2048) ? 0 : 256) + rest / 2];
+      cosine = longint'($signed(word[32 * (rest % 2) +: 16]));
+      sine = longint'($signed(word[32 * (rest % 2) + 16 +: 16]));
+      if (size == 2048) begin
+        for (int q = 0; q < exponent / 512; q++) begin
+          swap = cosine;
+          cosine = -sine;
+          sine = swap;
+        end
+      end
+    end else begin
+      cosine = round_real(16384.0 * $cos(2.0 * PI * real'(exponent) / real'(size)));
+      sine = round_real(16384.0 * $sin(2.0 * PI * real'(exponent) / real'(size)));
+    end
+  endfunction
+
+  function automatic void prepare_reference();
+    int index;
+    int size;
+    for (int p = 0; p < FRAME_LENGTH; p++) begin
+      prototype_sum[p] = 0;
+      for (int k = 0; k < 4; k++) begin
+        index = p + FRAME_LENGTH * k;
+        prototype_sum[p] += coefficient((index < 4096) ? index : 8191 - index);
+      end
+    end
+    for (int stage = 2; stage <= 10; stage += 2) begin
+      size = 1 << (13 - stage);
+      for (int exponent = 0; exponent < 3 * (size / 4); exponent++) begin
+        twiddle_factor(size, exponent, factor_cosine[stage][exponent],
+                       factor_sine[stage][exponent]);
+      end
+    end
+  endfunction
+
+  // Filter output of a frame whose three predecessors were the same frame
+  function automatic longint steady_filter(input int position, input longint sample);
+    longint value;
+    value = (sample * prototype_sum[position] + 8192) >>> 14;
+    if (value > 16383) return 16383;
+    if (value < -16384) return -16384;
+    return value;
+  endfunction
+
+  function automatic void reference_fft();
+    int length;
+    int half;
+    int size;
+    int quarter;
+    int offset;
+    int exponent;
+    longint high;
+    longint low;
+    longint a_re;
+    longint a_im;
+    longint b_re;
+    longint b_im;
+    longint product_re;
+    longint product_im;
+    longint value;
+
+    foreach (rounding_ties[i]) rounding_ties[i] = 0;
+    for (int t = 0; t < FRAME_LENGTH; t++) begin
+      reference_re[t] = reference_y[t];
+      reference_im[t] = 0;
+    end
+
+    // The stage count is a variable so that the simulator keeps one copy of
+    // the loop body instead of one per stage
+    for (int stage = 1; stage <= reference_stages; stage++) begin
+      length = 1 << (12 - stage);
+      half = length / 2;
+
+      // Butterflies
+      for (int block = 0; block < FRAME_LENGTH; block += length) begin
+        for (int i = block; i < block + half; i++) begin
+          a_re = reference_re[i];
+          a_im = reference_im[i];
+          b_re = reference_re[i + half];
+          b_im = reference_im[i + half];
+          reference_re[i] = a_re + b_re;
+          reference_im[i] = a_im + b_im;
+          reference_re[i + half] = a_re - b_re;
+          reference_im[i + half] = a_im - b_im;
+        end
+      end
+
+      // -j after odd stages
+      if (stage % 2 == 1 && stage < 11) begin
+        for (int block = 0; block < FRAME_LENGTH; block += length) begin
+          for (int i = block + half + half / 2; i < block + length; i++) begin
+            value = reference_re[i];
+            reference_re[i] = reference_im[i];
+            reference_im[i] = -value;
+          end
+        end
+      end
+
+      // Twiddles after even stages: quarter r of a pair's block takes
+      // W^(u k) with k = 2, 1, 3 for r = 1, 2, 3
+      if (stage % 2 == 0) begin
+        size = 2 * length;
+        quarter = size / 4;
+        high = (64'sd1 <<< (14 + stage)) - 1;
+        low = -(64'sd1 <<< (14 + stage));
+        for (int t = 0; t < FRAME_LENGTH; t++) begin
+          offset = t % size;
+          if (offset < quarter || offset % quarter == 0) continue;
+          exponent = (offset % quarter)
+                   * ((offset / quarter == 1) ? 2 : (offset / quarter == 2) ? 1 : 3);
+          a_re = reference_re[t];
+          a_im = reference_im[t];
+          product_re = a_re * factor_cosine[stage][exponent]
+                     + a_im * factor_sine[stage][exponent];
+          product_im = a_im * factor_cosine[stage][exponent]
+                     - a_re * factor_sine[stage][exponent];
+          if ((product_re & 64'sd16383) == 64'sd8192) rounding_ties[stage]++;
+          if ((product_im & 64'sd16383) == 64'sd8192) rounding_ties[stage]++;
+          value = (product_re + 8192) >>> 14;
+          reference_re[t] = (value > high) ? high : (value < low) ? low : value;
+          value = (product_im + 8192) >>> 14;
+          reference_im[t] = (value > high) ? high : (value < low) ? low : value;
+        end
+      end
+    end
+  endfunction
+
+  // Power of the bin at output position m
+  function automatic logic [23:0] reference_power(input int position);
+    longint re;
+    longint im;
+    longint power;
+    re = reference_re[2 * position];
+    im = reference_im[2 * position];
+    power = (re * re + im * im) >>> 16;
+    return (power > 64'sh00FF_FFFF) ? 24'hFF_FFFF : 24'(power);
+  endfunction
+
+  // Spectrum: every bin of a loud broadband frame
+
+  task automatic run_spectrum();
+    int unsigned seed;
+    int samples[FRAME_LENGTH];
+    logic [23:0] power[BINS];
+    logic [127:0] state;
+    logic [127:0] expected;
+    int wrong_bins;
+
+    start_watchdog(1.0e6);
+    start_clocks();
+    power_on_reset();
+    load_tables("");
+    check_tables();
+    prepare_reference();
+
+    // The frame is the first whose products in the constant-table stages (6,
+    // 8 and 10) include one exactly halfway between two results, where round
+    // half up differs from rounding away from zero and from rounding the
+    // negated product
+    seed = 0;
+    do begin
+      seed++;
+      if (seed > 2000) fatal("no frame up to seed 2000 has rounding ties in stages 6, 8 and 10");
+      random_state = seed;
+      for (int p = 0; p < FRAME_LENGTH; p++) begin
+        samples[p] = int'(next_random() % 4095) - 2047;
+        reference_y[p] = steady_filter(p, longint'(samples[p]));
+      end
+      reference_fft();
+    end while (rounding_ties[6] == 0 || rounding_ties[8] == 0 || rounding_ties[10] == 0);
+    $display("frame of seed %0d: rounding ties %0d, %0d, %0d, %0d and %0d in stages 2 to 10",
+             seed, rounding_ties[2], rounding_ties[4], rounding_ties[6], rounding_ties[8],
+             rounding_ties[10]);
+    for (int m = 0; m < BINS; m++) power[bit_reverse(m, 10)] = reference_power(m);
+
+    // The same frame from the start beat on; any report is an error
+    sample_words.delete();
+    foreach (samples[p]) sample_words.push_back({2'b10, 16'(samples[p])});
+    reports_recorded = 1'b1;
+    set_run(1'b1);
+    wait_clk(20);
+    case_running = 1'b1;
+    stream_line = 0;
+    stream_mode = STREAM_SAMPLES;
+    while (!samples_started) @(posedge clk);
+
+    // Frame 3 seeds every floor with P and the frames after it keep it, so
+    // once frame 3's bins are written each word holds P as floor and power
+    wait_edge(first_sample_edge + 6 * FRAME_LENGTH);
+    wrong_bins = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      read_state(bin, state);
+      expected = '0;
+      expected[23:0] = power[bin];
+      expected[107:84] = power[bin];
+      if (state !== expected) begin
+        wrong_bins++;
+        error($sformatf("per-bin state of bin %0d reads %h, expected %h", bin, state, expected));
+      end
+    end
+    $display("%0d of %0d bins differ from the reference", wrong_bins, BINS);
+    reg_check(ADDRESS_LOG_POINTERS, 32'h0, '1, "LOG_POINTERS after a steady frame");
+    finish_run();
+  endtask
+
+  // Back-end model: burst log, track matcher and window confirmer, fed with
+  // the reports as they left. The matcher's timing is open in the
+  // specification, so every take and hop is given a window, and the run
+  // fails if an age tick or an epoch change could fall inside one.
+
+  localparam int TIMING_GUARD = 40;
+
+  typedef struct {
+    bit valid;
+    int last;
+    int pri;
+    int width;
+    int amp;
+    int hops;
+    int age;
+  } slot_model_t;
+
+  typedef struct {
+    longint earliest;
+    longint latest;
+    int bin;
+  } hop_model_t;
+
+  slot_model_t model_slots[SLOTS];
+  hop_model_t model_hops[$];
+  logic [63:0] model_history[BINS];
+  int model_count;
+  int model_confirmations;
+  int model_dropped;
+  int model_cleared_bits;
+  int model_stale_loads;
+  bit model_far_slot[SLOTS];
+
+  function automatic int magnitude(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic void model_matcher(input logic [31:0] match, input logic [31:0] confirm);
+    report_t burst;
+    longint decision;
+    longint earliest;
+    longint latest;
+    longint tick;
+    int tick_frame;
+    int best;
+    int best_score;
+    int free;
+    int chosen;
+    int time_error;
+    int pri_error;
+    bit far_slot[SLOTS];
+
+    foreach (model_slots[s]) model_slots[s] = '{default: 0};
+    foreach (model_far_slot[s]) model_far_slot[s] = 1'b0;
+    model_hops.delete();
+    model_dropped = 0;
+    model_stale_loads = 0;
+    tick_frame = 64;
+    earliest = -1000;
+    latest = -1000;
+    foreach (seen_reports[i]) begin
+      burst = report_t'(seen_reports[i]);
+
+      // A take comes 2 to 5 cycles after the log's decision, and 5 after the last
+      decision = report_cycles[i] - 7;
+      earliest = (decision + 2 > earliest + 5) ? decision + 2 : earliest + 5;
+      latest = (decision + 5 > latest + 5) ? decision + 5 : latest + 5;
+      while (longint'(tick_frame) * FRAME_LENGTH < earliest - TIMING_GUARD) begin
+        foreach (model_slots[s]) begin
+          if (model_slots[s].valid && model_slots[s].age < 255) model_slots[s].age++;
+        end
+        tick_frame += 64;
+      end
+      tick = longint'(tick_frame) * FRAME_LENGTH;
+      if (tick <= latest + TIMING_GUARD) begin
+        error($sformatf("the take of report %0d (cycles %0d to %0d) is next to the age tick at %0d",
+                        i, earliest, latest, tick));
+      end
+
+      // Compare with every slot
+      best = -1;
+      best_score = 0;
+      free = -1;
+      foreach (far_slot[s]) far_slot[s] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!model_slots[s].valid || model_slots[s].age >= int'(match[31:24])) begin
+          if (free < 0) free = s;
+          continue;
+        end
+        time_error = magnitude(((int'(burst.start) - model_slots[s].last) & 16'h3FFF)
+                               - model_slots[s].pri);
+        pri_error = magnitude(int'(burst.pri) - model_slots[s].pri);
+        if (pri_error > int'(match[15:8])
+            || magnitude(int'(burst.width) - model_slots[s].width) > int'(match[19:16])
+            || magnitude(int'(burst.amp) - model_slots[s].amp) > int'(match[23:20])) begin
+          continue;
+        end
+        if (time_error > int'(match[7:0])) begin
+          far_slot[s] = 1'b1;
+          continue;
+        end
+        if (best < 0 || time_error + pri_error < best_score) begin
+          best = s;
+          best_score = time_error + pri_error;
+        end
+      end
+
+      // Slots that only the time window kept from a burst that matched nothing
+      if (best < 0) begin
+        foreach (far_slot[s]) model_far_slot[s] |= far_slot[s];
+      end
+
+      // Update
+      if (best >= 0) begin
+        chosen = best;
+        if (model_slots[chosen].hops < 63) model_slots[chosen].hops++;
+      end else if (free >= 0) begin
+        chosen = free;
+        if (model_slots[chosen].valid) model_stale_loads++;
+        model_slots[chosen].valid = 1'b1;
+        model_slots[chosen].hops = 1;
+      end else begin
+        model_dropped++;
+        continue;
+      end
+      model_slots[chosen].last = int'(burst.last);
+      model_slots[chosen].pri = int'(burst.pri);
+      model_slots[chosen].width = int'(burst.width);
+      model_slots[chosen].amp = int'(burst.amp);
+      model_slots[chosen].age = 0;
+      if (model_slots[chosen].hops >= int'(confirm[21:16])) begin
+        model_hops.push_back('{earliest: earliest + 5, latest: latest + 8, bin: int'(burst.bin)});
+      end
+    end
+  endfunction
+
+  // Epoch changes up to a cycle, each with the clear of the next epoch's bit
+  function automatic void model_epochs(input logic [31:0] confirm, input logic [31:0] channel,
+                                       input longint horizon, inout int frame, inout int epoch);
+    int length;
+    int next_epoch;
+    length = (confirm[15:0] == 16'h0) ? 1 : int'(confirm[15:0]);
+    while (longint'(frame + 1) * FRAME_LENGTH <= horizon) begin
+      frame++;
+      next_epoch = (frame / length) % 64;
+      if (next_epoch == epoch) continue;
+      epoch = next_epoch;
+      for (int bin = 0; bin < BINS; bin++) begin
+        if (model_history[bin][(epoch + 1) % 64]) begin
+          model_history[bin][(epoch + 1) % 64] = 1'b0;
+          model_cleared_bits++;
+          if (bin >= int'(channel[9:0]) && bin <= int'(channel[25:16])) model_count--;
+        end
+      end
+    end
+  endfunction
+
+  function automatic longint next_epoch_change(input logic [31:0] confirm, input int frame);
+    int length;
+    length = (confirm[15:0] == 16'h0) ? 1 : int'(confirm[15:0]);
+    return longint'((frame / length + 1) * length) * FRAME_LENGTH;
+  endfunction
+
+  function automatic void model_confirmer(input logic [31:0] confirm, input logic [31:0] channel,
+                                          input logic [31:0] threshold, input longint horizon);
+    int frame;
+    int epoch;
+    longint change;
+    frame = 0;
+    epoch = 0;
+    foreach (model_history[bin]) model_history[bin] = 64'h0;
+    model_count = 0;
+    model_confirmations = 0;
+    model_cleared_bits = 0;
+    foreach (model_hops[i]) begin
+      model_epochs(confirm, channel, model_hops[i].earliest - TIMING_GUARD, frame, epoch);
+      change = next_epoch_change(confirm, frame);
+      if (change <= model_hops[i].latest + TIMING_GUARD) begin
+        error($sformatf("the hop for bin %0d (cycles %0d to %0d) is next to the epoch change at %0d",
+                        model_hops[i].bin, model_hops[i].earliest, model_hops[i].latest, change));
+      end
+      if (model_history[model_hops[i].bin][epoch]) continue;
+      model_history[model_hops[i].bin][epoch] = 1'b1;
+      if (model_hops[i].bin >= int'(channel[9:0]) && model_hops[i].bin <= int'(channel[25:16])) begin
+        model_count++;
+        if (model_count == int'(threshold[16:0])) model_confirmations++;
+      end
+    end
+    model_epochs(confirm, channel, horizon, frame, epoch);
+  endfunction
+
+  // Matcher: trains through every slot, age ticks and the visit history
+
+  localparam logic [31:0] MATCHER_DETECT = 32'h0201_F4A0;
+  localparam logic [31:0] MATCHER_BURST = 32'h0000_2003;
+  localparam logic [31:0] MATCHER_MATCH = 32'h01FF_FFFF;
+  localparam logic [31:0] MATCHER_CONFIRM = 32'h0002_0002;
+  localparam logic [31:0] MATCHER_CHANNEL = 32'h02BC_018B;
+  localparam logic [31:0] MATCHER_THRESHOLD = 32'h0000_0009;
+  localparam int MATCHER_FRAMES = 84;
+  localparam int MATCHER_PROBE_FRAME = 82;
+  localparam int MATCHER_PROBE_BIN = 400;
+
+  // reg_rst_n cuts off a visit history read, and a register read follows
+  // as soon as the port is out of reset. The dropped read may still be
+  // served, but only for its own word, so a later read of the word's other
+  // part must return that word's part.
+  task automatic history_read_across_port_reset(input int bin, input logic [63:0] word);
+    bit acknowledged;
+    real length_ns;
+
+    length_ns = 8.0 * ((reg_period_ns > clk_period_ns) ? reg_period_ns : clk_period_ns);
+    context_text = "history read across a port reset: ";
+    acknowledged = 1'b0;
+    @(negedge reg_clk);
+    fork
+      begin
+        #(6.0 * reg_period_ns * 1ns);
+        pulse_resets(1'b0, 1'b1, length_ns);
+      end
+      begin
+        raise_request(1'b0, HISTORY_WINDOW + 16'(2 * bin), 32'h0);
+        forever begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) begin
+            acknowledged = 1'b1;
+            release_after_ack();
+            acks_taken++;
+            access_count++;
+            break;
+          end
+          if (resets_low) begin
+            reg_req = 1'b0;
+            break;
+          end
+        end
+      end
+    join
+    reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID read after the reset");
+    wait_clk(1000);
+    reg_check(HISTORY_WINDOW + 16'(2 * bin + 1), word[63:32], '1, "part 1 after the dropped read");
+    reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL after reg_rst_n");
+    context_text = "";
+    if (acknowledged) $display("note: the history read was served before the reset");
+  endtask
+
+  task automatic run_matcher();
+    int group[$];
+    int train[$];
+    logic [63:0] word;
+    longint end_cycle;
+    int far_slots;
+    int reported_bins;
+
+    start_watchdog(1.0e6);
+    start_clocks();
+    power_on_reset();
+    load_tables("");
+    reg_write(ADDRESS_DETECT, MATCHER_DETECT);
+    reg_write(ADDRESS_BURST, MATCHER_BURST);
+    reg_write(ADDRESS_MATCH, MATCHER_MATCH);
+    reg_write(ADDRESS_CONFIRM, MATCHER_CONFIRM);
+    reg_write(ADDRESS_CHANNEL, MATCHER_CHANNEL);
+    reg_write(ADDRESS_CONFIRM_THRESHOLD, MATCHER_THRESHOLD);
+
+    // Ten carriers pulse in frames 7 and 9. Nearly every burst that they and
+    // their neighbours close starts before the last pulse of each slot loaded
+    // ahead of it. With the widest tolerances only the time window then
+    // keeps the burst from those slots, so the bursts fill all slots and the
+    // rest are dropped. Those slots age out at the tick of frame 64. A train
+    // at bin 400 then closes bursts in frames 67, 73 and 79, whose later ones
+    // match and hop in epochs of two frames.
+    synth_noise(MATCHER_FRAMES, 40.0, 32'h2545_F491);
+    group = '{100, 170, 240, 310, 380, 450, 520, 590, 660, 730};
+    train = '{400};
+    synth_pulse(6, group, 100.0);
+    synth_pulse(8, group, 100.0);
+    for (int centre = 61; centre <= 73; centre += 6) begin
+      synth_pulse(centre, train, 150.0);
+      synth_pulse(centre + 2, train, 150.0);
+    end
+    synth_words();
+
+    reports_recorded = 1'b1;
+    set_run(1'b1);
+    wait_clk(20);
+    case_running = 1'b1;
+    stream_line = 0;
+    stream_mode = STREAM_SAMPLES;
+    while (!samples_started) @(posedge clk);
+
+    // Every hop is done by frame 81
+    wait_edge(first_sample_edge + longint'(MATCHER_PROBE_FRAME) * FRAME_LENGTH + 2);
+    model_matcher(MATCHER_MATCH, MATCHER_CONFIRM);
+    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, MATCHER_THRESHOLD,
+                    longint'(MATCHER_PROBE_FRAME) * FRAME_LENGTH);
+    history_read_across_port_reset(MATCHER_PROBE_BIN, model_history[MATCHER_PROBE_BIN]);
+    wait_edge(samples_end_edge());
+    end_cycle = clk_edge - first_sample_edge;
+    model_matcher(MATCHER_MATCH, MATCHER_CONFIRM);
+    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, MATCHER_THRESHOLD, end_cycle);
+    $display("%0d reports, %0d hops, %0d dropped, %0d stale slots loaded, count %0d, %0d %s",
+             seen_reports.size(), model_hops.size(), model_dropped, model_stale_loads, model_count,
+             model_confirmations, "confirmations");
+
+    // The stimulus must still reach what this run is for
+    far_slots = 0;
+    foreach (model_far_slot[s]) far_slots += model_far_slot[s];
+    if (far_slots != SLOTS) begin
+      error($sformatf("only %0d of %0d slots met a burst that their time window alone refused",
+                      far_slots, SLOTS));
+    end
+    if (model_dropped == 0) error("no burst was dropped");
+    if (model_stale_loads == 0) error("no stale slot was loaded");
+    if (model_hops.size() == 0) error("no hop");
+    if (model_confirmations == 0) error("the threshold was never reached");
+    if (model_cleared_bits != 0) error("the epoch clear met a set bit, whose timing is open");
+    if (model_history[MATCHER_PROBE_BIN][63:32] == model_history[0][63:32]) begin
+      error("the probed bin's history does not differ from bin 0's");
+    end
+
+    // Registers and the visit history against the model
+    reg_check(ADDRESS_HOPS, 32'(model_hops.size()), '1, "HOPS");
+    reg_check(ADDRESS_DROPPED_BURSTS, 32'(model_dropped), '1, "DROPPED_BURSTS");
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'(model_count), '1, "CONFIRM_COUNT");
+    reg_check(ADDRESS_CONFIRMATIONS, 32'(model_confirmations), '1, "CONFIRMATIONS");
+    reg_check(ADDRESS_STATUS, (model_confirmations > 0) ? STATUS_CONFIRMED : 32'h0, '1, "STATUS");
+    reg_check(ADDRESS_LOG_OVERFLOWS, 32'h0, '1, "LOG_OVERFLOWS");
+    reg_check(ADDRESS_LOG_POINTERS, {5'd0, 11'(seen_reports.size()), 5'd0, 11'(seen_reports.size())},
+              '1, "LOG_POINTERS");
+    if (confirmations_seen != model_confirmations) begin
+      error($sformatf("radar_confirmed pulsed %0d times, expected %0d", confirmations_seen,
+                      model_confirmations));
+    end
+    reported_bins = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!seen_bins[bin] && bin % 16 != 5) continue;
+      reported_bins += seen_bins[bin];
+      read_wide(HISTORY_WINDOW + 16'(2 * bin), bin % 2 == 1, word);
+      if (word !== model_history[bin]) begin
+        error($sformatf("visit history of bin %0d reads %h, expected %h", bin, word,
+                        model_history[bin]));
+      end
+    end
+    $display("visit history of %0d reported bins and every sixteenth other bin checked",
+             reported_bins);
+    finish_run();
+  endtask
+
   // Main
 
   initial begin
@@ -1623,6 +2293,9 @@ module dfs_tb;
     reset_rise_edge = 0;
     run_set = 1'b0;
     settings_written = 1'b0;
+    reports_recorded = 1'b0;
+    random_state = 32'h1;
+    reference_stages = 11;
 
     trace_accesses = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1639,6 +2312,8 @@ module dfs_tb;
       "reset_core": run_resets(RESET_CORE);
       "reset_port": run_resets(RESET_PORT);
       "reset_both": run_resets(RESET_BOTH);
+      "spectrum": run_spectrum();
+      "matcher": run_matcher();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   end
