@@ -246,10 +246,20 @@ check-routed: route
 four-state:
 	sh tb/run_four_state.sh
 
-# The whole sign-off on the routed layout, with the project's own checks
+# The whole sign-off on the routed layout, with the project's own checks.
+# Every check runs, and the target fails at the end if any one failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
-signoff: layout four-state check-routed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+SIGNOFF_RECORD ?=
+OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
+signoff: layout
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff"
 
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its

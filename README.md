@@ -23,7 +23,7 @@ The RTL, the reference model and the self-checking testbench are complete at
 full size, and the design is routed to GDS with no router violation. A whole
 sign-off run has been made on the routed layout; it is not signed off,
 because the static IR drop (7.5%) is over its limit and a few entries were
-added after that run. The mutant score now meets its bar (26 of 30); the
+added after that run. The mutant score meets its bar (28 of 30); the
 survivors are listed in [tb/README.rst](tb/README.rst). What is not met
 yet stands in `signoff/pending`.
 
