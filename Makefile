@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth clean-flow FORCE
+.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -226,6 +226,12 @@ check-targets: $(LAYOUT_DIR)/final.odb
 check-targets-bad: THREADS := 4
 check-targets-bad: $(LAYOUT_DIR)/final.odb
 	LAYOUT_RUN="$(LAYOUT_RUN)" TARGETS_DIR=$(TARGETS_DIR) sh tests/cases/targets/run_bad_inputs.sh
+
+# The routed layout's signal wiring, for the README
+picture-routed: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=runs/routed.png PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_ROUTED=1 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml

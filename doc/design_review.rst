@@ -4,9 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 each hunting one kind of fault: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
-cases R1 to R6. Every finding below has a failing case that was worked
+cases R1 to R6, and the project's own runs found P1 and P2. Every finding below has a failing case that was worked
 through by hand, the change made, and the test or run that shows it covered.
-A cover marked "open" has no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +117,8 @@ A cover marked "open" has no run yet.
      - moderate
      - North-row macros are MX or R180, so clock and control pins face the
        band, and one hold cell per macro input is budgeted.
-     - hold at FF in the first full sign-off run (open)
+     - sign-off slack check, hold at FF on the routed layout (+6.4 ps in
+       the whole run on commit 1e898cd)
    * - B5
      - 80,000 cells plus hold cells, trees and repair come to 91,000 to
        110,000, against about 110,000 that one level fits.
@@ -152,7 +152,8 @@ A cover marked "open" has no run yet.
      - serious
      - Each reset synchronizer is two asynchronously cleared flops followed
        by two plain flops, and only the last drives the domain.
-     - structure of ``reset_synchronizer``; crossing check at sign-off (open)
+     - structure of ``reset_synchronizer``; the sign-off crossing check, which
+       passes since commit d78381c (run ``reset_bypass``)
    * - R4
      - A core reset during a register access either hangs the requester or
        serves the access, depending on a reading of two conflicting rules.
@@ -175,3 +176,18 @@ A cover marked "open" has no run yet.
        after clock tree synthesis and on the final layout.
      - ``flow/check_routed.py`` in CI fails above 60 ps at SS (worst
        52.4 ps, run ``power_grid``)
+   * - P1
+     - With the upper straps every 43.2 um, an M7 strap carried a 21.6 um
+       stripe's current over 43.2 um, and no M9 pin stood in the last 40 um
+       of the east edge. Static IR drop was 7.45%.
+     - serious
+     - M7, M8 and M9 straps every 10.8 um.
+     - sign-off IR check, 1.20% (run ``power_grid``)
+   * - P2
+     - Synthesis built the reset synchronizers' test-mode bypass with the
+       consensus term of the pin and the last stage, so a constant
+       ``test_mode`` of 0 no longer blocked the raw pin, and the crossing
+       check saw ``rst_n`` reach 885 places in functional mode.
+     - moderate
+     - The bypass is two kept nets, each gated by ``test_mode`` alone.
+     - sign-off crossing check (run ``reset_bypass``)
