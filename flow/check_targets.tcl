@@ -17,20 +17,7 @@ file delete $report_file $summary_file
 
 set lines {}
 set failures 0
-proc verdict {ok message} {
-    global lines failures
-    if {$ok} {
-        lappend lines "PASS $message"
-    } else {
-        lappend lines "FAIL $message"
-        incr failures
-    }
-}
-
-proc note {message} {
-    global lines
-    lappend lines "INFO $message"
-}
+source [file join [file dirname [info script]] verdicts.tcl]
 
 # A section that cannot run is a failure of its own
 proc measure {name body} {
