@@ -3,7 +3,7 @@ DFS radar detector: integration notes
 
 ``dfs`` is the DFS radar detector of the access point's scan radio, delivered
 to the chip as one hard block in the ASAP7 kit. It holds 29 fakeram macros and
-95,934 cells (taps and fill aside), runs on ``clk`` at 694 ps and has a
+94,234 cells (taps and fill aside), runs on ``clk`` at 694 ps and has a
 register port on ``reg_clk`` at 4 ns. The ports and registers are described
 in :doc:`interface` and the behaviour in :doc:`specification`.
 
@@ -137,12 +137,12 @@ pins, so no chip wire may cross the block.
      - ``m_axis_*``, ``radar_confirmed``
      - 66
      - M4
-     - y 93.2 to 119.0
+     - y 59.4 to 119.1
    * - south
      - ``reg_clk``, ``reg_rst_n``, ``reg_*``
      - 85
      - M5
-     - x 134.1 to 142.8
+     - x 134.0 to 142.6
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
@@ -153,16 +153,19 @@ The supply pins are the block's M9 straps. Each net has 33 straps, 1.6 um
 wide at a 10.8 um pitch, running north to south from y 1.071 to 177.129 um.
 The first VSS strap starts at x 2.28 um and the first VDD strap at x 5.48 um.
 The chip joins its supply to these straps from above. The specification
-limits the block's static IR drop to 3% of the supply on each rail. The last
-whole sign-off run missed that limit, and the drop of the current grid has not
-been measured yet.
+limits the block's static IR drop to 3% of the supply on each rail. The
+sign-off tool's IR check read 1.20% on VDD and 1.12% on VSS (8.39 mV and
+7.84 mV) on this grid at commit 1e898cd, at the workload's power of about
+274 mW, so both rails are within the limit. The whole sign-off run on the
+layout of these views has not finished yet.
 
 Clocks and resets
 -----------------
 
 The two clocks are asynchronous to each other. Every crossing between them is
 synchronized inside the block, so the chip needs no timing between them at the
-block's ports. The insertion delays below are the models' clock tree paths,
+block's ports. The insertion delays below are the clock tree paths of the
+``func`` timing models (``min_clock_tree_path`` and ``max_clock_tree_path``),
 from the port to the registers, for a rising edge with an ideal transition at
 the port, derates included. A chip clock tree that balances the block against
 other logic should aim at these.
@@ -177,14 +180,14 @@ other logic should aim at these.
      - FF (ps)
    * - ``clk``
      - west edge
-     - 313 to 375
-     - 232 to 274
-     - 184 to 220
+     - 339 to 389
+     - 247 to 286
+     - 193 to 227
    * - ``reg_clk``
      - south edge
-     - 69 to 74
-     - 53 to 57
-     - 44 to 48
+     - 128 to 139
+     - 99 to 108
+     - 83 to 91
 
 ``rst_n`` and ``reg_rst_n`` are active low, may be asserted at any time and
 are synchronized inside. Each must stay low for at least 8 cycles of the
@@ -215,38 +218,40 @@ constraints session, setup at SS and hold at FF.
    * - ``s_axis_*``
      - ``clk``
      - 310 ps input delay
-     - 49.3
-     - 31.5
+     - 34.9
+     - 21.9
    * - ``m_axis_*``, ``radar_confirmed``
      - ``clk``
      - 280 ps output delay
-     - 128.9
-     - 27.4
+     - 165.0
+     - 29.1
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.0 ns input delay
-     - 1,621.2
-     - 12.5
+     - 1,148.8
+     - 14.2
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2.0 ns output delay
-     - 1,684.5
-     - 72.5
+     - 1,516.4
+     - 130.7
    * - ``scan_*``, ``test_mode`` (``shift``)
      - ``clk``, and ``reg_clk`` for chain 15
      - 3.0 ns
-     - 6,498.3
-     - 20.7
+     - 6,464.5
+     - 16.5
 
 Timing of these views
 ---------------------
 
 The views were written from the routed layout whose ``final.def`` has SHA-256
-``01b924d7b992e114``, routed at commit 503e832 with the M7 to M9 straps at a
-10.8 um pitch. ``make views`` took 1 minute 47 seconds with 4 threads (1
-minute 54 seconds in an earlier run), and the check passed all 18 of its
-items. The slacks below come from the view
-sessions, one corner each, on parasitics extracted with the kit's rules.
+``c86a1f57328c937f965955c368c6126062e8cbe713de881fb5642da6fdff8283``, routed at
+commit 7d0461f with the RTL frozen at d78381c and the M7 to M9 straps at a
+10.8 um pitch. ``make signoff`` built the layout and the views in a clean clone
+of the repository at that commit, and the view check passed all 18 of its
+items. In earlier runs ``make views`` took 1 minute 47 seconds and 1 minute 54
+seconds with 4 threads. The slacks below come from the view sessions, one
+corner each, on parasitics extracted with the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -257,33 +262,35 @@ sessions, one corner each, on parasitics extracted with the kit's rules.
      - Hold WNS (ps)
    * - ``func``
      - SS
-     - 22.0
-     - 29.3
+     - 26.1
+     - 32.2
    * - ``func``
      - TT
-     - 137.6
-     - 17.1
+     - 126.5
+     - 18.6
    * - ``func``
      - FF
-     - 177.9
-     - 5.5
+     - 169.0
+     - 7.3
    * - ``shift``
      - SS
-     - 6,508.2
-     - 29.3
+     - 6,471.1
+     - 22.2
    * - ``shift``
      - TT
-     - 6,641.2
-     - 18.4
+     - 6,616.7
+     - 16.3
    * - ``shift``
      - FF
-     - 6,709.6
-     - 9.7
+     - 6,703.4
+     - 7.3
 
-Hold at FF in ``func`` is 5.5 ps, on a register to register path in the FFT's
-twiddle stage. The flow's own final report, which loads both corners and the
-flow constraints, reads 9.7 ps on the same layout. The chip should not count
-on more than 5.5 ps inside the block.
+Hold at FF is 7.3 ps in both modes. The view sessions' reports give the
+slack without its path. The flow's own final report, which loads both corners
+and the flow constraints, reads the same 7.3 ps on the same layout, on a
+register to register path on ``clk`` from ``u_control_registers.write_hold[14]``
+to ``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
+stage. The chip should not count on more than 7.3 ps inside the block.
 
 Caveats
 -------
