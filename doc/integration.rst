@@ -154,10 +154,9 @@ wide at a 10.8 um pitch, running north to south from y 1.071 to 177.129 um.
 The first VSS strap starts at x 2.28 um and the first VDD strap at x 5.48 um.
 The chip joins its supply to these straps from above. The specification
 limits the block's static IR drop to 3% of the supply on each rail. The
-sign-off tool's IR check read 1.20% on VDD and 1.12% on VSS (8.39 mV and
-7.84 mV) on this grid at commit 1e898cd, at the workload's power of about
-274 mW, so both rails are within the limit. The whole sign-off run on the
-layout of these views has not finished yet.
+whole sign-off run on the layout of these views (commit 7d0461f) read 1.20%
+on VDD and 1.12% on VSS at the workload's power of 274.5 mW. The macros'
+power is the specification's figure for IR analysis, so these are estimates.
 
 Clocks and resets
 -----------------

@@ -155,12 +155,23 @@ and the cells without taps and fill.
      - 0
      - 39,728
      - 94,234
+   * - :doc:`signoff`
+     - 7d0461f
+     - sign-off, SIGNOFF PASS
+     - 32.1
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 39,728
+     - 94,234
 
 The run ``standin`` was made before the window confirmer was written, with
 a stand-in module in its place, and is kept only as the starting point.
 The picture ``placed.png`` is written by ``flow/picture.tcl`` (``make
 picture``) from the placed DEF of the last run. It shows the macros, their keep-outs and the
-placement density.
+placement density. ``routed.png`` (``make picture-routed``) shows the
+signal wiring of the routed layout on M2 to M7.
 
 .. toctree::
    :hidden:
@@ -177,3 +188,4 @@ placement density.
    power_grid
    targets
    reset_bypass
+   signoff

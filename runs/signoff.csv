@@ -1,0 +1,18 @@
+name,figure,value
+dfs,bench_bin_interval_cycles,2
+dfs,bench_burst_interval_cycles,5
+dfs,bench_latency_cycles,2140
+dfs,bench_latency_spread_cycles,0
+dfs,cell_area_um2,17113.2
+dfs,core_area_um2,61847.1
+dfs,die_area_um2,62990.8
+dfs,excepted_endpoints,2634
+dfs,exceptions,12
+dfs,hold_slack_ns,0.006729
+dfs,max_delays_ns,10.694
+dfs,period_ns,0.694
+dfs,power_mw,274.517
+dfs,setup_slack_ns,0.032057
+dfs,synth_cells,80139
+dfs,timed_endpoints,115877
+dfs,wire_length_um,716046

@@ -9,7 +9,7 @@ track slots, and raises `radar_confirmed` when enough hops land in the
 operating channel. It is one flat level, `dfs`, in the ASAP7 kit at 694 ps,
 with 29 SRAM macros and about 80,000 cells.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,13 +19,15 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The RTL, the reference model and the self-checking testbench are complete at
-full size, and the design is routed to GDS with no router violation. A whole
-sign-off run has been made on the routed layout; it is not signed off,
-because the static IR drop (7.5%) is over its limit and a few entries were
-added after that run. The mutant score meets its bar (28 of 30); the
-survivors are listed in [tb/README.rst](tb/README.rst). What is not met
-yet stands in `signoff/pending`.
+The design is signed off on the original kit. `make signoff`, run in a
+clean clone of commit 7d0461f, rebuilt it from synthesis to GDS, passed
+every project check and gave SIGNOFF PASS in both modes at every corner
+(run [signoff](runs/signoff.rst)). `signoff/pending` is empty. Figures at
+or through the SRAM macros rest on their typical-only timing and on the
+specification's macro power, so slack, power and IR drop are estimates
+there. The mutant survivors and other known test weaknesses are listed in
+[tb/README.rst](tb/README.rst). The later kit update, taken by ECO on the
+frozen database, has not been started.
 
 ## RTL freeze
 
@@ -41,17 +43,25 @@ recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Bin update interval | at most 2 cycles | 2.00 cycles | f4e697d, bench `workload` |
-| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | f4e697d, bench `workload` |
-| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | f4e697d, bench `workload` |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 79,954 at SLOTS = 31 | 230e1e1, synthesis |
-| Outline | 2:1 at 62% starting utilization | 351.3 x 176.0 um core, 61.9% | 4fe9e73, `placement_repair` |
-| Setup at SS, placed, ideal clocks | WNS no worse than -35 ps at placement | -22.0 ps | 4fe9e73, `placement_repair` |
-| Clock period | 694 ps at SS with OCV | setup slack +16.6 ps at sign-off | 5c8a4f5, sign-off run `full` |
-| Hold at FF | met | +9.5 ps at sign-off | 5c8a4f5, sign-off run `full` |
-| SLVT share | at most 35% of cells | 7.9% of placed cells | 4fe9e73, `placement_repair` |
-| Static IR drop | at most 3% per rail | 7.45% VDD, 7.25% VSS (missed) | 5c8a4f5, sign-off run `full` |
-| Sign-off | SIGNOFF PASS | not passed | 5c8a4f5, sign-off run `full` |
+| Bin update interval | at most 2 cycles | 2.00 cycles | 7d0461f, sign-off `full` (bench `workload`) |
+| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 7d0461f, sign-off `full` (bench `workload`) |
+| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 7d0461f, sign-off `full` (bench `workload`) |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 7d0461f, sign-off `full` |
+| Routed cells, taps and fill aside | at most 105,000 | 94,234 | 7d0461f, `make check-targets` |
+| Outline | 2:1, wide east to west, 62% starting utilization | core 351.324 x 176.040 um (1.996:1), 62.0% | 7d0461f, `make check-targets` |
+| Clock period, setup at SS with 5% OCV | 694 ps | slack +32.1 ps | 7d0461f, sign-off `full` |
+| Hold, SS and FF | met | slack +6.7 ps | 7d0461f, sign-off `full` |
+| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 7d0461f, `make check-targets` |
+| Clock-pin slew at SS | within 60 ps | 57.8 ps | 7d0461f, `make check-targets` |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal or clock wire on M8 or M9 | 7d0461f, `make check-targets` |
+| SLVT share | at most 35% of cells | 7.8% | 7d0461f, `make check-targets` |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 7d0461f, sign-off `full` |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 7d0461f, sign-off `full` |
+| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift | 7d0461f, `make scan-sim` |
+| Mutants caught | bar 85% | 28 of 30 | 7d0461f, sign-off `full` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 7d0461f, sign-off `full` |
+
+The runs named here are recorded in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -59,12 +69,17 @@ The tests that CI runs are started with
 
     make ci
 
-which checks the reference model, runs the sign-off tool's lock, design and
-bench checks, synthesizes, places on the floorplan, checks the floorplan and
-the placed design against the plan, and runs the sign-off tool's early
-checks on the placed design. `make flow` runs the layout flow alone, and
-`make bench` the testbench alone. Build products go to `build/`, which may
-be a link to a cache folder.
+which checks the reference model, runs the four-state simulation, the
+sign-off tool's lock, design, bench, mutant and coverage checks, then
+synthesizes, places on the floorplan, checks the floorplan and the placed
+design against the plan, runs the sign-off tool's early checks on the
+placed design, routes, checks the routed layout, simulates a scan shift
+through every chain of the routed netlist and proves that netlist equal to
+the RTL. `make signoff` rebuilds everything from the RTL to GDS and the
+hand-off views (`make views`) and runs every project check and the whole
+sign-off. Build products go to `build/`, which may be a link to a cache
+folder. The hand-off views and what the chip needs to know are described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
