@@ -100,3 +100,9 @@ max = 4200
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 353.484 x 178.200 um
+[[goal]]
+figure = "die_area_um2"
+min = 62990
+max = 62991
