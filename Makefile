@@ -26,6 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv signoff-eco
 .PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -206,21 +207,26 @@ views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_
 TARGETS_DIR := $(BUILD)/targets
 TARGET_SCENES := slow:func slow:shift typical:func typical:shift fast:func fast:shift
 
-check-targets: THREADS := 4
-check-targets: $(LAYOUT_DIR)/final.odb
-	@mkdir -p $(TARGETS_DIR)
-	@rm -f $(TARGETS_DIR)/clock_*.sum $(TARGETS_DIR)/summary.rpt
+# $(1) the routed database, $(2) the folder of the reports, $(3) the kit
+define check_targets
+	@mkdir -p $(2)
+	@rm -f $(2)/clock_*.sum $(2)/summary.rpt
 	@for scene in $(TARGET_SCENES); do \
 	  corner=$${scene%:*}; mode=$${scene#*:}; \
-	  CORNER=$$corner MODE=$$mode TARGETS_DIR=$(TARGETS_DIR) timeout 300 $(LAYOUT_RUN) \
-	    -log $(TARGETS_DIR)/clock_$${corner}_$$mode.log flow/clock_report.tcl > /dev/null; \
+	  PLATFORM_DIR=$(3) LAYOUT_DB=$(1) CORNER=$$corner MODE=$$mode TARGETS_DIR=$(2) timeout 300 $(LAYOUT_RUN) \
+	    -log $(2)/clock_$${corner}_$$mode.log flow/clock_report.tcl > /dev/null; \
 	done; \
-	TARGETS_DIR=$(TARGETS_DIR) CLOCK_SCENES="$(TARGET_SCENES)" timeout 300 $(LAYOUT_RUN) \
-	  -log $(TARGETS_DIR)/check_targets.log flow/check_targets.tcl > /dev/null; \
+	PLATFORM_DIR=$(3) LAYOUT_DB=$(1) TARGETS_DIR=$(2) CLOCK_SCENES="$(TARGET_SCENES)" timeout 300 $(LAYOUT_RUN) \
+	  -log $(2)/check_targets.log flow/check_targets.tcl > /dev/null; \
 	status=$$?; \
-	if [ -f $(TARGETS_DIR)/summary.rpt ]; then grep -E '^(PASS|FAIL|INFO)' $(TARGETS_DIR)/summary.rpt; \
-	else grep -E '^FAIL' $(TARGETS_DIR)/check_targets.log || echo "FAIL targets: no summary, see $(TARGETS_DIR)/check_targets.log"; fi; \
+	if [ -f $(2)/summary.rpt ]; then grep -E '^(PASS|FAIL|INFO)' $(2)/summary.rpt; \
+	else grep -E '^FAIL' $(2)/check_targets.log || echo "FAIL targets: no summary, see $(2)/check_targets.log"; fi; \
 	exit $$status
+endef
+
+check-targets: THREADS := 4
+check-targets: $(LAYOUT_DIR)/final.odb
+	$(call check_targets,$(LAYOUT_DIR)/final.odb,$(TARGETS_DIR),$(PLATFORM_DIR))
 
 # The same checks on inputs made bad on purpose; each must fail
 check-targets-bad: THREADS := 4
@@ -232,6 +238,131 @@ picture-routed: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=runs/routed.png PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_ROUTED=1 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+# ---------------------------------------------------------------- kit update
+# The updated kit is a platform folder written by script from the installed
+# one. Its path is absolute, since the GDS merge reads LEF paths from the
+# DEF's folder.
+KIT_DIR := $(abspath $(BUILD))/kit
+
+$(BUILD)/kit.sum: FORCE
+	$(call stamp,eco/update_kit.py,$(PLATFORM_DIR))
+$(KIT_DIR)/banned_cells.txt: $(BUILD)/kit.sum
+	python3 eco/update_kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) > $(BUILD)/kit.log 2>&1 \
+	  || { tail -5 $(BUILD)/kit.log; exit 1; }
+	@grep -E '^(lef|rules|layer rc|ban list)' $(BUILD)/kit.log
+
+kit: $(KIT_DIR)/banned_cells.txt
+
+# The update script and the banned-cell scan on inputs made bad on purpose
+check-kit-bad: $(LAYOUT_DIR)/final.odb
+	sh tests/cases/eco/kit_bad_inputs.sh $(BUILD)/kit_cases
+
+# ---------------------------------------------------------------- ECO
+# The frozen routed database taken onto the updated kit. Each stage is one
+# script on the database of the stage before, under $(ECO_DIR); the frozen
+# build's scripts and database stay as they are.
+ECO_DIR := $(BUILD)/eco
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_COMMON := $(FLOW_COMMON) flow/clocks.tcl eco/settings.tcl $(BUILD)/kit.sum
+ECO_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) FROZEN_DB=$(LAYOUT_DIR)/final.odb \
+	$(LAYOUT_RUN)
+
+$(ECO_DIR)/start.sum: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/banned_cells.txt FORCE
+	$(call stamp,$(LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
+$(ECO_DIR)/0_start.odb: $(ECO_DIR)/start.sum
+	$(ECO_RUN) -log $(ECO_DIR)/start.log eco/start.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/start.log; exit 1; }
+	@cat $(ECO_DIR)/reports/start.rpt
+
+$(ECO_DIR)/replace.sum: $(ECO_DIR)/0_start.odb FORCE
+	$(call stamp,$(ECO_DIR)/0_start.def $(ECO_COMMON) eco/replacements.py eco/replace.tcl,)
+$(ECO_DIR)/1_replace.odb: $(ECO_DIR)/replace.sum
+	python3 eco/replacements.py --banned $(KIT_DIR)/banned_cells.txt --out $(ECO_DIR)/replacements.tcl \
+	  > $(ECO_DIR)/replacements.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/replacements.log; exit 1; }
+	$(ECO_RUN) -log $(ECO_DIR)/replace.log eco/replace.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/replace.log; exit 1; }
+	@cat $(ECO_DIR)/reports/replace.rpt
+
+$(ECO_DIR)/repair.sum: $(ECO_DIR)/1_replace.odb FORCE
+	$(call stamp,$(ECO_DIR)/1_replace.def $(SDC_FILES) $(ECO_COMMON) eco/repair.tcl,)
+$(ECO_DIR)/2_repair.odb: $(ECO_DIR)/repair.sum
+	$(ECO_RUN) -log $(ECO_DIR)/repair.log eco/repair.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/repair.log; exit 1; }
+	@cat $(ECO_DIR)/reports/repair.rpt
+
+# The nets of the cells that the ECO changed are routed again
+$(ECO_DIR)/route.sum: $(ECO_DIR)/2_repair.odb FORCE
+	$(call stamp,$(ECO_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,)
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_DIR)/route.sum
+	python3 eco/changed_cells.py $(ECO_DIR)/0_start.def $(ECO_DIR)/2_repair.def --output $(ECO_DIR)/reports/changed_cells.txt
+	$(ECO_RUN) -log $(ECO_DIR)/route.log eco/route.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	$(ECO_RUN) -log $(ECO_DIR)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/final_report.log; exit 1; }
+	@cat $(ECO_DIR)/reports/final.rpt
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
+	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(ECO_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
+	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@tail -3 $(ECO_DIR)/gds.log | cut -c 1-200
+
+eco: $(ECO_LAYOUT_DIR)/final.odb
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+eco-layout: eco eco-gds
+
+# ---------------------------------------------------------------- ECO checks
+# No banned cell in the ECO's netlist and DEF
+check-banned: $(ECO_LAYOUT_DIR)/final.odb
+	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.def
+
+# Outline, macros, pins and power grid of the ECO as the frozen layout's,
+# then the same comparison on copies with a macro, a pin or a strap moved
+check-frozen: $(ECO_LAYOUT_DIR)/final.odb
+	python3 flow/floorplan_record.py compare $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def
+
+check-frozen-bad: $(ECO_LAYOUT_DIR)/final.odb
+	sh tests/cases/eco/frozen_bad_inputs.sh $(LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def $(BUILD)/frozen_cases
+
+# The replacement stage on a copy of the frozen database with banned cells
+# planted in it, since the frozen database has none: the planted copy must
+# show them, the stage must leave none, and a banned cell without a
+# replacement must stop it
+ECO_CASES_DIR := $(BUILD)/eco_cases
+check-replace-cases: THREADS := 4
+check-replace-cases: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/banned_cells.txt
+	@mkdir -p $(ECO_CASES_DIR)
+	python3 eco/replacements.py --banned $(KIT_DIR)/banned_cells.txt --out $(ECO_CASES_DIR)/replacements.tcl \
+	  > $(ECO_CASES_DIR)/replacements.txt
+	@export PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_CASES_DIR); \
+	$(LAYOUT_RUN) -log $(ECO_CASES_DIR)/plant.log tests/cases/eco/plant_banned.tcl > /dev/null || exit 1; \
+	CHECK_DB=$(ECO_CASES_DIR)/0_start.odb $(LAYOUT_RUN) tests/cases/eco/count_banned.tcl > $(ECO_CASES_DIR)/count_planted.log \
+	  && { echo "FAIL replace cases: no banned instance found in the planted database"; exit 1; }; \
+	grep '^FAIL' $(ECO_CASES_DIR)/count_planted.log; \
+	$(LAYOUT_RUN) -log $(ECO_CASES_DIR)/replace.log eco/replace.tcl > /dev/null \
+	  || { grep -E '^(FAIL|Error)' $(ECO_CASES_DIR)/replace.log; exit 1; }; \
+	$(LAYOUT_RUN) tests/cases/eco/count_banned.tcl > $(ECO_CASES_DIR)/count_replaced.log \
+	  || { grep '^FAIL' $(ECO_CASES_DIR)/count_replaced.log; exit 1; }; \
+	grep '^PASS' $(ECO_CASES_DIR)/count_replaced.log; \
+	export FLOW_DIR=$(ECO_CASES_DIR)/unmapped REPLACEMENTS=$(ECO_CASES_DIR)/replacements.tcl; \
+	PLANT_CASE=unmapped $(LAYOUT_RUN) -log $(ECO_CASES_DIR)/plant_unmapped.log tests/cases/eco/plant_banned.tcl > /dev/null || exit 1; \
+	$(LAYOUT_RUN) -log $(ECO_CASES_DIR)/replace_unmapped.log eco/replace.tcl > /dev/null \
+	  && { echo "FAIL replace cases: a banned cell without a replacement went through"; exit 1; }; \
+	grep '^FAIL replace' $(ECO_CASES_DIR)/replace_unmapped.log || exit 1; \
+	echo "PASS replace cases: planted cells found and replaced, an unmapped one stopped the stage"
+
+eco-check-targets: THREADS := 4
+eco-check-targets: $(ECO_LAYOUT_DIR)/final.odb
+	$(call check_targets,$(ECO_LAYOUT_DIR)/final.odb,$(BUILD)/eco_targets,$(KIT_DIR))
+
+# The chains are the frozen layout's, which the ECO keeps
+eco-scan-sim: $(ECO_LAYOUT_DIR)/final.odb
+	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(ECO_LAYOUT_DIR)/final.v \
+	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --work $(BUILD)/eco_scan_sim
+
+eco-equiv: $(ECO_LAYOUT_DIR)/final.odb
+	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(ECO_LAYOUT_DIR)/final.v eco
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
@@ -252,20 +383,49 @@ check-routed: route
 four-state:
 	sh tb/run_four_state.sh
 
-# The whole sign-off on the routed layout, with the project's own checks.
+# The whole sign-off of both builds, with the project's own checks: the
+# frozen build on the original kit and the ECO build on the updated kit.
 # Every check runs, and the target fails at the end if any one failed.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv. The two sign-offs run one
+# after the other: side by side (SIGNOFF_SIDE_BY_SIDE=1) they need about
+# twice the memory of one.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
+SIGNOFF_SIDE_BY_SIDE ?= 0
+ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
 OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
-signoff: layout
+ECO_OWN_CHECKS := check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv
+SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
+SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco
+
+signoff: layout eco-layout
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	mkdir -p $(BUILD)/signoff; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  $(SIGNOFF_FROZEN) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
+	  $(SIGNOFF_ECO) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	  wait $$frozen || failed="$$failed sign-off"; \
+	  wait $$eco || failed="$$failed eco-sign-off"; \
+	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
+	else \
+	  $(SIGNOFF_FROZEN) || failed="$$failed sign-off"; \
+	  $(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
+
+# The ECO build alone, with its own checks
+signoff-eco: eco-layout
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff-eco:$$failed"; exit 1; fi; \
+	echo "PASS make signoff-eco"
 
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its

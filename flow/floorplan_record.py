@@ -64,12 +64,17 @@ def read_def(path):
 
     if not macros or not pins:
         fail(f"{path}: no macros or no pins found")
+
+    grid = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not grid:
+        fail(f"{path}: no SPECIALNETS section")
     return {
         "scale": scale,
         "die": tuple(int(value) for value in die.groups()),
         "core": core,
         "macros": macros,
         "pins": pins,
+        "grid": grid.group(1),
     }
 
 
@@ -206,6 +211,13 @@ def compare(reference, candidate):
     shown = ", ".join(moved[:8]) + (" ..." if len(moved) > 8 else "")
     check("pins", not moved and not added,
           f"{len(reference['pins'])} in the reference; moved or missing: {shown or 'none'}; added: {', '.join(added) or 'none'}")
+
+    # The supply nets' wiring, line by line
+    reference_lines = reference["grid"].splitlines()
+    candidate_lines = candidate["grid"].splitlines()
+    changed = sum(1 for old, new in zip(reference_lines, candidate_lines) if old != new)
+    changed += abs(len(reference_lines) - len(candidate_lines))
+    check("power grid", changed == 0, f"{len(reference_lines)} lines of supply wiring in the reference, {changed} differ")
     return failures
 
 

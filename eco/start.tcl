@@ -1,0 +1,59 @@
+# ECO start: the frozen database timed on the updated kit, before any edit
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow clocks.tcl]
+set start [clock milliseconds]
+
+set frozen_db [expr {[info exists ::env(FROZEN_DB)] ? $::env(FROZEN_DB) : "build/layout/final.odb"}]
+read_db $frozen_db
+read_corners
+set_wires
+read_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set ::clock_tree_built 1
+read_constraints
+stage_time "eco start: extraction" $start
+
+set summary $report_dir/start.rpt
+file delete $summary
+set out [open $summary w]
+puts $out "frozen database [file normalize $frozen_db] on the kit in [file normalize $platform]"
+close $out
+timing_summary $summary "frozen layout, updated kit, extracted"
+report_checks -path_delay max -scene slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $report_dir/start_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $report_dir/start_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/start_electrical.rpt
+report_tree $report_dir/start_clock_slow.rpt slow
+report_tree $report_dir/start_clock_fast.rpt fast
+
+# Banned instances, by cell
+set ban_list $platform/banned_cells.txt
+if {![file exists $ban_list]} {
+    error "no ban list at $ban_list: build the updated kit first"
+}
+set handle [open $ban_list]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^([A-Za-z]\S*)\t} $line -> name]} { set banned($name) 1 }
+}
+close $handle
+if {![array size banned]} {
+    error "$ban_list lists no cell"
+}
+set found [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists banned($master)]} { dict incr found $master }
+}
+set out [open $summary a]
+puts $out "banned instances: [tcl::mathop::+ 0 {*}[dict values $found]] of [array size banned] banned cells"
+dict for {master count} $found {
+    puts $out "  $master $count"
+}
+close $out
+foreach file [list $report_dir/start_clock_slow.rpt $report_dir/start_clock_fast.rpt] {
+    exec head -7 $file >> $summary
+}
+
+save_stage 0_start
+stage_time "eco start" $start
