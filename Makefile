@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv signoff-eco
+.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv signoff-eco
 .PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -313,6 +313,9 @@ eco-gds: $(ECO_LAYOUT_DIR)/final.gds
 eco-layout: eco eco-gds
 
 # ---------------------------------------------------------------- ECO checks
+check-eco-routed: eco
+	python3 flow/check_routed.py $(ECO_DIR) signoff/pending --eco
+
 # No banned cell in the ECO's netlist and DEF
 check-banned: $(ECO_LAYOUT_DIR)/final.odb
 	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final.def
@@ -394,7 +397,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
 OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
-ECO_OWN_CHECKS := check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv
+ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv
 SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
 SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco
 
@@ -430,7 +433,8 @@ signoff-eco: eco-layout
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv
+CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
+	kit check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
@@ -443,6 +447,15 @@ CI_check-floorplan := $(MAKE) --no-print-directory check-floorplan
 CI_place := $(MAKE) --no-print-directory place
 CI_check-placed := $(MAKE) --no-print-directory check-placed
 CI_early := $(MAKE) --no-print-directory early
+CI_kit := $(MAKE) --no-print-directory kit
+CI_check-kit-bad := $(MAKE) --no-print-directory check-kit-bad
+CI_eco := $(MAKE) --no-print-directory eco
+CI_check-eco-routed := $(MAKE) --no-print-directory check-eco-routed
+CI_check-banned := $(MAKE) --no-print-directory check-banned
+CI_check-frozen := $(MAKE) --no-print-directory check-frozen
+CI_check-frozen-bad := $(MAKE) --no-print-directory check-frozen-bad
+CI_check-replace-cases := $(MAKE) --no-print-directory check-replace-cases
+CI_eco-equiv := $(MAKE) --no-print-directory eco-equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \

@@ -769,7 +769,104 @@ layer's tracks.
 Kit update
 ----------
 
-After sign-off a late kit release bans every xp33 cell and every AOI or OAI
-cell with five or more inputs, and raises M1 to M7 wire capacitance by 12%.
-It is taken by an ECO on the frozen database that keeps the outline, the macro
-places and the pins.
+After the frozen design was signed off, a late kit release arrived. It
+changes two things. It bans cells: every cell whose name carries xp33, in
+every Vt flavor, and every AOI or OAI cell of five or more inputs. It also
+raises wire capacitance per unit length by 12% on M1 to M7, both in the
+extraction rules and in the layer RC that the flow estimates with
+(``set_layer_rc`` of each layer, and the averaged signal and clock wire RC).
+Resistance, vias, M8 and M9 are unchanged. The block takes the release by an
+ECO on the frozen routed database, with the same targets. The RTL, the
+frozen build's scripts and its database stay as they are, so that make still
+rebuilds the frozen closure.
+
+Banned cells
+~~~~~~~~~~~~
+
+The release names the AOI and OAI families, but the kit has inverting
+AND-OR and OR-AND cells under other names too, such as A2O1A1O1Ixp25 (five
+inputs) and O2A1O1Ixp33. We read the ban in its stricter form, because that
+form satisfies both readings. A cell is banned when its name carries xp33,
+or when its one output, written by Liberty as a sum of products, uses both
+operators with every input complemented and the cell has five or more input
+pins in Liberty. Inputs are counted from Liberty, not from the name. NAND5
+and NOR5 have a single operator and stay allowed, as do the non-inverting AO
+and OA cells of any size.
+
+This bans 35 cells in each of the four flavors (R, L, SL and the SRAM
+flavor): 30 xp33 cells and 5 inverting complex cells that are not xp33
+(A2O1A1O1Ixp25, AOI221x1, AOI221xp5, AOI322xp5 and OAI221xp5). The list is
+written with the updated kit, one cell a line with its reason.
+
+The frozen netlist holds none of them. Synthesis and repair already kept off
+every xp cell, and synthesis picked no AOI or OAI of more than four inputs.
+The ECO still has a replacement stage, tested on banned cells planted in a
+copy of the database. A banned cell is swapped for an allowed cell of the
+same function and pins where one exists (AOI21xp33 to AOI21x1), or for its
+non-inverting twin followed by an inverter (AOI221xp5 to AO221x1 and
+INVx1). Eleven functions have neither among the cells that the flow allows
+(A2O1A1Ixp33 and OAI321xp33, for example). An instance of one of them stops
+the stage, because decomposing it onto other cells is not implemented.
+
+The update script
+~~~~~~~~~~~~~~~~~
+
+``eco/update_kit.py`` writes the updated kit into ``build/kit`` as a platform
+folder laid out as the installed one, so that every script takes it through
+``PLATFORM_DIR``. It holds the Liberty of the five cell groups for every Vt
+flavor and corner without the banned cells, the cell LEFs without them, the
+extraction rules with the coupling and fringe columns of every M1 to M7 table
+scaled by 1.12, the layer RC scaled the same way, and the ban list. Files
+that the update leaves alone are links to the installed kit. Cell Liberty
+outside the five groups is left out, since it would still hold banned cells.
+The script stops where a file, a table of a scaled layer or a line of the
+layer RC that it expects is missing, or where a flavor has no cell for one
+of the two rules.
+
+ECO stages
+~~~~~~~~~~
+
+Each stage is one script on the database of the stage before, under
+``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - start
+     - ``eco/start.tcl``
+     - times the frozen database on the updated kit before any edit, and
+       counts the banned instances by cell
+   * - replace
+     - ``eco/replace.tcl``
+     - swaps every banned instance as above, with every other cell locked
+       while the new and resized cells are legalized
+   * - repair
+     - ``eco/repair.tcl``
+     - resizes tree buffers whose nets bring a clock pin over 57 ps at SS,
+       then repairs slew, capacitance, setup and hold where the updated kit
+       shows a violation, again with every unchanged cell locked
+   * - route
+     - ``eco/route.tcl``
+     - routes the nets of the changed cells again by incremental global and
+       detailed routing, then fills
+   * - report
+     - ``flow/final_report.tcl``
+     - timing on the extracted ECO layout, router violations and the trees
+
+The repair stage aims 3 ps under the 60 ps clock-pin target, for the
+detailed router's changes to the resized nets. Its hold margin is 2 ps: the
+frozen layout had 7.7 ps at FF on the updated kit, and sign-off read the
+frozen layout 0.6 ps under the flow.
+
+The ECO's own bounds follow from its start record. There was no banned
+instance, one tree buffer to resize, and no setup or hold miss, so the plan
+removes and adds no cell, resizes one and moves at most that one. The
+resized buffer's two nets are routed again, and the detailed router may
+reroute a few neighbours to clear its first-pass violations, so at most 20
+nets are rerouted. These bounds stand as goals in the ECO's sign-off
+configuration, which also holds ports, pins, pin order, outline, logic,
+placement and clock tree to the frozen layout. The resized buffer is the
+one exception to placement and clock tree.

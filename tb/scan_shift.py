@@ -245,10 +245,13 @@ def renamed_models(files, vt, work):
 
 
 def macro_models(platform, work):
+    # The memories stand in a file that the configuration includes
     config = tomllib.loads((ROOT / "signoff" / "dfs.toml").read_text())
-    macros = config.get("macro", [])
+    macros = list(config.get("macro", []))
+    for included in config.get("include", []):
+        macros += tomllib.loads((ROOT / included).read_text()).get("macro", [])
     if not macros:
-        fail("signoff/dfs.toml lists no [[macro]]")
+        fail("signoff/dfs.toml and its included files list no [[macro]]")
     files = []
     for macro in macros:
         if macro.get("model"):
