@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv signoff-eco
+.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
 .PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -199,6 +199,13 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(SDC_FILES) $(VIEW_COMMON) f
 views: THREADS := 4
 views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_MODELS)
 	python3 flow/check_views.py $(VIEWS_DIR) --layout $(LAYOUT_DIR)
+
+# The ECO build's views, by the same rules: its layout, the updated kit's
+# Liberty and extraction rules
+ECO_VIEWS_DIR := $(BUILD)/eco_views
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.gds
 
 # ---------------------------------------------------------------- targets
 # The specification's targets that sign-off does not measure, on the routed
@@ -397,7 +404,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
 OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
-ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv
+ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv eco-views
 SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
 SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco
 
