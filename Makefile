@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: kit check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
+.PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
 .PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -260,6 +260,20 @@ $(KIT_DIR)/banned_cells.txt: $(BUILD)/kit.sum
 	@grep -E '^(lef|rules|layer rc|ban list)' $(BUILD)/kit.log
 
 kit: $(KIT_DIR)/banned_cells.txt
+
+# Net capacitance on the updated rules over the original, by layer, on the
+# frozen routed layout and on a set of test wires
+CAPACITANCE_DIR := $(BUILD)/capacitance
+measure-capacitance: THREADS := 4
+measure-capacitance: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/banned_cells.txt
+	@mkdir -p $(CAPACITANCE_DIR)
+	@for set in lines design; do \
+	  CAPACITANCE_SET=$$set CAPACITANCE_DIR=$(CAPACITANCE_DIR) FLOW_DIR=$(CAPACITANCE_DIR) \
+	  OLD_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NEW_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  $(LAYOUT_RUN) -log $(CAPACITANCE_DIR)/$$set.log eco/measure_capacitance.tcl > /dev/null \
+	    || { grep '^FAIL' $(CAPACITANCE_DIR)/$$set.log || tail -20 $(CAPACITANCE_DIR)/$$set.log; exit 1; }; \
+	  cat $(CAPACITANCE_DIR)/$$set.rpt; \
+	done
 
 # The update script and the banned-cell scan on inputs made bad on purpose
 check-kit-bad: $(LAYOUT_DIR)/final.odb

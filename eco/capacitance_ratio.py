@@ -36,13 +36,13 @@ def layer_range(text):
     return layers
 
 
-def def_tokens(path):
-    """Tokens of the NETS section, and the DEF's distance unit."""
+def net_statements(path):
+    """Tokens of each statement of the NETS section, and the DEF's distance unit."""
     if not path.is_file():
         raise RatioError(f"DEF {path} is missing")
     units = None
-    tokens = []
     inside = False
+    statement = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -52,82 +52,100 @@ def def_tokens(path):
                 if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                     units = int(fields[3])
                 elif fields[0] == "NETS":
+                    if units is None:
+                        raise RatioError(f"DEF {path} gives no distance unit before NETS")
                     inside = True
                 continue
             if fields[:2] == ["END", "NETS"]:
-                break
-            tokens += fields
-        else:
-            raise RatioError(f"DEF {path} has no complete NETS section")
-    if units is None:
-        raise RatioError(f"DEF {path} gives no distance unit")
-    return tokens, units
+                if statement:
+                    raise RatioError(f"DEF {path}: last net has no closing ';'")
+                return
+            statement += fields
+            if fields[-1] == ";":
+                yield statement, units
+                statement = []
+    raise RatioError(f"DEF {path} has no complete NETS section")
 
 
-def routed_lengths(path):
-    """Wire length per layer of each net, in um, from the regular wiring."""
-    tokens, units = def_tokens(path)
-    nets = {}
+def statement_lengths(tokens, units):
+    """Name and wire length per layer of one net, in um, from its regular wiring."""
     index = 0
     count = len(tokens)
 
     def fail(message):
-        raise RatioError(f"DEF {path}: {message} near token {index} ('{' '.join(tokens[index:index + 8])}')")
+        raise RatioError(f"{message} in '{' '.join(tokens[max(index - 6, 0):index + 8])}'")
 
-    while index < count:
-        if tokens[index] != "-":
-            fail("expected a net")
-        name = plain(tokens[index + 1])
-        lengths = nets.setdefault(name, {})
-        index += 2
-        routing = False
-        layer = None
-        last = None
-        after_via = False
-        while index < count and tokens[index] != ";":
-            token = tokens[index]
-            if token == "+":
-                keyword = tokens[index + 1]
-                routing = keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
-                index += 2
-                if routing:
-                    layer, last, after_via = tokens[index], None, False
-                    index += 1
-                continue
-            if not routing:
+    if count < 3 or tokens[0] != "-":
+        fail("expected a net")
+    name = plain(tokens[1])
+    lengths = {}
+    index = 2
+    routing = False
+    layer = None
+    last = None
+    after_via = False
+    while index < count - 1:
+        token = tokens[index]
+        if token == "+":
+            keyword = tokens[index + 1]
+            routing = keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            index += 2
+            if routing:
+                layer, last, after_via = tokens[index], None, False
                 index += 1
-                continue
-            if token == "NEW":
-                layer, last, after_via = tokens[index + 1], None, False
-                index += 2
-            elif token in PATH_KEYWORDS:
-                index += 1 + PATH_KEYWORDS[token]
-            elif token == "RECT":
-                index += 6
-            elif token == "VIRTUAL":
-                last = (tokens[index + 2], tokens[index + 3])
-                index += 5
-            elif token == "(":
+            continue
+        if not routing:
+            index += 1
+            continue
+        if token == "NEW":
+            layer, last, after_via = tokens[index + 1], None, False
+            index += 2
+        elif token in PATH_KEYWORDS:
+            index += 1 + PATH_KEYWORDS[token]
+        elif token == "RECT":
+            index += 7
+        elif token == "VIRTUAL":
+            last = (int(tokens[index + 2]), int(tokens[index + 3]))
+            index += 5
+        elif token == "(":
+            try:
                 close = tokens.index(")", index)
-                if close - index not in (3, 4):
-                    fail("point not understood")
-                if after_via:
-                    fail("wire after a via in one path")
-                x = int(tokens[index + 1]) if tokens[index + 1] != "*" else int(last[0])
-                y = int(tokens[index + 2]) if tokens[index + 2] != "*" else int(last[1])
-                if last is not None:
-                    step = abs(x - int(last[0])) + abs(y - int(last[1]))
-                    lengths[layer] = lengths.get(layer, 0.0) + step / units
-                last = (x, y)
-                index = close + 1
-            elif token == ")":
-                fail("unmatched parenthesis")
-            else:
-                if last is None:
-                    fail("via before a point")
-                after_via = True
-                index += 1
-        index += 1
+            except ValueError:
+                fail("unclosed point")
+            if close - index not in (3, 4):
+                fail("point not understood")
+            if after_via:
+                fail("wire after a via in one path")
+            try:
+                x = last[0] if tokens[index + 1] == "*" else int(tokens[index + 1])
+                y = last[1] if tokens[index + 2] == "*" else int(tokens[index + 2])
+            except (TypeError, ValueError):
+                fail("point not understood")
+            if last is not None:
+                step = abs(x - last[0]) + abs(y - last[1])
+                lengths[layer] = lengths.get(layer, 0.0) + step / units
+            last = (x, y)
+            index = close + 1
+        elif token == ")":
+            fail("unmatched parenthesis")
+        else:
+            if last is None:
+                fail("via before a point")
+            after_via = True
+            index += 1
+    return name, lengths
+
+
+def routed_lengths(path):
+    nets = {}
+    for tokens, units in net_statements(path):
+        try:
+            name, lengths = statement_lengths(tokens, units)
+        except RatioError as error:
+            raise RatioError(f"DEF {path}: {error}") from None
+        if name in nets:
+            raise RatioError(f"DEF {path}: net {name} appears twice")
+        nets[name] = lengths
     if not nets:
         raise RatioError(f"DEF {path} has no nets")
     return nets
@@ -211,18 +229,20 @@ def compare(nets, old, new, required):
     return groups, rows, problems
 
 
-def summary(groups, old, new, title):
+def summary(groups, nets, old, new, title):
     lines = [title, f"{'layer':8} {'nets':>7} {'median':>8} {'min':>8} {'max':>8}"]
     for layer in LAYERS + ["mixed", "unrouted"]:
         ratios = groups.get(layer, [])
         if ratios:
-            lines.append(f"{layer:8} {len(ratios):7d} {statistics.median(ratios):8.4f} {min(ratios):8.4f} {max(ratios):8.4f}")
+            lines.append(f"{layer:8} {len(ratios):7d} {statistics.median(ratios):8.5f} {min(ratios):8.5f} {max(ratios):8.5f}")
         elif layer in LAYERS:
             lines.append(f"{layer:8} {0:7d} {'-':>8} {'-':>8} {'-':>8}")
     common = set(old) & set(new)
     old_sum = sum(old[name] for name in common)
     new_sum = sum(new[name] for name in common)
-    lines.append(f"all nets: {len(common)}, total {old_sum:.1f} fF original, {new_sum:.1f} fF updated, ratio {new_sum / old_sum:.4f}")
+    lines.append(f"all nets: {len(common)}, total {old_sum:.1f} fF original, {new_sum:.1f} fF updated, ratio {new_sum / old_sum:.5f}")
+    unwired = [name for name, lengths in nets.items() if not sum(lengths.values()) and name not in old]
+    lines.append(f"DEF nets without wiring and not extracted: {len(unwired)}")
     return lines
 
 
@@ -242,7 +262,7 @@ def main():
     old = spef_totals(arguments.old)
     new = spef_totals(arguments.new)
     groups, rows, problems = compare(nets, old, new, required)
-    lines = summary(groups, old, new, arguments.title) if rows else []
+    lines = summary(groups, nets, old, new, arguments.title) if rows else []
 
     if arguments.nets:
         with open(arguments.nets, "w") as handle:
@@ -251,7 +271,8 @@ def main():
                 handle.write(f"{name}\t{layer}\t{old_value:.6g}\t{new_value:.6g}\t{ratio:.5f}\n")
     lines += [f"FAIL capacitance ratio: {problem}" for problem in problems]
     if not problems:
-        lines.append(f"PASS capacitance ratio: {len(rows)} nets in both extractions, every required layer measured")
+        measured = ", ".join(layer for layer in LAYERS if groups.get(layer))
+        lines.append(f"PASS capacitance ratio: {len(rows)} nets in both extractions, measured on {measured}")
     if arguments.report:
         arguments.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -3,6 +3,7 @@
 
 import glob
 import os
+import sys
 
 import pya
 
@@ -33,6 +34,13 @@ top = layout.top_cell()
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
 print("cells: %d, instances in the top: %d" % (layout.cells(), top.child_instances()))
 print("empty cells: %s" % (", ".join(empty) or "none"))
+
+# A cell library that was not found leaves its cells empty with only a
+# warning, as a relative LEF or GDS path does: that must stop the merge
+missing = [name for name in empty if not name.startswith("fakeram")]
+if missing:
+    print("FAIL GDS merge: %d standard cells have no layout, first %s" % (len(missing), ", ".join(missing[:5])))
+    sys.exit(1)
 
 layout.write(layout_gds)
 print("written %s" % layout_gds)

@@ -165,6 +165,29 @@ and the cells without taps and fill.
      - 0
      - 39,728
      - 94,234
+   * - :doc:`capacitance_update`
+     - dd65d41+
+     - extraction, original and updated rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`eco_kit_update`
+     - 50346d1
+     - ECO on the updated kit, routed, GDS
+     - 20.5
+     - 0
+     - 7.7
+     - \-
+     - 0
+     - 39,728
+     - 94,234
+
+The ECO's overflow is not given because incremental global routing prints
+no congestion table.
 
 The run ``standin`` was made before the window confirmer was written, with
 a stand-in module in its place, and is kept only as the starting point.
@@ -189,3 +212,5 @@ signal wiring of the routed layout on M2 to M7.
    targets
    reset_bypass
    signoff
+   capacitance_update
+   eco_kit_update
