@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 each hunting one kind of fault: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
-cases R1 to R6, and the project's own runs found P1 and P2. Every finding below has a failing case that was worked
+cases R1 to R6, the project's own runs found P1 and P2, and the ECO onto the
+updated kit found K1 to K4. Every finding below has a failing case that was worked
 through by hand, the change made, and the test or run that shows it covered.
 
 .. list-table::
@@ -191,3 +192,43 @@ through by hand, the change made, and the test or run that shows it covered.
      - moderate
      - The bypass is two kept nets, each gated by ``test_mode`` alone.
      - sign-off crossing check (run ``reset_bypass``)
+   * - K1
+     - On the updated kit the frozen layout gave the clock pin of the capture
+       gate ``u_pulse_detector.g_capture[2]`` 60.7 ps of slew at SS, against
+       60 ps. Its leaf net spreads 26 fF of wire over 90 um, and it had kept
+       only 2.9 ps of margin on the original kit.
+     - moderate
+     - The ECO's repair resizes each tree buffer whose net brings a clock
+       pin over 57 ps, here the one leaf buffer from BUFx12f to BUFx16f
+       (53.8 ps after routing).
+     - ``make eco-check-targets``, ECO sign-off clock check (run
+       ``eco_kit_update``)
+   * - K2
+     - The release bans AOI and OAI cells of five or more inputs, but the kit
+       holds inverting complex gates under other names, such as
+       A2O1A1O1Ixp25 with five inputs. Read by name, the ban would let it
+       through.
+     - minor
+     - Every inverting AND-OR or OR-AND cell of five or more Liberty inputs
+       is banned, whatever its name.
+     - ban list of ``eco/update_kit.py``, ``make check-banned`` on the ECO
+       netlist
+   * - K3
+     - Eleven banned functions (A2O1A1Ixp33 and OAI321xp33 among them) have
+       no allowed cell of the same or the complement function and pins, so
+       the replacement stage has nothing to put in their place.
+     - minor
+     - None in the design: the frozen netlist uses none of them. An
+       instance of one stops the stage, since decomposing it onto several
+       cells is not written.
+     - ``make check-replace-cases`` (the unmapped case)
+   * - K4
+     - With the kit's folder given by a relative path, the GDS merge read no
+       LEF or cell layout (their paths count from the DEF's folder). The
+       ECO's first GDS had every standard cell empty and less than half its
+       instances, with only warnings.
+     - serious
+     - The kit's path is absolute, and the merge now fails when a standard
+       cell has no layout.
+     - GDS merge on a relative path fails (run ``eco_kit_update``), ECO
+       sign-off LVS and DRC
