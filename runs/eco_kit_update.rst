@@ -93,11 +93,10 @@ The first GDS of the ECO was merged with the kit's folder given as a
 relative path. KLayout reads the LEF and cell layout paths from the DEF's
 folder, found none, and wrote a GDS with 253 cells and 701,714 instances in
 the top, every standard cell empty, with warnings only. With the absolute
-path it holds 259 cells and 1,594,045 instances, as the frozen GDS does but
-for the resized buffer and two fillers. The Makefile now gives the kit's
-path in full, and ``flow/gds.py`` fails when a standard cell has no layout
-(seen on the relative path: ``FAIL GDS merge: 229 standard cells have no
-layout``).
+path it holds 259 cells and 1,594,045 instances. The Makefile now gives the
+kit's path in full, and ``flow/gds.py`` fails when a standard cell has no
+layout (seen on the relative path: ``FAIL GDS merge: 229 standard cells have
+no layout``).
 
 Checks on the ECO database
 --------------------------
