@@ -410,17 +410,21 @@ four-state:
 # The whole sign-off of both builds, with the project's own checks: the
 # frozen build on the original kit and the ECO build on the updated kit.
 # Every check runs, and the target fails at the end if any one failed.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv. The two sign-offs run one
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=1
+# runs both with the release bars, where no item may stay open (a release
+# run cannot record). The two sign-offs run one
 # after the other: side by side (SIGNOFF_SIDE_BY_SIDE=1) they need about
 # twice the memory of one.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_OPTIONS = $(SIGNOFF_RECORD) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
 OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
 ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv eco-views
-SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
-SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco
+SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full
+SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
 
 signoff: layout eco-layout
 	@failed=""; \
