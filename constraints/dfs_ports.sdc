@@ -2,7 +2,13 @@
 # $mode (func, shift or flow) before it sources this one.
 
 # Budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+#   The sign-off helpers stand in the folder that SIGNOFF_SDC_DIR names,
+#   which the Makefile sets, and else in their installed place.
+if {[info exists ::env(SIGNOFF_SDC_DIR)]} {
+    source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]
+} else {
+    source /opt/signoff/sdc.tcl
+}
 set at_clk [at_mean_arrival clk]
 set at_reg_clk [at_mean_arrival reg_clk]
 
