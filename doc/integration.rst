@@ -7,15 +7,75 @@ to the chip as one hard block in the ASAP7 kit. It holds 29 fakeram macros and
 register port on ``reg_clk`` at 4 ns. The ports and registers are described
 in :doc:`interface` and the behaviour in :doc:`specification`.
 
+Builds
+------
+
+The block exists in two builds, one for each release of the kit. Both come
+from the RTL frozen at commit d78381c and share the outline, macros, pins and
+power grid, so the chip floorplan is the same for either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Kit
+     - Layout
+     - Views
+     - Make target
+     - Sign-off configuration
+   * - frozen
+     - original (the installed ASAP7 platform)
+     - ``build/layout``
+     - ``build/views``
+     - ``make views``
+     - ``signoff/dfs.toml``
+   * - ECO
+     - updated, written into ``build/kit`` by ``eco/update_kit.py``
+     - ``build/eco/layout``
+     - ``build/eco_views``
+     - ``make eco-views``
+     - ``signoff/dfs_eco.toml``
+
+A chip built on the original kit takes the frozen build's views. A chip built
+on the updated kit takes the ECO build's views and must not use the frozen
+ones, because their timing models and SPEF were written with the original
+kit's cell libraries and wire capacitance.
+
+The frozen build is the routed layout of commit 7d0461f. The updated kit came
+after its sign-off. It bans every xp33 cell and every inverting AND-OR and
+OR-AND cell of five or more inputs (140 cells over the four Vt flavors), and
+raises M1 to M7 wire capacitance by 12% in the extraction rules and in the
+flow's layer RC. The ECO build is the frozen routed database taken onto that
+kit by the stages in ``eco/`` (start, replace, repair, route), as described
+in the "Kit update" section of :doc:`specification` and in the run record
+"ECO onto the updated kit". ``make eco-layout`` built it at commit 50346d1,
+and its views were written by ``make eco-views`` in the working tree on top
+of commit dd65d41.
+
+The frozen netlist held no banned cell, so nothing was replaced and the ECO
+changed a single cell. It resized the clock-tree buffer
+``clkbuf_leaf_1_clk`` from BUFx12f to BUFx16f, because on the updated kit its
+net gave a clock gate 60.7 ps of clock-pin slew at SS against a 60 ps limit.
+``make check-frozen`` found the die, core, macros, pins and supply wiring
+equal to the frozen layout's, and the PINS sections of the two
+``final.def`` files are identical.
+
 Views
 -----
 
-``make views`` writes the views from the routed layout in ``build/layout``
-into ``build/views`` and then runs ``flow/check_views.py`` on them. Every
-timing model is written in a layout session of its own with only its corner
-loaded. We saw why: with the slow and fast corners loaded together, the fast
-model took the slow corner's minimum period for ``clk`` (672 ps instead of
-379 ps).
+``make views`` writes the frozen views from the routed layout in
+``build/layout`` into ``build/views`` and then runs ``flow/check_views.py``
+on them. ``make eco-views`` does the same for the ECO layout in
+``build/eco/layout``, with the updated kit's Liberty and extraction rules,
+into ``build/eco_views``. Every timing model is written in a layout session
+of its own with only its corner loaded. With the slow and fast corners
+loaded together, the fast model once took the slow corner's minimum period
+for ``clk`` (672 ps instead of 379 ps).
+
+Both builds deliver the same files under the same names. Check
+``layout.sha256`` in the views folder against the SHA-256 of the layout's
+``final.def`` before handing a set over (the values are given under
+"Timing of the views" below).
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +125,13 @@ model took the slow corner's minimum period for ``clk`` (672 ps instead of
 The timing models are written from a copy of the mode's constraints without
 ``set_driving_cell``, so that no driver is counted into the arcs. The
 delivered SDCs keep the driver, but without its library name, so that they
-can be read at any corner.
+can be read at any corner. The abstract is the same file in both builds.
 
 Corners and modes
 -----------------
+
+The ECO build takes the same cell libraries from ``build/kit``, without the
+banned cells.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +181,8 @@ Outline and pins
 The block is 353.484 um wide and 178.2 um tall, with its origin at the lower
 left corner. Signals are routed on M1 to M7 inside it and M8 and M9 carry
 power only. The abstract blocks M1 to M9 over the whole outline, apart from the
-pins, so no chip wire may cross the block.
+pins, so no chip wire may cross the block. The pins below hold for both
+builds.
 
 .. list-table::
    :header-rows: 1
@@ -149,51 +213,101 @@ pins, so no chip wire may cross the block.
      - M5
      - x 317.1 to 351.5
 
+The east edge's order is frozen as it is in the PINS section of
+``build/layout/final.def``. ``m_axis_tdata[60]`` stands apart from its bus,
+alone at the bottom of the span, well below ``radar_confirmed``. The other 63
+bits of ``m_axis_tdata`` sit above ``m_axis_tvalid`` at a 0.096 um pitch, not
+in index order. The chip's route to bit 60 must be planned on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - y (um), east edge at x 353.442
+   * - ``m_axis_tdata[60]``
+     - 59.436
+   * - ``radar_confirmed``
+     - 103.596
+   * - ``m_axis_tvalid``
+     - 113.004
+   * - ``m_axis_tdata``, the other 63 bits
+     - 113.100 (bit 9) to 119.052 (bit 1)
+
 The supply pins are the block's M9 straps. Each net has 33 straps, 1.6 um
 wide at a 10.8 um pitch, running north to south from y 1.071 to 177.129 um.
 The first VSS strap starts at x 2.28 um and the first VDD strap at x 5.48 um.
 The chip joins its supply to these straps from above. The specification
 limits the block's static IR drop to 3% of the supply on each rail. The
-whole sign-off run on the layout of these views (commit 7d0461f) read 1.20%
-on VDD and 1.12% on VSS at the workload's power of 274.5 mW. The macros'
-power is the specification's figure for IR analysis, so these are estimates.
+whole sign-off run on the frozen layout (commit 7d0461f) read 1.20% on VDD
+and 1.12% on VSS at the workload's power of 274.5 mW. The macros' power is
+the specification's figure for IR analysis, so these are estimates.
+
+The whole sign-off run of ``signoff/dfs_eco.toml`` on the ECO layout
+(commit 50346d1) read 1.20% on VDD and 1.13% on VSS at 275.1 mW, also
+estimates. The grid is the same in both builds.
 
 Clocks and resets
 -----------------
 
 The two clocks are asynchronous to each other. Every crossing between them is
 synchronized inside the block, so the chip needs no timing between them at the
-block's ports. The insertion delays below are the clock tree paths of the
-``func`` timing models (``min_clock_tree_path`` and ``max_clock_tree_path``),
-from the port to the registers, for a rising edge with an ideal transition at
-the port, derates included. A chip clock tree that balances the block against
-other logic should aim at these.
+block's ports. ``clk`` enters on the west edge at y 89.1 um and ``reg_clk`` on
+the south edge at x 138.348 um.
+
+The insertion delays below are the clock tree paths of the ``func`` timing
+models (``min_clock_tree_path`` and ``max_clock_tree_path``), from the port
+to the registers, for a rising edge with an ideal transition at the port,
+derates included. A chip clock tree that balances the block against other
+logic should aim at the figures of the build it takes. The frozen figures
+come from the views of the sign-off run at commit 7d0461f and the ECO figures
+from ``build/eco_views``.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Enters
+     - Build
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - west edge
+     - frozen
      - 339 to 389
      - 247 to 286
      - 193 to 227
+   * - ``clk``
+     - ECO
+     - 351 to 406
+     - 256 to 298
+     - 201 to 236
    * - ``reg_clk``
-     - south edge
+     - frozen
      - 128 to 139
      - 99 to 108
      - 83 to 91
+   * - ``reg_clk``
+     - ECO
+     - 133 to 145
+     - 103 to 113
+     - 86 to 95
 
 ``rst_n`` and ``reg_rst_n`` are active low, may be asserted at any time and
 are synchronized inside. Each must stay low for at least 8 cycles of the
 slower clock (32 ns at the specified periods) with both clocks running. In
 the models the resets have setup arcs only, from the block's bound of one
 ``clk`` period on the reset paths, and hold from them is not timed.
-``scan_en`` and ``test_mode`` must be held at 0 in normal operation.
+
+Scan and test mode
+------------------
+
+``scan_en`` and ``test_mode`` must be held at 0 in normal operation. For scan
+both are held at 1 and the ``shift`` mode applies. Every flop but the eight
+asynchronously cleared flops of the reset synchronizers is a scan flop, in 16
+chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 is on
+``reg_clk`` and the other 15 on ``clk``. The kit's scan flop has only QN, so
+the chains invert. In ``test_mode`` the reset synchronizers are bypassed and
+the resets come straight from the pins. The ECO kept the frozen chain list,
+and its scan simulation shifted all 16 chains (28,137 scan flops).
 
 Port budgets
 ------------
@@ -202,9 +316,26 @@ The budgets are those of :doc:`interface`. They count from the mean clock
 arrival at the block's registers, not from the clock port. The SDCs express
 this with ``-reference_pin`` on a register clock pin near the mean, named as
 in the flat netlist, so in the chip's flat timing that name needs the block
-instance's path in front. Inputs are driven by BUFx4_ASAP7_75t_R and outputs
-see 5 fF. The margins are the worst slack of the port paths in the ``func``
-constraints session, setup at SS and hold at FF.
+instance's path in front. The two builds name different pins, so take the
+SDCs of the build that is integrated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin, frozen
+     - Reference pin, ECO
+   * - ``clk``
+     - ``u_channelizer.u_fft.u_twiddle10.u_round_re.pair[1][5]$_DFF_P_/CLK``
+     - ``u_burst_log.entry[12]$_DFFE_PP_/CLK``
+   * - ``reg_clk``
+     - ``u_bridge_reset_port.stage_4$_DFF_P_/CLK``
+     - ``u_port_reset.stage_4$_DFF_P_/CLK``
+
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
+the worst slack of the port paths in the mode's constraints session, setup
+at SS and hold at FF. The frozen margins come from the sign-off run at
+commit 7d0461f and the ECO margins from ``build/eco_views/reports``.
 
 .. list-table::
    :header-rows: 1
@@ -212,95 +343,184 @@ constraints session, setup at SS and hold at FF.
    * - Ports
      - Clock
      - Budget
-     - Setup margin at SS (ps)
-     - Hold margin at FF (ps)
+     - Setup at SS, frozen (ps)
+     - Setup at SS, ECO (ps)
+     - Hold at FF, frozen (ps)
+     - Hold at FF, ECO (ps)
    * - ``s_axis_*``
      - ``clk``
      - 310 ps input delay
      - 34.9
+     - 25.4
      - 21.9
+     - 21.4
    * - ``m_axis_*``, ``radar_confirmed``
      - ``clk``
      - 280 ps output delay
      - 165.0
+     - 155.6
      - 29.1
+     - 28.7
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.0 ns input delay
      - 1,148.8
+     - 1,112.3
      - 14.2
+     - 15.3
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2.0 ns output delay
      - 1,516.4
+     - 1,488.6
      - 130.7
+     - 136.0
    * - ``scan_*``, ``test_mode`` (``shift``)
      - ``clk``, and ``reg_clk`` for chain 15
      - 3.0 ns
      - 6,464.5
+     - 6,435.4
      - 16.5
+     - 18.6
 
-Timing of these views
----------------------
+Timing of the views
+-------------------
 
-The views were written from the routed layout whose ``final.def`` has SHA-256
+The frozen views were written from the routed layout whose ``final.def`` has
+SHA-256
 ``c86a1f57328c937f965955c368c6126062e8cbe713de881fb5642da6fdff8283``, routed at
-commit 7d0461f with the RTL frozen at d78381c and the M7 to M9 straps at a
-10.8 um pitch. ``make signoff`` built the layout and the views in a clean clone
-of the repository at that commit, and the view check passed all 18 of its
-items. In earlier runs ``make views`` took 1 minute 47 seconds and 1 minute 54
-seconds with 4 threads. The slacks below come from the view sessions, one
-corner each, on parasitics extracted with the kit's rules.
+commit 7d0461f with the M7 to M9 straps at a 10.8 um pitch. ``make signoff``
+built the layout and the views in a clean clone of the repository at that
+commit, and the view check passed all 18 of its items. In earlier runs
+``make views`` took 1 minute 47 seconds and 1 minute 54 seconds with 4
+threads.
+
+The ECO views were written from ``build/eco/layout``, whose ``final.def`` has
+SHA-256
+``b0f15e82cf6c36ccb59211930b1f887b01e2718db5c964bebfe88ef48ef6a0f9``, as
+recorded in ``build/eco_views/layout.sha256``. The view check passed all 18
+of its items on them as well.
+
+The slacks below come from the view sessions, one corner each, on parasitics
+extracted with each kit's own rules. The reports of these sessions give the
+slack without its path.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup WNS (ps)
-     - Hold WNS (ps)
+     - Setup WNS, frozen (ps)
+     - Setup WNS, ECO (ps)
+     - Hold WNS, frozen (ps)
+     - Hold WNS, ECO (ps)
    * - ``func``
      - SS
      - 26.1
+     - 20.5
      - 32.2
+     - 31.3
    * - ``func``
      - TT
      - 126.5
+     - 120.7
      - 18.6
+     - 17.9
    * - ``func``
      - FF
      - 169.0
+     - 163.9
      - 7.3
+     - 7.7
    * - ``shift``
      - SS
      - 6,471.1
+     - 6,442.5
      - 22.2
+     - 26.7
    * - ``shift``
      - TT
      - 6,616.7
+     - 6,599.7
      - 16.3
+     - 17.9
    * - ``shift``
      - FF
      - 6,703.4
+     - 6,686.1
      - 7.3
+     - 7.7
 
-Hold at FF is 7.3 ps in both modes. The view sessions' reports give the
-slack without its path. The flow's own final report, which loads both corners
-and the flow constraints, reads the same 7.3 ps on the same layout, on a
+Hold at FF is 7.3 ps in both modes of the frozen build and 7.7 ps in both
+modes of the ECO build. The flow's own final report, which loads both corners
+and the flow constraints, reads the same figures on the same layouts, on a
 register to register path on ``clk`` from ``u_control_registers.write_hold[14]``
 to ``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
-stage. The chip should not count on more than 7.3 ps inside the block.
+stage. For the ECO layout that report is ``build/eco/reports/final.rpt``,
+which reads setup +20.5 ps at SS and hold +7.7 ps at FF. The chip should not
+count on more hold margin inside the block than 7.3 ps with the frozen build
+or 7.7 ps with the ECO build.
 
-Caveats
--------
+The models' minimum period for ``clk`` and their clock-to-output delays
+changed too. The clock-to-output figure is the largest entry of the port's
+rising-edge tables (slowest clock transition, largest load), as
+``flow/check_views.py`` prints it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (model)
+     - Build
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk`` minimum period (``func``)
+     - frozen
+     - 667.9
+     - 474.7
+     - 381.5
+   * - ``clk`` minimum period (``func``)
+     - ECO
+     - 673.5
+     - 480.2
+     - 385.7
+   * - ``m_axis_tdata[0]`` clock-to-output (``func``)
+     - frozen
+     - 873.7
+     - 598.7
+     - 443.9
+   * - ``m_axis_tdata[0]`` clock-to-output (``func``)
+     - ECO
+     - 894.5
+     - 612.7
+     - 454.1
+   * - ``scan_out[0]`` clock-to-output (``shift``)
+     - frozen
+     - 1,087.7
+     - 762.7
+     - 574.2
+   * - ``scan_out[0]`` clock-to-output (``shift``)
+     - ECO
+     - 1,129.5
+     - 791.8
+     - 595.6
+
+The SPEF of both builds holds 101,744 nets. The total net capacitance in
+``dfs_SS.spef`` is 117.15 pF in the frozen build and 131.21 pF in the ECO
+build, 12% more, as the updated kit's M1 to M7 scaling gives.
+
+What the views leave out
+------------------------
 
 - The fakerams have a typical timing view only. It is used at every corner
   with twice the usual derate (0.90 early, 1.10 late), so every figure at SS
-  and FF that includes a macro arc is an estimate. This covers the internal
-  slacks and the ``clk`` minimum period in the SS and FF models.
-- The kit's extraction rules hold one process model, so the three SPEF files
-  carry the same parasitics. They are extracted for timing, with coupling
-  capacitance to ground, in ns, pF and ohm.
+  and FF that includes a macro arc is an estimate, in both builds. This
+  covers the internal slacks and the ``clk`` minimum period in the SS and FF
+  models. The IR figures are estimates too, because the macros' power is the
+  specification's figure.
+- Each kit's extraction rules hold one process model, so the three SPEF files
+  of a build carry the same parasitics. They are extracted for timing, with
+  coupling capacitance to ground, in ns, pF and ohm.
 - The models leave out the exceptions that have a ``-to``, as the layout tool
   warns when it writes them. In this block those are the bounds and hold
   false paths between ``clk`` and ``reg_clk``, which apply to paths inside the

@@ -19,15 +19,30 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is signed off on the original kit. `make signoff`, run in a
-clean clone of commit 7d0461f, rebuilt it from synthesis to GDS, passed
-every project check and gave SIGNOFF PASS in both modes at every corner
-(run [signoff](runs/signoff.rst)). `signoff/pending` is empty. Figures at
-or through the SRAM macros rest on their typical-only timing and on the
-specification's macro power, so slack, power and IR drop are estimates
-there. The mutant survivors and other known test weaknesses are listed in
-[tb/README.rst](tb/README.rst). The later kit update, taken by ECO on the
-frozen database, has not been started.
+The block has two closures, both from the RTL frozen at commit d78381c.
+
+- **Frozen build, original kit: signed off.** `make signoff` in a clean
+  clone of commit 7d0461f rebuilt it from synthesis to GDS, passed every
+  project check and gave SIGNOFF PASS in both modes at every corner (run
+  [signoff](runs/signoff.rst)).
+- **ECO build, updated kit: signed off.** A late kit release bans 140 cells
+  and raises M1 to M7 wire capacitance by 12%. The update script
+  [eco/update_kit.py](eco/update_kit.py) writes the updated kit, and the ECO
+  stages in [eco/](eco/) take the frozen routed database onto it. One clock
+  tree buffer was resized, and outline, macros, pins and power grid are the
+  frozen layout's. The whole sign-off of `signoff/dfs_eco.toml` on the ECO
+  layout of commit 50346d1 gave SIGNOFF PASS (run
+  [eco_kit_update](runs/eco_kit_update.rst)), and the banned-cell scan and
+  the frozen comparison pass.
+
+`signoff/pending` is empty. Not judged by the sign-off: the DRC deck runs on
+a sample of windows (130 of 648 in the frozen build's run), markers in the
+rules that stock blocks break are not judged, and the kit has no antenna
+rules. The SRAM macros have typical-only timing and the specification's
+power, so slack through them, power and IR drop are estimates. The mutant
+survivors and other known test weaknesses are listed in
+[tb/README.rst](tb/README.rst). The replacement stage has no mapping for
+eleven banned functions, which the design does not use.
 
 ## RTL freeze
 
@@ -41,25 +56,32 @@ recorded in [runs/](runs/README.rst).
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Commit, run |
+The frozen figures are from commit 7d0461f (sign-off `full` in a clean
+clone, or the check named), the ECO figures from the ECO layout of commit
+50346d1 (sign-off `eco_full`, or the check named). Figures marked
+(estimate) rest on the SRAMs' typical-only model or power.
+
+| Target | Specification | Frozen, original kit | ECO, updated kit |
 |---|---|---|---|
-| Bin update interval | at most 2 cycles | 2.00 cycles | 7d0461f, sign-off `full` (bench `workload`) |
-| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 7d0461f, sign-off `full` (bench `workload`) |
-| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 7d0461f, sign-off `full` (bench `workload`) |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 7d0461f, sign-off `full` |
-| Routed cells, taps and fill aside | at most 105,000 | 94,234 | 7d0461f, `make check-targets` |
-| Outline | 2:1, wide east to west, 62% starting utilization | core 351.324 x 176.040 um (1.996:1), 62.0% | 7d0461f, `make check-targets` |
-| Clock period, setup at SS with 5% OCV | 694 ps | slack +32.1 ps | 7d0461f, sign-off `full` |
-| Hold, SS and FF | met | slack +6.7 ps | 7d0461f, sign-off `full` |
-| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 7d0461f, `make check-targets` |
-| Clock-pin slew at SS | within 60 ps | 57.8 ps | 7d0461f, `make check-targets` |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal or clock wire on M8 or M9 | 7d0461f, `make check-targets` |
-| SLVT share | at most 35% of cells | 7.8% | 7d0461f, `make check-targets` |
-| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 7d0461f, sign-off `full` |
-| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 7d0461f, sign-off `full` |
-| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift | 7d0461f, `make scan-sim` |
-| Mutants caught | bar 85% | 28 of 30 | 7d0461f, sign-off `full` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 7d0461f, sign-off `full` |
+| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) |
+| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles |
+| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) |
+| Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) |
+| Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) |
+| Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) |
+| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps |
+| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps |
+| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) |
+| Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
+| SLVT share | at most 35% of cells | 7.8% | 7.8% |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) |
+| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) |
+| Mutants caught | bar 85% | 28 of 30 | 28 of 30 |
+| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
@@ -75,10 +97,23 @@ synthesizes, places on the floorplan, checks the floorplan and the placed
 design against the plan, runs the sign-off tool's early checks on the
 placed design, routes, checks the routed layout, simulates a scan shift
 through every chain of the routed netlist and proves that netlist equal to
-the RTL. `make signoff` rebuilds everything from the RTL to GDS and the
-hand-off views (`make views`) and runs every project check and the whole
-sign-off. Build products go to `build/`, which may be a link to a cache
-folder. The hand-off views and what the chip needs to know are described in
+the RTL. It then writes the updated kit, runs the ECO stages on CI's routed
+database, checks the ECO layout, scans it for banned cells, compares it
+with the frozen layout, runs the update script, the scan, the comparison
+and the replacement stage on bad inputs, and proves the ECO netlist equal
+to the RTL. CI leaves out the ECO's target checks, scan shift and views,
+and both whole sign-offs.
+
+`make signoff` rebuilds both builds from the RTL to GDS and their hand-off
+views (`make views`, `make eco-views`), runs every project check on each,
+and runs the whole sign-off of `signoff/dfs.toml` (frozen build, original
+kit) and of `signoff/dfs_eco.toml` (ECO build, updated kit), one after the
+other. `make signoff-eco` does the ECO build alone, and
+`SIGNOFF_RELEASE=1` adds the release bars. The ECO's stages are `make kit`
+and `make eco-layout`, and they are described in the "Kit update" section
+of [doc/specification.rst](doc/specification.rst). Build products go to
+`build/`, which may be a link to a cache folder. The hand-off views and
+which build to integrate on which kit are described in
 [doc/integration.rst](doc/integration.rst).
 
 ## Tools
