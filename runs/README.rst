@@ -185,6 +185,16 @@ and the cells without taps and fill.
      - 0
      - 39,728
      - 94,234
+   * - :doc:`eco_kit_update` (sign-off)
+     - 50346d1
+     - ECO sign-off, SIGNOFF PASS
+     - 26.5
+     - 0
+     - 8.0
+     - \-
+     - 0
+     - 39,728
+     - 94,234
 
 The ECO's overflow is not given because incremental global routing prints
 no congestion table.

@@ -120,6 +120,63 @@ Each passed on the ECO layout at commit 50346d1 or dd65d41:
   flops, with the frozen chain list) and ``make eco-equiv`` (the ECO netlist
   equal to the RTL, 26 s), and ``make eco-views`` (18 checks passed).
 
+Sign-off
+--------
+
+``signoff run signoff/dfs_eco.toml -j 4 --record`` ran whole, both modes at
+every corner, on the ECO layout (the database above, with its GDS). The
+configuration takes the updated Liberty and extraction rules by a second
+entry of each locked corner, the updated cell LEFs under ``[platform]``, and
+the frozen routed DEF as the ``[frozen]`` start. It took 75 minutes.
+
+Verdict::
+
+    SIGNOFF PASS dfs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Excerpts::
+
+    PASS  frozen       8 of 8 items passed, 380 s
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  slack        42 of 42 items passed, 1150 s
+            note: paths that touch fakeram7_128x64, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+    PASS  ir           2 of 2 items passed, 3011 s
+    PASS  drc          3 of 3 items passed, 4233 s
+            note: the deck ran on 130 of the die's 648 windows; --seed draws others
+            note: 102656 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  goals        11 of 11 items passed, 0 s
+    figures: cells_added=0 cells_removed=0 cells_resized=1 cells_moved=1 nets_rerouted=7
+    figures: ... power_mw=275.1 period_ns=0.694 setup_slack_ns=0.026457 hold_slack_ns=0.008008
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Frozen, original kit (7d0461f)
+     - ECO, updated kit (50346d1)
+   * - setup slack, worst over modes and corners
+     - +32.1 ps
+     - +26.5 ps
+   * - hold slack, worst over modes and corners
+     - +6.7 ps
+     - +8.0 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.20% and 1.12%
+     - 1.20% and 1.13%
+   * - power at the workload, TT (estimate)
+     - 274.5 mW
+     - 275.1 mW
+   * - DRC markers in the rules that stock blocks break, not judged
+     - 102,644
+     - 102,656
+   * - mutants caught
+     - 28 of 30
+     - 28 of 30
+
+The ``record`` check had no ECO row to compare with on this first run, and
+wrote the figures to ``runs/signoff.csv``. The lock check passed in the
+checkout.
+
 Not done: the replacement stage maps eleven banned functions to nothing,
 since no allowed cell of the same or the complement function exists for
 them, and decomposition onto several cells is not written. The frozen
