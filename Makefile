@@ -285,7 +285,7 @@ check-kit-bad: $(LAYOUT_DIR)/final.odb
 # build's scripts and database stay as they are.
 ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_COMMON := $(FLOW_COMMON) flow/clocks.tcl eco/settings.tcl $(BUILD)/kit.sum
+ECO_COMMON := $(FLOW_COMMON) flow/clocks.tcl eco/common.tcl eco/settings.tcl $(BUILD)/kit.sum
 ECO_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) FROZEN_DB=$(LAYOUT_DIR)/final.odb \
 	$(LAYOUT_RUN)
 

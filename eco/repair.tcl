@@ -1,19 +1,10 @@
 # ECO repair: clock-pin slew, then slew, capacitance, setup and hold, on the updated kit
 
-source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow clocks.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set start [clock milliseconds]
 
 # Timing on the routed wires, extracted with the updated rules
-read_db $flow_dir/1_replace.odb
-read_corners
-set_wires
-read_constraints
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set ::clock_tree_built 1
-read_constraints
+open_extracted $flow_dir/1_replace.odb
 set block [ord::get_db_block]
 set original [dict create]
 foreach inst [$block getInsts] {

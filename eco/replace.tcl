@@ -1,6 +1,6 @@
 # ECO replacement: banned cells to their allowed replacements
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set start [clock milliseconds]
 
 read_db $flow_dir/0_start.odb
@@ -9,18 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Ban list and map
-set ban_list $platform/banned_cells.txt
-if {![file exists $ban_list]} {
-    error "no ban list at $ban_list: build the updated kit first"
-}
-set handle [open $ban_list]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^([A-Za-z]\S*)\t} $line -> name]} { set banned($name) 1 }
-}
-close $handle
-if {![array size banned]} {
-    error "$ban_list lists no cell"
-}
+set ban_list [read_ban_list banned]
 set map_file [expr {[info exists ::env(REPLACEMENTS)] ? $::env(REPLACEMENTS) : "$flow_dir/replacements.tcl"}]
 if {![file exists $map_file]} {
     error "no replacement map at $map_file: run eco/replacements.py first"

@@ -1,8 +1,6 @@
 # ECO route: the changed cells' nets routed again, fill, and the ECO's final database
 
-source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow clocks.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set start [clock milliseconds]
 
 read_db $flow_dir/2_repair.odb

@@ -1,18 +1,10 @@
 # ECO start: the frozen database timed on the updated kit, before any edit
 
-source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow clocks.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set start [clock milliseconds]
 
 set frozen_db [expr {[info exists ::env(FROZEN_DB)] ? $::env(FROZEN_DB) : "build/layout/final.odb"}]
-read_db $frozen_db
-read_corners
-set_wires
-read_constraints
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-set ::clock_tree_built 1
-read_constraints
+open_extracted $frozen_db
 stage_time "eco start: extraction" $start
 
 set summary $report_dir/start.rpt
@@ -28,18 +20,7 @@ report_tree $report_dir/start_clock_slow.rpt slow
 report_tree $report_dir/start_clock_fast.rpt fast
 
 # Banned instances, by cell
-set ban_list $platform/banned_cells.txt
-if {![file exists $ban_list]} {
-    error "no ban list at $ban_list: build the updated kit first"
-}
-set handle [open $ban_list]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^([A-Za-z]\S*)\t} $line -> name]} { set banned($name) 1 }
-}
-close $handle
-if {![array size banned]} {
-    error "$ban_list lists no cell"
-}
+set ban_list [read_ban_list banned]
 set found [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

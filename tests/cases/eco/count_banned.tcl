@@ -1,23 +1,15 @@
 # Instances of banned cells in a database: a FAIL line and a non-zero exit if any
 
-source flow/common.tcl
+source eco/common.tcl
 set_thread_count 4
 
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/1_replace.odb"}]
-set ban_list $platform/banned_cells.txt
-foreach file [list $check_db $ban_list] {
-    if {![file exists $file]} {
-        puts "FAIL banned: cannot run, no $file"
-        exit 1
-    }
+if {![file exists $check_db]} {
+    puts "FAIL banned: cannot run, no $check_db"
+    exit 1
 }
-set handle [open $ban_list]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^([A-Za-z]\S*)\t} $line -> name]} { set banned($name) 1 }
-}
-close $handle
-if {![array size banned]} {
-    puts "FAIL banned: cannot run, $ban_list lists no cell"
+if {[catch {read_ban_list banned} message]} {
+    puts "FAIL banned: cannot run, $message"
     exit 1
 }
 
