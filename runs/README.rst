@@ -196,6 +196,9 @@ and the cells without taps and fill.
      - 39,728
      - 94,234
 
+The record :doc:`drc_seeds` gives the DRC check on a second draw of
+windows for both final layouts.
+
 The ECO's overflow is not given because incremental global routing prints
 no congestion table.
 
@@ -224,3 +227,4 @@ signal wiring of the routed layout on M2 to M7.
    signoff
    capacitance_update
    eco_kit_update
+   drc_seeds
