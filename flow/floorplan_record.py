@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline, macro places and pin places of a DEF: written as a record, or compared."""
+"""Outline, macro places and pin places of a DEF, written as a record; compared, with the supply wiring too."""
 
 import argparse
 import re
