@@ -195,6 +195,16 @@ and the cells without taps and fill.
      - 0
      - 39,728
      - 94,234
+   * - :doc:`signoff` (both builds)
+     - 1f7c08a
+     - clean clone, both sign-offs, SIGNOFF PASS
+     - 32.1; 26.5
+     - 0; 0
+     - 6.7; 8.0
+     - 0; \-
+     - 0; 0
+     - 39,728; 39,728
+     - 94,234; 94,234
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts.

@@ -1,6 +1,30 @@
 Sign-off
 ========
 
+Both builds from a clean clone
+------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` was run in a clean clone of commit
+1f7c08a placed beside the checkout, so that the lock check found the locked
+limits. It rebuilt the frozen build from synthesis to GDS and its views, the
+updated kit, the ECO stages and the ECO's GDS and views, ran every project
+check on both builds (all passed), and then the two whole sign-offs one
+after the other with four jobs each. The rebuilt layouts were byte-identical
+in their DEF to those signed off before (frozen c86a1f57, ECO b0f15e82). The
+layouts and own checks took about 12 minutes, each sign-off about 76.
+
+Verdicts::
+
+    SIGNOFF PASS dfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dfs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of both were written to ``runs/signoff.csv`` and equal those
+recorded before. The first whole run of the frozen build follows, and the
+ECO's is in :doc:`eco_kit_update`.
+
+Frozen build, first whole run
+-----------------------------
+
 ``make signoff`` was run in a clean clone of commit 7d0461f (RTL frozen at
 d78381c) with ``SIGNOFF_RECORD=--record``. It rebuilt the design from
 synthesis to GDS, ran the project's own checks (four-state simulation,

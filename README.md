@@ -19,30 +19,31 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The block has two closures, both from the RTL frozen at commit d78381c.
+The block has two closures, both from the RTL frozen at commit d78381c, and
+both are signed off. `make signoff`, run in a clean clone of commit 1f7c08a,
+rebuilt both from the RTL to GDS and their views, passed every project check
+on each, and gave SIGNOFF PASS on both configurations in both modes at
+every corner (run [signoff](runs/signoff.rst)).
 
-- **Frozen build, original kit: signed off.** `make signoff` in a clean
-  clone of commit 7d0461f rebuilt it from synthesis to GDS, passed every
-  project check and gave SIGNOFF PASS in both modes at every corner (run
-  [signoff](runs/signoff.rst)).
-- **ECO build, updated kit: signed off.** A late kit release bans 140 cells
-  and raises M1 to M7 wire capacitance by 12%. The update script
-  [eco/update_kit.py](eco/update_kit.py) writes the updated kit, and the ECO
-  stages in [eco/](eco/) take the frozen routed database onto it. One clock
-  tree buffer was resized, and outline, macros, pins and power grid are the
-  frozen layout's. The whole sign-off of `signoff/dfs_eco.toml` on the ECO
-  layout of commit 50346d1 gave SIGNOFF PASS (run
-  [eco_kit_update](runs/eco_kit_update.rst)), and the banned-cell scan and
-  the frozen comparison pass.
+- **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
+  commit 7d0461f, rebuilt unchanged.
+- **ECO build, updated kit** (`signoff/dfs_eco.toml`): a late kit release
+  bans 140 cells and raises M1 to M7 wire capacitance by 12%. The update
+  script [eco/update_kit.py](eco/update_kit.py) writes the updated kit, and
+  the ECO stages in [eco/](eco/) take the frozen routed database onto it.
+  One clock-tree buffer was resized, and the outline, macros, pins and power
+  grid are the frozen layout's. The banned-cell scan and the frozen
+  comparison pass (run [eco_kit_update](runs/eco_kit_update.rst)).
 
 `signoff/pending` is empty. Not judged by the sign-off: the DRC deck runs on
-a sample of windows (130 of 648 in the frozen build's run), markers in the
-rules that stock blocks break are not judged, and the kit has no antenna
-rules. The SRAM macros have typical-only timing and the specification's
-power, so slack through them, power and IR drop are estimates. The mutant
-survivors and other known test weaknesses are listed in
-[tb/README.rst](tb/README.rst). The replacement stage has no mapping for
-eleven banned functions, which the design does not use.
+a sample of 130 of the 648 windows (a second draw on both layouts also
+passed, run [drc_seeds](runs/drc_seeds.rst)), markers in the rules that
+stock blocks break are not judged, and the kit has no antenna rules. The
+SRAM macros have typical-only timing and the specification's power, so
+slack through them, power and IR drop are estimates. The mutant survivors
+and other known test weaknesses are listed in [tb/README.rst](tb/README.rst).
+The replacement stage has no mapping for eleven banned functions, which the
+design does not use. Release 1.0 has not been made yet.
 
 ## RTL freeze
 
@@ -58,7 +59,9 @@ recorded in [runs/](runs/README.rst).
 
 The frozen figures are from commit 7d0461f (sign-off `full` in a clean
 clone, or the check named), the ECO figures from the ECO layout of commit
-50346d1 (sign-off `eco_full`, or the check named). Figures marked
+50346d1 (sign-off `eco_full`, or the check named). The clean-clone
+`make signoff` of commit 1f7c08a rebuilt both layouts unchanged and gave
+the same sign-off figures. Figures marked
 (estimate) rest on the SRAMs' typical-only model or power.
 
 | Target | Specification | Frozen, original kit | ECO, updated kit |
