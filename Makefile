@@ -27,7 +27,7 @@ FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
-.PHONY: all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
+.PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
 flow: synth check-floorplan floorplan place picture check-placed
@@ -407,6 +407,9 @@ check-routed: route
 four-state:
 	sh tb/run_four_state.sh
 
+check-model:
+	python3 model/check_model.py
+
 # The whole sign-off of both builds, with the project's own checks: the
 # frozen build on the original kit and the ECO build on the updated kit.
 # Every check runs, and the target fails at the end if any one failed.
@@ -421,7 +424,7 @@ SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_OPTIONS = $(SIGNOFF_RECORD) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
-OWN_CHECKS := four-state check-routed scan-sim equiv check-targets views
+OWN_CHECKS := check-model four-state check-floorplan check-placed check-routed scan-sim equiv check-targets views
 ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv eco-views
 SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full
 SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco

@@ -108,7 +108,8 @@ to the RTL. CI leaves out the ECO's target checks, scan shift and views,
 and both whole sign-offs.
 
 `make signoff` rebuilds both builds from the RTL to GDS and their hand-off
-views (`make views`, `make eco-views`), runs every project check on each,
+views (`make views`, `make eco-views`), runs every project check on each
+(the reference model's, the floorplan and placement checks among them),
 and runs the whole sign-off of `signoff/dfs.toml` (frozen build, original
 kit) and of `signoff/dfs_eco.toml` (ECO build, updated kit), one after the
 other. `make signoff-eco` does the ECO build alone, and
