@@ -205,6 +205,17 @@ and the cells without taps and fill.
      - 0; 0
      - 39,728; 39,728
      - 94,234; 94,234
+   * - :doc:`release`
+     - fd3e2a4
+     - release 1.0, clean clone, both sign-offs with the release bars,
+       SIGNOFF PASS
+     - 32.1; 26.5
+     - 0; 0
+     - 6.7; 8.0
+     - 0; \-
+     - 0; 0
+     - 39,728; 39,728
+     - 94,234; 94,234
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts.
@@ -238,3 +249,4 @@ signal wiring of the routed layout on M2 to M7.
    capacitance_update
    eco_kit_update
    drc_seeds
+   release

@@ -19,11 +19,12 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The block has two closures, both from the RTL frozen at commit d78381c, and
-both are signed off. `make signoff`, run in a clean clone of commit 1f7c08a,
-rebuilt both from the RTL to GDS and their views, passed every project check
-on each, and gave SIGNOFF PASS on both configurations in both modes at
-every corner (run [signoff](runs/signoff.rst)).
+**Release 1.0 is commit fd3e2a4.** `make signoff SIGNOFF_RELEASE=1`, run
+in a clean clone of it, rebuilt both builds from the RTL to GDS and their
+views, passed every project check on each, and gave SIGNOFF PASS with the
+release bars on both configurations in both modes at every corner (run
+[release](runs/release.rst)). The commits after it change only this README
+and runs/.
 
 - **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
   commit 7d0461f, rebuilt unchanged.
@@ -35,15 +36,29 @@ every corner (run [signoff](runs/signoff.rst)).
   grid are the frozen layout's. The banned-cell scan and the frozen
   comparison pass (run [eco_kit_update](runs/eco_kit_update.rst)).
 
-`signoff/pending` is empty. Not judged by the sign-off: the DRC deck runs on
-a sample of 130 of the 648 windows (a second draw on both layouts also
-passed, run [drc_seeds](runs/drc_seeds.rst)), markers in the rules that
-stock blocks break are not judged, and the kit has no antenna rules. The
-SRAM macros have typical-only timing and the specification's power, so
-slack through them, power and IR drop are estimates. The mutant survivors
-and other known test weaknesses are listed in [tb/README.rst](tb/README.rst).
-The replacement stage has no mapping for eleven banned functions, which the
-design does not use. Release 1.0 has not been made yet.
+Closed are both sign-offs, the banned-cell scan of the ECO netlist, the
+comparison of its outline, macros, pins and power grid with the frozen
+layout, and the hand-off views of both builds. Nothing is open:
+`signoff/pending` is empty.
+
+Known weaknesses:
+
+- The DRC deck runs on a sample of 130 of the 648 windows. A second draw
+  also passed on both layouts (run [drc_seeds](runs/drc_seeds.rst)), but
+  the overlap of the two draws is not known. Markers in the rules that
+  stock blocks break are not judged, and the kit has no antenna rules.
+- The SRAM macros have typical-only timing and the specification's power,
+  so slack through them, power and IR drop are estimates.
+- The sign-off's mutant runs caught 28 of 30 mutants over all modules and
+  18 of 20 in control logic. The four survivors and the scan check's limits
+  are listed in [tb/README.rst](tb/README.rst).
+- The sign-off's RTL-to-netlist check rests 3 of its 86,937 compare points
+  on random cycles. The project's own equivalence proof covers them.
+- The replacement stage has no mapping for eleven banned functions, which
+  the design does not use.
+- The constraints set no slew limit on clock paths. The specification's
+  60 ps is judged at clock pins, and tree-buffer inputs reach 75 ps at SS,
+  which is reported only.
 
 ## RTL freeze
 
@@ -60,8 +75,8 @@ recorded in [runs/](runs/README.rst).
 The frozen figures are from commit 7d0461f (sign-off `full` in a clean
 clone, or the check named), the ECO figures from the ECO layout of commit
 50346d1 (sign-off `eco_full`, or the check named). The clean-clone
-`make signoff` of commit 1f7c08a rebuilt both layouts unchanged and gave
-the same sign-off figures. Figures marked
+`make signoff` of commit 1f7c08a and the release run of commit fd3e2a4
+rebuilt both layouts unchanged and gave the same sign-off figures. Figures marked
 (estimate) rest on the SRAMs' typical-only model or power.
 
 | Target | Specification | Frozen, original kit | ECO, updated kit |
@@ -84,7 +99,7 @@ the same sign-off figures. Figures marked
 | Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) |
 | Mutants caught | bar 85% | 28 of 30 | 28 of 30 |
 | ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
