@@ -218,7 +218,8 @@ and the cells without taps and fill.
      - 94,234; 94,234
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
-windows for both final layouts.
+windows for both final layouts, and :doc:`worst_paths` the worst setup and
+hold paths of both builds in the release run.
 
 The ECO's overflow is not given because incremental global routing prints
 no congestion table.
@@ -250,3 +251,4 @@ signal wiring of the routed layout on M2 to M7.
    eco_kit_update
    drc_seeds
    release
+   worst_paths

@@ -1,0 +1,89 @@
+Worst paths at sign-off
+=======================
+
+These are the worst setup path at SS and the worst hold path at FF, both in
+func mode, as the sign-off timing reports of the release 1.0 run give them
+(``signoff run --release`` from a clean clone of fd3e2a4, reports
+``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of each
+configuration). Delays are in ps. Only the largest steps of each path are
+shown.
+
+Frozen build
+------------
+
+Setup at SS, +32.1 ps. The path runs inside FFT stage 7, from an input
+register to a line register, through the stage's adder and its saturation
+test, which synthesis built as a chain of OR cells.
+
+.. code-block:: text
+
+   Startpoint: u_channelizer.u_fft.u_stage7.input_re[3]$_DFF_P_
+   Endpoint:   u_channelizer.u_fft.u_stage7.line_im[0][18]$_DFF_P_
+      87.3  u_channelizer.u_fft.u_stage7.input_re[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      49.3  remap18099/Y (OR5x1_ASAP7_75t_SL)
+      55.5  remap12332/Y (OR5x2_ASAP7_75t_SL)
+     959.5  data arrival time
+     991.5  data required time (20.0 uncertainty, 32.7 reconvergence, 29.0 setup)
+      32.1  slack (MET)
+
+The clock reaches the launching flop at 380.4 ps and the capturing one at
+313.9 ps after its edge, so 66 ps of the cycle go to the later launch, of
+which reconvergence gives back 33. The 492 ps from the flop's output to the
+line register are fifteen gates of the stage's adder and saturation test, two
+OR5 cells the slowest of them.
+
+Hold at FF, +6.7 ps. The path runs from a burst-log register to the write
+data of a log macro, with only an inverter between.
+
+.. code-block:: text
+
+   Startpoint: u_burst_log.incoming_report[51]$_DFFE_PP_
+   Endpoint:   u_burst_log.u_log_bank_1.u_macro (fakeram_256x64)
+      46.6  u_burst_log.incoming_report[51]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+      12.5  rebuffer845/Y (INVx4_ASAP7_75t_R)
+      17.3  wire to u_macro/wd_in[51]
+     280.2  data arrival time
+     273.4  data required time (8.0 uncertainty, -11.6 reconvergence, 50.0 hold)
+       6.7  slack (MET)
+
+What limits it is the macro's hold time of 50 ps, which its typical-only
+model gives at every corner, and the 8 ps of hold uncertainty. The launching
+flop's clock comes 23 ps before the macro's, which leaves 6.7 ps. The figure
+is an estimate, as every figure that rests on the macro's timing.
+
+ECO build
+---------
+
+Setup at SS, +26.5 ps. On the updated kit the worst path moves to the track
+matcher's loop: a slot's score register to the group winner of cycle 3.
+
+.. code-block:: text
+
+   Startpoint: u_track_matcher.g_slot[20].g_present.u_slot.score[2]$_DFF_P_
+   Endpoint:   u_track_matcher.group_matched[2]$_DFF_P_
+     107.3  u_track_matcher.g_slot[20].g_present.u_slot.score[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      51.1  rebuffer6705/Y (BUFx2_ASAP7_75t_L)
+      52.4  _093520_/Y (OA222x2_ASAP7_75t_R)
+      59.7  _115291_/Y (AO332x1_ASAP7_75t_R)
+     988.7  data arrival time
+    1015.2  data required time (20.0 uncertainty, 25.3 reconvergence, 14.1 setup)
+      26.5  slack (MET)
+
+The score register's output slews slowly (57 ps) into a buffer that drives
+the eleven compares of its group of eight, so its clock-to-output is 107 ps.
+The launch is also 60 ps later than the capture, of which reconvergence
+gives back 25. The path is the best-of-eight selection of the matcher's
+loop, which the plan fixes at one cycle.
+
+Hold at FF, +8.0 ps. The same burst-log register and macro input as in the
+frozen build, 1.3 ps better because the higher wire capacitance slows the
+data path more than the clock path.
+
+.. code-block:: text
+
+   Startpoint: u_burst_log.incoming_report[51]$_DFFE_PP_
+   Endpoint:   u_burst_log.u_log_bank_1.u_macro (fakeram_256x64)
+      46.8  u_burst_log.incoming_report[51]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     288.9  data arrival time
+     280.9  data required time (8.0 uncertainty, -12.0 reconvergence, 50.0 hold)
+       8.0  slack (MET)
