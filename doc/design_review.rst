@@ -5,8 +5,11 @@ The plan was reviewed before design work by readers who had no part in it,
 each hunting one kind of fault: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
 cases R1 to R6, the project's own runs found P1 and P2, and the ECO onto the
-updated kit found K1 to K4. Every finding below has a failing case that was worked
-through by hand, the change made, and the test or run that shows it covered.
+updated kit found K1 to K4. The plan of the second operating channel
+(release 1.1) was reviewed the same way, from the requirements and the plan
+alone, before its RTL was written, and gave M1 to M11. Every finding below
+has a failing case that was worked through by hand, the change made, and
+the test or run that shows it covered.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +235,97 @@ through by hand, the change made, and the test or run that shows it covered.
        cell has no layout.
      - GDS merge on a relative path fails (run ``eco_kit_update``), ECO
        sign-off LVS and DRC
+   * - M1
+     - The netlist patch only added gates that OR new read values into the
+       old read data, so ``ID`` bit 0 could not fall at address 0 and
+       ``dfs_mlo`` would still read 0x0DF5_0001 (or 0x0DF5_0003).
+     - serious
+     - The patch covers both revision bits: bit 0 is cleared and bit 1 set
+       at address 0.
+     - ``make mlo-equiv`` (routed netlist against the patched RTL), bench
+       run ``registers`` on the patched RTL
+   * - M2
+     - The kit-ECO database is filled, so with every other cell locked and
+       none removed the new cells had no free site.
+     - serious
+     - Fill near the new cells is taken out before legalization and put back
+       after routing, as in the kit ECO. Fill is not logic and is outside
+       the cell bounds.
+     - ``dfs_mlo`` sign-off placement and frozen checks
+   * - M3
+     - With ``CHANNEL_2`` never written, a read of 0x000A gives 0x0000_03FF
+       where release 1.0 reads 0, and a write there while ``run`` is 1 sets
+       ``config_error``. No value with ``CHANNEL``'s fields is both empty
+       and 0.
+     - moderate
+     - None in the design. The specification states the two differences as
+       the exceptions to release 1.0's behaviour, beside ``ID``.
+     - bench run ``registers`` on the patched RTL (reset value and refusal
+       of ``CHANNEL_2``)
+   * - M4
+     - "Each new flop takes the net that clocks its twin" would put the
+       second count on the first count's gated clock. With disjoint ranges
+       the first gate never opens and the second count stays 0.
+     - moderate
+     - The clock of each new cell is given one by one: the second count has
+       its own gate, which takes the net at the first gate's clock pin.
+     - ``make mlo-equiv`` (clock gates proved as enables), second-channel
+       bench runs on the routed netlist
+   * - M5
+     - If ``register_value`` holds through a multiplexer, a new read term
+       ORed into its data input without the access strobe turns a held
+       count of 1 into 3 when the count later becomes 2.
+     - moderate
+     - ``register_value`` does hold through a multiplexer, so every new read
+       term and the new refusal are qualified by the access strobe.
+     - ``make mlo-equiv``
+   * - M6
+     - After ``run`` is cleared, a clear still under way uses the ranges as
+       they then stand, so writing a range makes its count fall for bits
+       set under the old one, down through 0 to 0x1FFFF. The plan said
+       nothing is seen until the next start.
+     - moderate
+     - None in the design, since release 1.0's ``CHANNEL`` behaves the same
+       way. The specification states it, and that each count is exact
+       again from the next start.
+     - none: the bench does not write a range while a clear is under way
+   * - M7
+     - The plan clocked ``CHANNEL_2`` from the register block's leaf net
+       but placed it beside the confirmer, 84 to 190 um away, or else ran
+       its 20 range wires that far into ten comparators.
+     - moderate
+     - ``CHANNEL_2`` and its gate are placed beside the confirmer and
+       clocked from the confirmer's net, so only flop-to-flop paths cross
+       from the register block.
+     - ``dfs_mlo`` sign-off slack and clocks checks
+   * - M8
+     - Routing only the touched nets cannot be promised for about 400 new
+       cells under existing wiring: the kit ECO already moved neighbours for
+       two nets.
+     - moderate
+     - The router may move neighbouring wires, and the rerouted nets are
+       bounded as a goal from the ECO's own record.
+     - ``dfs_mlo`` sign-off goal ``nets_rerouted``
+   * - M9
+     - Clock-pin slew (60 ps at SS) and port-register skew (30 ps) were not
+       measured again after new sinks joined the leaf nets, which the
+       updated kit had already pushed near the limit.
+     - moderate
+     - The repair stage resizes a tree buffer whose net brings a clock pin
+       over 57 ps, and both figures are measured on the routed ECO.
+     - ``make mlo-check-targets``, ``dfs_mlo`` sign-off clocks check
+   * - M10
+     - The interface said that ``radar_confirmed`` follows the one count,
+       and the rule for a W1C that meets its own set was written nowhere.
+     - minor
+     - The interface gives both: either count pulses it, once if both reach
+       the threshold together, and a set wins over its clear.
+     - bench runs on the second channel (both counts in one cycle, W1C)
+   * - M11
+     - The plan did not say where its bounds stand, what layout the
+       ``[frozen]`` table holds the ECO to, or how the edited netlist is
+       proved equal to the patched RTL.
+     - minor
+     - ``signoff/dfs_mlo.toml`` holds the bounds as goals and the kit-ECO
+       layout as its start, and ``make mlo-equiv`` proves the netlist.
+     - ``dfs_mlo`` sign-off

@@ -159,7 +159,9 @@ that took sample 2048 f + 2047 and D = 94. The latency of a frame's last
 report position (m = 1,023) is therefore 2,140 edges, and it never changes.
 
 ``radar_confirmed`` is high for exactly one edge each time the confirmer's
-count reaches ``CONFIRM_THRESHOLD``.
+count reaches ``CONFIRM_THRESHOLD``. In ``dfs_mlo`` it is high for one edge
+each time either count reaches it, and for one edge when both reach it at
+the same edge.
 
 Register port
 ~~~~~~~~~~~~~
@@ -183,7 +185,7 @@ Registers
 
 Unused bits read 0. An address that names no register reads 0 and ignores
 writes. Settings (``DETECT``, ``BURST``, ``MATCH``, ``CHANNEL``,
-``CONFIRM``, ``CONFIRM_THRESHOLD``) and the coefficient and twiddle windows
+``CHANNEL_2``, ``CONFIRM``, ``CONFIRM_THRESHOLD``) and the coefficient and twiddle windows
 are written only while ``run`` is 0. Such a write while ``run`` is 1 is
 acknowledged, has no effect, and sets ``STATUS.config_error``. Every register
 keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
@@ -199,8 +201,8 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0DF5_0001
-     - block identifier
+     - 0x0DF5_0001, 0x0DF5_0002 in ``dfs_mlo``
+     - [31:16] block identifier, [15:0] revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -211,7 +213,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - RO, W1C
      - 0
      - [0] confirmed (W1C), [1] config_error (W1C), [2] sweep_busy (RO),
-       [3] log_overflowed (W1C)
+       [3] log_overflowed (W1C), [4] confirmed_2 (W1C, ``dfs_mlo`` only)
    * - 0x0003
      - ``DETECT``
      - RW
@@ -249,6 +251,11 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - RO
      - SLOTS
      - number of track slots
+   * - 0x000A
+     - ``CHANNEL_2``
+     - RW, ``dfs_mlo`` only
+     - 0x0000_03FF
+     - [9:0] low bin, [25:16] high bin of the second channel
    * - 0x0010
      - ``FRAME``
      - RO
@@ -288,7 +295,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - ``CONFIRMATIONS``
      - RO
      - 0
-     - times the count reached the threshold
+     - times ``radar_confirmed`` pulsed
    * - 0x0018
      - ``PERF_CAPTURE``
      - WO
@@ -305,6 +312,11 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - RO
      - 0
      - copy of ``BURSTS_TAKEN``: entries that the matcher took
+   * - 0x001B
+     - ``CONFIRM_COUNT_2``
+     - RO, ``dfs_mlo`` only
+     - 0
+     - [16:0] the confirmer's second count
    * - 0x1000-0x17FF
      - coefficients
      - RW while run = 0
@@ -337,8 +349,11 @@ ignored. The reset values of the settings give a threshold of 10, alpha 4, a
 maximum pulse width of 15, 16 training frames, a hold-off of 2 frames, bursts
 that close after 400 frames without a pulse and need 3 pulses, match
 tolerances of 8, 4, 2 and 4 with slots stale after 1,024 frames, epochs of
-704 frames (about 1 ms), 3 hops per train, the whole band as the channel and a
-threshold of 20.
+704 frames (about 1 ms), 3 hops per train, the whole band as the channel, an
+empty second channel and a threshold of 20. In the builds of release 1.0,
+``CHANNEL_2`` and ``CONFIRM_COUNT_2`` name no register and read 0, and
+``STATUS`` bit 4 reads 0. The second channel's behaviour is in
+:doc:`specification`, under *Second operating channel*.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -407,6 +422,9 @@ Where requests meet
        and ``STATUS.log_overflowed`` is set
    * - a write to a setting, coefficient or twiddle while ``run`` is 1
      - acknowledged without effect, ``STATUS.config_error`` is set
+   * - a write of 1 to a W1C bit of ``STATUS`` in the cycle in which its
+       event sets it
+     - the bit stays set
    * - a read of a coefficient or twiddle while ``run`` is 1
      - reads 0
    * - two bursts in a row for one slot
@@ -419,6 +437,11 @@ Where requests meet
      - the hop goes first and never waits; a clear of the same word in
        flight is abandoned and tried again, so no bit is lost and the count
        stays exact
+   * - a hop or a clear for a bin inside both channel ranges
+       (``dfs_mlo``)
+     - both counts change in the same cycle; either count reaching the
+       threshold pulses ``radar_confirmed`` once, and both in one cycle
+       pulse it once
    * - a hop in the cycle in which the epoch changes
      - it sets the bit of the new epoch
    * - a register request while either domain is in reset

@@ -870,3 +870,252 @@ nets are rerouted. These bounds stand as goals in the ECO's sign-off
 configuration, which also holds ports, pins, pin order, outline, logic,
 placement and clock tree to the frozen layout. The resized buffer is the
 one exception to placement and clock tree.
+
+Second operating channel
+------------------------
+
+An access point that runs two links in the 5 GHz band (multi-link
+operation, both on DFS channels) has one scan radio, so the detector must
+watch both operating channels at once. Release 1.1 adds a second channel
+range to the confirmer, with a count of its own over the same visit
+history. It is taken as a functional ECO on the routed database of the
+kit-ECO build, and is present only in that build, ``dfs_mlo``. The frozen
+and kit-ECO builds of release 1.0 do not have it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Kit
+     - Start
+     - Second channel
+   * - ``dfs`` (frozen)
+     - original
+     - RTL
+     - no
+   * - ``dfs_eco``
+     - updated
+     - frozen routed database
+     - no
+   * - ``dfs_mlo``
+     - updated
+     - kit-ECO routed database
+     - yes
+
+Behaviour
+~~~~~~~~~
+
+``CHANNEL_2`` holds a second bin range with the fields of ``CHANNEL``. It is
+a setting, so it is written only while ``run`` is 0, and a write while
+``run`` is 1 is acknowledged without effect and sets ``STATUS.config_error``.
+Its reset value, low bin 1,023 and high bin 0, is an empty range: no bin b
+has 1023 <= b <= 0, so a block whose ``CHANNEL_2`` is never written behaves
+exactly as release 1.0, cycle for cycle, apart from ``ID`` and from accesses
+to the new registers themselves. A read of ``CHANNEL_2`` gives its reset
+value where release 1.0 reads 0 at that address, and a write to it while
+``run`` is 1 sets ``STATUS.config_error`` where release 1.0 ignores it. No
+reset value with the fields of ``CHANNEL`` is both an empty range and 0.
+
+The second count follows the first count's rules with the second range. A
+hop for bin b that sets its bit from 0 to 1 raises it when
+``CHANNEL_2.low`` <= b <= ``CHANNEL_2.high``, and the clear lowers it by one
+for each set bit that it clears in a bin inside that range. A bin inside both
+ranges changes both counts in the same cycle. Both counts are compared with
+the one ``CONFIRM_THRESHOLD``, each as in release 1.0: a count reaches the
+threshold when a hop's rise makes it equal, before any fall in the same
+cycle. When either count reaches it, ``radar_confirmed`` pulses for one cycle
+and ``CONFIRMATIONS`` counts one, also when both reach it in the same cycle.
+``STATUS.confirmed`` is set when the first count reaches it and
+``STATUS.confirmed_2`` when the second does, so software can tell the
+channels apart. ``CONFIRM_COUNT_2`` reads the second count. Setting ``run``
+clears the second count together with the first and the history, and leaves
+``CHANNEL_2`` as written. ``rst_n`` resets ``CHANNEL_2``, the count and
+``STATUS.confirmed_2``, and ``reg_rst_n`` leaves them alone.
+
+``ID`` reads 0x0DF5_0002 in ``dfs_mlo`` and 0x0DF5_0001 in release 1.0's
+builds. The low half is the revision.
+
+Two ranges that overlap are allowed, and so are equal ranges, which make both
+counts move together and reach the threshold in the same cycle.
+
+Both range tests read their registers as they stand. A clear that is still
+under way when ``run`` is cleared finishes with the ranges of that moment, so
+after a range is written with ``run`` at 0, its count may fall for bits that
+were set under the old range, and may wrap below 0. This holds for
+``CHANNEL`` in release 1.0 as well. Each count is exact again from the next
+start, which clears both.
+
+Where events meet on the second count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second count changes at the same edges as the first: a hop's rise in the
+cycle after its write is decided, a clear's fall in the cycle after its
+write, so a count that is read between two changes is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a hop's rise and up to four clears' falls in one cycle
+     - the rise is compared with the threshold first, then the count moves by
+       one up and by the number of falls down
+   * - both counts reach the threshold in one cycle
+     - one pulse of ``radar_confirmed``, ``CONFIRMATIONS`` counts one, and
+       both ``STATUS.confirmed`` and ``STATUS.confirmed_2`` are set
+   * - a write of 1 to ``STATUS.confirmed_2`` in the cycle in which the
+       second count reaches the threshold
+     - the bit stays set, as every W1C bit of ``STATUS`` does when its
+       event and its clear meet
+   * - a read of ``CONFIRM_COUNT_2`` while hops and clears change it
+     - the read returns a value that the count held during the access
+   * - a write of ``CHANNEL_2`` while ``run`` is 1
+     - acknowledged without effect, ``STATUS.config_error`` is set
+   * - a clear that is abandoned because a hop reads its word
+     - neither count falls for it; the clear's later write lowers each
+       count whose range holds the bin, once
+
+RTL change
+~~~~~~~~~~
+
+The change touches four files, and is kept as patches in ``eco/mlo/`` that
+make applies to a copy of the RTL in ``build/mlo``. The frozen RTL stays as
+it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``dfs_pkg.sv``
+     - the two addresses, the new identifier, the reset value of
+       ``CHANNEL_2`` and its fields in the settings
+   * - ``control_registers.sv``
+     - the ``CHANNEL_2`` register behind a clock gate of its own, the
+       refusal of its writes while ``run`` is 1, ``STATUS.confirmed_2`` and
+       the two new read values
+   * - ``window_confirmer.sv``
+     - the second range test of a hop and of each bank's clear, the second
+       rise and fall registers, the second count behind its own clock gate,
+       its threshold test and event register, and the OR of both events
+   * - ``dfs.sv``
+     - the second count and event to the register block, and the OR of the
+       events to the output pipeline
+
+Each new register of the confirmer has a twin in release 1.0 whose next
+state is the same function of the twin's inputs, with the first range, the
+first count and its rise and fall registers replaced by the second ones. The
+netlist ECO below rests on that. The confirmer reads the second range
+straight from its register. It keeps no copy of it as it does of
+``CHANNEL``, because the new register can be placed beside the confirmer.
+
+Netlist ECO
+~~~~~~~~~~~
+
+The ECO starts from the routed database of the kit-ECO build on the updated
+kit and adds the cells of the change. It neither places nor routes the block
+again. Synthesis computes no patch, so the patch is built in two parts. For
+each new register of the confirmer, the fan-in cone of its twin is copied
+from the database, with the twin's sources replaced by the new registers and
+buffers passed through, and the new register is a copy of the twin's scan
+flop. This keeps the old-bit selection (a 64-to-1 choice of each bank's read
+word) shared, since only the gates that lie between a replaced source and
+the register are copied. The register block's additions (the new register,
+its write decode and refusal, the status bit and the read values) are written
+as a small glue module, synthesized alone on the updated kit without the
+banned cells, and joined to the database's nets by name. A few existing
+pins change their net. The data input of ``config_error``, and of each
+``register_value`` bit that a new read value or the new ``ID`` reaches,
+takes the output of new logic that also reads its old input.
+``register_value`` loads through a multiplexer on the access strobe, so
+every new read term and the new refusal are qualified by that strobe, and
+``ID`` bit 0 is cleared at address 0 where bit 1 is set. The output
+pipeline's event register and the clock gate of ``CONFIRMATIONS`` take the
+OR of both events, while ``STATUS.confirmed`` keeps the first event.
+
+The expected size of the patch, from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flip-flops
+     - Clock gates
+     - Logic cells, about
+   * - ``CHANNEL_2``, its write and refusal
+     - 20
+     - 1
+     - 30
+   * - second range test of the hop, its rise register
+     - 2
+     -
+     - 30
+   * - second range test of each bank's clear, its fall registers
+     - 8
+     -
+     - 120
+   * - second count, threshold test, event and OR
+     - 18
+     - 1
+     - 110
+   * - ``STATUS.confirmed_2``, the read values and ``ID``
+     - 1
+     -
+     - 75
+   * - total
+     - 49
+     - 2
+     - 365
+
+That is about 415 cells before repair. A synthesis of the whole patched RTL
+on the updated kit gives 320 more cells than the frozen one (49 in the
+register block, 271 in the confirmer), which the copies and the glue should
+come near. Repair adds hold buffers on the new
+short paths at FF and may buffer the longer new nets, so the bound on added
+cells is 600. No existing cell moves or is removed: the new cells are placed
+at the middle of the pins that they connect to, which puts the confirmer's
+copies next to their twins. ``CHANNEL_2`` and its clock gate are placed
+beside the confirmer, so that only its write data, write enable and read
+value cross from the register block, flop to flop. Fill cells are not logic:
+those near the new cells are taken out to make room, as in the kit ECO's
+replacement stage, and fill goes back after routing. The new cells are
+legalized with every other cell locked.
+
+The new flops join the scan chains that pass nearest to them, and every
+chain stays within 10% of the clock's mean length. No tree is built again,
+and each new clocked cell hangs on an existing net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells
+     - Clock
+   * - range, rise, fall and event registers of the confirmer
+     - the net at their twin's clock pin
+   * - the second count's clock gate
+     - the net at the clock pin of the first count's gate
+   * - the second count
+     - the output of its own gate
+   * - ``CHANNEL_2``'s clock gate
+     - the confirmer's net at the first count's gate, beside which it is
+       placed
+   * - ``CHANNEL_2``
+     - the output of its own gate
+   * - ``STATUS.confirmed_2``
+     - the net at ``STATUS.confirmed``'s clock pin
+
+Repair works on the updated kit with the banned cells excluded, with hold
+checked at FF after every edit. As in the kit ECO, a tree buffer whose net
+now brings a clock pin over 57 ps at SS is resized, and is then an exception
+to the clock tree that sign-off holds. The new nets and the existing nets
+whose pins change are routed again, and the detailed router may move
+neighbouring wires to clear its violations.
+
+The ECO's sign-off configuration, ``signoff/dfs_mlo.toml``, takes the patched
+RTL and bench, the updated kit, and the synthesis of the whole patched RTL as
+the netlist that ``equiv`` compares the layout with. Its ``[frozen]`` table
+holds ports, pins, pin order, outline, placement and clock tree to the
+kit-ECO layout, with the new clocked cells and any resized tree buffer as
+exceptions, and its goals bound the added, removed, moved and resized cells
+and the rerouted nets by the figures above. The project's own equivalence
+check proves the routed netlist equal to the patched RTL.
