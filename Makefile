@@ -27,6 +27,7 @@ FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
+.PHONY: mlo-sources mlo-synth mlo-check-model
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -387,6 +388,41 @@ eco-scan-sim: $(ECO_LAYOUT_DIR)/final.odb
 
 eco-equiv: $(ECO_LAYOUT_DIR)/final.odb
 	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(ECO_LAYOUT_DIR)/final.v eco
+
+# ---------------------------------------------------------------- second channel
+# Release 1.1 adds a second channel range to the confirmer, as a functional
+# ECO on the kit-ECO database. Its RTL, model and bench are the frozen
+# files with the patches of eco/mlo applied, in a copy under build/mlo.
+MLO_DIR := $(BUILD)/mlo
+MLO_SOURCES := $(MLO_DIR)/src
+MLO_PATCHES := $(wildcard eco/mlo/rtl.patch eco/mlo/model.patch eco/mlo/tb.patch)
+MLO_BENCH_RUNS ?=
+MLO_RTL_FILES = $(patsubst rtl/%,$(MLO_SOURCES)/rtl/%,$(RTL_FILES))
+
+$(MLO_DIR)/sources.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.sh tb/*.py tb/macros/*) $(wildcard model/*.py) $(MLO_PATCHES) design.json eco/mlo/design_file.py,$(MLO_PATCHES) $(MLO_BENCH_RUNS))
+
+$(MLO_DIR)/design.json: $(MLO_DIR)/sources.sum
+	rm -rf $(MLO_SOURCES)
+	mkdir -p $(MLO_SOURCES)
+	cp -R rtl tb model $(MLO_SOURCES)/
+	for patch in $(MLO_PATCHES); do \
+	  patch -d $(MLO_SOURCES) -p1 --quiet --forward --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL mlo sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/mlo/design_file.py design.json $@ --sources $(MLO_SOURCES) --runs "$(MLO_BENCH_RUNS)"
+
+mlo-sources: $(MLO_DIR)/design.json
+
+mlo-check-model: mlo-sources
+	python3 $(MLO_SOURCES)/model/check_model.py
+
+# The patched RTL synthesized whole on the updated kit, by the frozen
+# build's rule: the netlist that sign-off compares the ECO with, and the
+# register names that the ECO uses
+MLO_SYNTH_DIR := $(MLO_DIR)/synth
+mlo-synth: mlo-sources $(KIT_DIR)/banned_cells.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MLO_SYNTH_DIR) RTL_FILES="$(MLO_RTL_FILES)" PLATFORM_DIR=$(KIT_DIR)
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml

@@ -108,7 +108,8 @@ Start sweep
 
 The cycle after ``run`` is set, a sweep writes zero into every word of the
 per-bin state and the visit history, four banks in parallel, 256 cycles. The
-track slots, the log pointers, the confirmer's count and epoch, and the
+track slots, the log pointers, the confirmer's count (both counts in
+``dfs_mlo``) and epoch, and the
 counters ``GAP_COUNT``, ``LOG_OVERFLOWS``, ``BURSTS_TAKEN``,
 ``LOG_BUSY_CYCLES``, ``HOPS``, ``DROPPED_BURSTS`` and ``CONFIRMATIONS`` are
 cleared in the same cycle. ``STATUS.sweep_busy`` is 1 while the sweep runs.

@@ -1,5 +1,4 @@
-# dfs: what both builds share, the frozen one on the original kit and the ECO on the updated kit
-design = "design.json"
+# dfs: what every build shares
 
 # Timing modes
 [[mode]]

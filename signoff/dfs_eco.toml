@@ -1,32 +1,12 @@
-include = ["signoff/dfs.limits.toml", "signoff/dfs_common.toml"]
+include = ["signoff/dfs.limits.toml", "signoff/dfs_common.toml", "signoff/dfs_updated_kit.toml"]
 name = "dfs_eco"
+design = "design.json"
 
 # The ECO build on the updated kit
 [files]
 synth = "build/synth/dfs.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
-
-# Updated kit: Liberty without the banned cells and extraction rules with
-# 12% more capacitance on M1 to M7, written by eco/update_kit.py
-[[corner]]
-name = "SS"
-lib = ["build/kit/lib/NLDM/asap7sc7p5t_*_?VT_SS_nldm_2*", "build/kit/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*"]
-rcx = "build/kit/rcx_patterns.rules"
-
-[[corner]]
-name = "TT"
-lib = ["build/kit/lib/NLDM/asap7sc7p5t_*_?VT_TT_nldm_2*", "build/kit/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*"]
-rcx = "build/kit/rcx_patterns.rules"
-
-[[corner]]
-name = "FF"
-lib = ["build/kit/lib/NLDM/asap7sc7p5t_*_?VT_FF_nldm_2*", "build/kit/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*"]
-rcx = "build/kit/rcx_patterns.rules"
-
-[platform]
-lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # The frozen routed layout is the start
 [frozen]
