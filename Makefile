@@ -27,7 +27,8 @@ FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
-.PHONY: mlo-sources mlo-synth mlo-check-model
+.PHONY: mlo-sources mlo-synth mlo-check-model mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
+.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-views mlo-bench signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -396,8 +397,8 @@ eco-equiv: $(ECO_LAYOUT_DIR)/final.odb
 MLO_DIR := $(BUILD)/mlo
 MLO_SOURCES := $(MLO_DIR)/src
 MLO_PATCHES := $(wildcard eco/mlo/rtl.patch eco/mlo/model.patch eco/mlo/tb.patch)
-MLO_BENCH_RUNS ?=
-MLO_RTL_FILES = $(patsubst rtl/%,$(MLO_SOURCES)/rtl/%,$(RTL_FILES))
+MLO_BENCH_RUNS ?= +test=channels
+MLO_RTL_FILES := $(patsubst rtl/%,$(MLO_SOURCES)/rtl/%,$(RTL_FILES))
 
 $(MLO_DIR)/sources.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.sh tb/*.py tb/macros/*) $(wildcard model/*.py) $(MLO_PATCHES) design.json eco/mlo/design_file.py,$(MLO_PATCHES) $(MLO_BENCH_RUNS))
@@ -417,12 +418,135 @@ mlo-sources: $(MLO_DIR)/design.json
 mlo-check-model: mlo-sources
 	python3 $(MLO_SOURCES)/model/check_model.py
 
+# The register block's side of the patch, synthesized alone on the updated kit
+MLO_GLUE_DIR := $(MLO_DIR)/glue
+$(MLO_GLUE_DIR)/inputs.sum: $(MLO_DIR)/design.json FORCE
+	$(call stamp,$(MLO_SOURCES)/rtl/dfs_pkg.sv eco/mlo/glue.sv eco/mlo/glue.sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(KIT_DIR))
+$(MLO_GLUE_DIR)/mlo_glue.v: SYNTH_DIR := $(MLO_GLUE_DIR)
+$(MLO_GLUE_DIR)/mlo_glue.v: $(MLO_GLUE_DIR)/inputs.sum $(KIT_DIR)/banned_cells.txt
+	SYNTH_TOP=mlo_glue SYNTH_OUT=$(MLO_GLUE_DIR) SYNTH_SOURCES="$(MLO_SOURCES)/rtl/dfs_pkg.sv eco/mlo/glue.sv" \
+	SYNTH_SDC=eco/mlo/glue.sdc SYNTH_MACROS= PLATFORM_DIR=$(KIT_DIR) $(SYNTH_RUN) > $(MLO_GLUE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(MLO_GLUE_DIR)/synth.log; exit 1; }
+
 # The patched RTL synthesized whole on the updated kit, by the frozen
 # build's rule: the netlist that sign-off compares the ECO with, and the
 # register names that the ECO uses
 MLO_SYNTH_DIR := $(MLO_DIR)/synth
 mlo-synth: mlo-sources $(KIT_DIR)/banned_cells.txt
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MLO_SYNTH_DIR) RTL_FILES="$(MLO_RTL_FILES)" PLATFORM_DIR=$(KIT_DIR)
+
+# The second channel's ECO on the kit-ECO database. The start stage is the
+# kit ECO's, on that database. The patch stage is the second channel's own.
+# Its database is routed by the kit ECO's route stage, then repaired by its
+# own repair stage, which leaves the kit ECO's cells as they are, and routed
+# again, in build/mlo/fix with the first layout as the start: repair before
+# routing would see the new nets without wires.
+MLO_LAYOUT_DIR := $(MLO_DIR)/layout
+MLO_FIRST_DIR := $(MLO_DIR)/first
+MLO_FIX_DIR := $(MLO_DIR)/fix
+MLO_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(MLO_DIR) LAYOUT_DIR=$(MLO_FIRST_DIR) FROZEN_DB=$(ECO_LAYOUT_DIR)/final.odb \
+	$(LAYOUT_RUN)
+MLO_FIX_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(MLO_FIX_DIR) LAYOUT_DIR=$(MLO_LAYOUT_DIR) MLO_START_CELLS=$(MLO_DIR)/start_cells.txt \
+	$(LAYOUT_RUN)
+MLO_CELL_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACROS:%=$(KIT_DIR)/lef/%.lef)
+
+$(MLO_DIR)/start.sum: $(ECO_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp,$(ECO_LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
+$(MLO_DIR)/0_start.odb: $(MLO_DIR)/start.sum
+	$(MLO_RUN) -log $(MLO_DIR)/start.log eco/start.tcl > /dev/null \
+	  || { tail -20 $(MLO_DIR)/start.log; exit 1; }
+	@cat $(MLO_DIR)/reports/start.rpt
+
+$(MLO_DIR)/patch.sum: $(MLO_DIR)/0_start.odb $(MLO_GLUE_DIR)/mlo_glue.v FORCE
+	$(call stamp,$(MLO_DIR)/0_start.def $(ECO_LAYOUT_DIR)/final.v $(MLO_GLUE_DIR)/mlo_glue.v $(FLOW_DIR)/reports/scan_chains.rpt $(ECO_COMMON) eco/mlo/patch_netlist.py eco/mlo/patch.tcl,)
+$(MLO_DIR)/2_repair.odb: $(MLO_DIR)/patch.sum
+	@mkdir -p $(MLO_DIR)/reports
+	@rm -f $(MLO_DIR)/reports/patch.rpt
+	python3 eco/mlo/patch_netlist.py --netlist $(ECO_LAYOUT_DIR)/final.v --def $(MLO_DIR)/0_start.def \
+	  --lef $(MLO_CELL_LEFS) --glue $(MLO_GLUE_DIR)/mlo_glue.v --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+	  --out $(MLO_DIR)/patch_cells.tcl --chains-out $(MLO_DIR)/reports/scan_chains.rpt --report $(MLO_DIR)/reports/patch.rpt \
+	  --start-cells $(MLO_DIR)/start_cells.txt
+	$(MLO_RUN) -log $(MLO_DIR)/patch.log eco/mlo/patch.tcl > /dev/null \
+	  || { tail -20 $(MLO_DIR)/patch.log; exit 1; }
+
+# First layout: the patch routed
+$(MLO_DIR)/route.sum: $(MLO_DIR)/2_repair.odb FORCE
+	$(call stamp,$(MLO_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,)
+$(MLO_FIRST_DIR)/final.odb: $(MLO_DIR)/route.sum
+	python3 eco/changed_cells.py $(MLO_DIR)/0_start.def $(MLO_DIR)/2_repair.def --output $(MLO_DIR)/reports/changed_cells.txt
+	$(MLO_RUN) -log $(MLO_DIR)/route.log eco/route.tcl > /dev/null \
+	  || { tail -20 $(MLO_DIR)/route.log; exit 1; }
+	$(MLO_RUN) -log $(MLO_DIR)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(MLO_DIR)/final_report.log; exit 1; }
+	@head -4 $(MLO_DIR)/reports/final.rpt
+
+# Second round: repair on the routed and extracted first round, then route
+$(MLO_FIX_DIR)/start.sum: $(MLO_FIRST_DIR)/final.odb FORCE
+	$(call stamp,$(MLO_FIRST_DIR)/final.def,)
+$(MLO_FIX_DIR)/1_replace.odb: $(MLO_FIX_DIR)/start.sum
+	@mkdir -p $(MLO_FIX_DIR)/reports
+	cp $(MLO_FIRST_DIR)/final.def $(MLO_FIX_DIR)/0_start.def
+	cp $(MLO_FIRST_DIR)/final.def $(MLO_FIX_DIR)/1_replace.def
+	cp $(MLO_FIRST_DIR)/final.odb $@
+
+$(MLO_FIX_DIR)/repair.sum: $(MLO_FIX_DIR)/1_replace.odb FORCE
+	$(call stamp,$(MLO_FIX_DIR)/1_replace.def $(MLO_DIR)/start_cells.txt $(SDC_FILES) $(ECO_COMMON) eco/mlo/repair.tcl,)
+$(MLO_FIX_DIR)/2_repair.odb: $(MLO_FIX_DIR)/repair.sum
+	$(MLO_FIX_RUN) -log $(MLO_FIX_DIR)/repair.log eco/mlo/repair.tcl > /dev/null \
+	  || { tail -20 $(MLO_FIX_DIR)/repair.log; exit 1; }
+
+$(MLO_FIX_DIR)/route.sum: $(MLO_FIX_DIR)/2_repair.odb FORCE
+	$(call stamp,$(MLO_FIX_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(MLO_LAYOUT_DIR))
+$(MLO_LAYOUT_DIR)/final.odb: $(MLO_FIX_DIR)/route.sum
+	python3 eco/changed_cells.py $(MLO_FIX_DIR)/0_start.def $(MLO_FIX_DIR)/2_repair.def --output $(MLO_FIX_DIR)/reports/changed_cells.txt
+	$(MLO_FIX_RUN) -log $(MLO_FIX_DIR)/route.log eco/route.tcl > /dev/null \
+	  || { tail -20 $(MLO_FIX_DIR)/route.log; exit 1; }
+	$(MLO_FIX_RUN) -log $(MLO_FIX_DIR)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(MLO_FIX_DIR)/final_report.log; exit 1; }
+	@cat $(MLO_FIX_DIR)/reports/final.rpt
+
+$(MLO_LAYOUT_DIR)/final.gds: $(MLO_LAYOUT_DIR)/final.odb flow/gds.py
+	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(MLO_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
+	  > $(MLO_DIR)/gds.log 2>&1 || { tail -20 $(MLO_DIR)/gds.log; exit 1; }
+	@tail -3 $(MLO_DIR)/gds.log | cut -c 1-200
+
+mlo-patch: $(MLO_DIR)/2_repair.odb
+mlo: $(MLO_LAYOUT_DIR)/final.odb
+mlo-gds: $(MLO_LAYOUT_DIR)/final.gds
+mlo-layout: mlo mlo-gds
+
+# ---------------------------------------------------------------- second channel checks
+# The same checks as the kit ECO's, on the second channel's build: its chain
+# lists are the patch's, and its RTL the patched copy
+check-mlo-routed: mlo
+	python3 flow/check_routed.py $(MLO_FIX_DIR) signoff/pending --eco mlo
+
+mlo-check-banned: mlo
+	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(MLO_LAYOUT_DIR)/final.v $(MLO_LAYOUT_DIR)/final.def
+
+mlo-check-frozen: mlo
+	python3 flow/floorplan_record.py compare $(LAYOUT_DIR)/final.def $(MLO_LAYOUT_DIR)/final.def
+
+mlo-check-targets: THREADS := 4
+mlo-check-targets: mlo
+	$(call check_targets,$(MLO_LAYOUT_DIR)/final.odb,$(BUILD)/mlo_targets,$(KIT_DIR))
+
+mlo-scan-sim: mlo
+	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(MLO_LAYOUT_DIR)/final.v \
+	  --chains $(MLO_DIR)/reports/scan_chains.rpt --work $(BUILD)/mlo_scan_sim
+
+mlo-equiv: RTL_FILES = $(MLO_RTL_FILES)
+mlo-equiv: SYNTH_DIR = $(MLO_SYNTH_DIR)
+mlo-equiv: mlo mlo-synth
+	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(MLO_LAYOUT_DIR)/final.v mlo
+
+MLO_VIEWS_DIR := $(BUILD)/mlo_views
+mlo-views: mlo-layout
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(MLO_LAYOUT_DIR) VIEWS_DIR=$(MLO_VIEWS_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  -o $(MLO_LAYOUT_DIR)/final.odb -o $(MLO_LAYOUT_DIR)/final.gds
+
+mlo-bench: mlo-sources
+	signoff run $(MLO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mlo_bench
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
@@ -446,28 +570,31 @@ four-state:
 check-model:
 	python3 model/check_model.py
 
-# The whole sign-off of both builds, with the project's own checks: the
-# frozen build on the original kit and the ECO build on the updated kit.
-# Every check runs, and the target fails at the end if any one failed.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=1
-# runs both with the release bars, where no item may stay open (a release
-# run cannot record). The two sign-offs run one
-# after the other: side by side (SIGNOFF_SIDE_BY_SIDE=1) they need about
-# twice the memory of one.
+# The whole sign-off of the three builds, with the project's own checks:
+# the frozen build on the original kit, the kit ECO on the updated kit and
+# the second channel's ECO on the kit ECO. Every check runs, and the target
+# fails at the end if any one failed. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv, and SIGNOFF_RELEASE=1 runs all three with the release
+# bars, where no item may stay open (a release run cannot record). The
+# sign-offs run one after the other. Side by side (SIGNOFF_SIDE_BY_SIDE=1)
+# the first two run together, which needs about twice the memory of one.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_OPTIONS = $(SIGNOFF_RECORD) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
+MLO_SIGNOFF_CONFIG := signoff/dfs_mlo.toml
 OWN_CHECKS := check-model four-state check-floorplan check-placed check-routed scan-sim equiv check-targets views
 ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv eco-views
+MLO_OWN_CHECKS := mlo-check-model check-mlo-routed mlo-check-banned mlo-check-frozen mlo-check-targets mlo-scan-sim mlo-equiv mlo-views
 SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full
 SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
+SIGNOFF_MLO = signoff run $(MLO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/mlo
 
-signoff: layout eco-layout
+signoff: layout eco-layout mlo-layout mlo-synth
 	@failed=""; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(MLO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	mkdir -p $(BUILD)/signoff; \
@@ -481,10 +608,11 @@ signoff: layout eco-layout
 	  $(SIGNOFF_FROZEN) || failed="$$failed sign-off"; \
 	  $(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
 	fi; \
+	$(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
 
-# The ECO build alone, with its own checks
+# One ECO build alone, with its own checks
 signoff-eco: eco-layout
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
@@ -494,11 +622,21 @@ signoff-eco: eco-layout
 	if [ -n "$$failed" ]; then echo "FAIL make signoff-eco:$$failed"; exit 1; fi; \
 	echo "PASS make signoff-eco"
 
+signoff-mlo: mlo-layout mlo-synth
+	@failed=""; \
+	for check in $(MLO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff-mlo:$$failed"; exit 1; fi; \
+	echo "PASS make signoff-mlo"
+
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
 CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
-	kit check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv
+	kit check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv \
+	mlo-check-model mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
@@ -520,6 +658,15 @@ CI_check-frozen := $(MAKE) --no-print-directory check-frozen
 CI_check-frozen-bad := $(MAKE) --no-print-directory check-frozen-bad
 CI_check-replace-cases := $(MAKE) --no-print-directory check-replace-cases
 CI_eco-equiv := $(MAKE) --no-print-directory eco-equiv
+CI_mlo-check-model := $(MAKE) --no-print-directory mlo-check-model
+CI_mlo-bench := $(MAKE) --no-print-directory mlo-bench
+CI_mlo-synth := $(MAKE) --no-print-directory mlo-synth
+CI_mlo := $(MAKE) --no-print-directory mlo
+CI_check-mlo-routed := $(MAKE) --no-print-directory check-mlo-routed
+CI_mlo-check-banned := $(MAKE) --no-print-directory mlo-check-banned
+CI_mlo-check-frozen := $(MAKE) --no-print-directory mlo-check-frozen
+CI_mlo-scan-sim := $(MAKE) --no-print-directory mlo-scan-sim
+CI_mlo-equiv := $(MAKE) --no-print-directory mlo-equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \

@@ -31,7 +31,9 @@ def main():
     flow_dir = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
     pending = pending_rows(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
     eco = len(sys.argv) > 3 and sys.argv[3] == "--eco"
-    prefix = "eco_routed" if eco else "routed"
+    # An ECO build other than the kit ECO gives its own name for the keys
+    build = sys.argv[4] if eco and len(sys.argv) > 4 else "eco"
+    prefix = f"{build}_routed" if eco else "routed"
     report = (flow_dir / "reports" / "final.rpt").read_text()
 
     setup = float(figure(r"^\s*setup WNS (-?[\d.]+) ps.*\(slow\)", report, "setup slack at the slow corner"))
