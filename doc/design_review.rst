@@ -294,9 +294,10 @@ the test or run that shows it covered.
        but placed it beside the confirmer, 84 to 190 um away, or else ran
        its 20 range wires that far into ten comparators.
      - moderate
-     - ``CHANNEL_2`` and its gate are placed beside the confirmer and
-       clocked from the confirmer's net, so only flop-to-flop paths cross
-       from the register block.
+     - ``CHANNEL_2`` is placed beside the confirmer, and its gate beside
+       ``CHANNEL``'s on that gate's net, with a tree buffer beside the new
+       flops. The write decode then stays in the register block, and the
+       gated clock crosses on a net of its own.
      - ``dfs_mlo`` sign-off slack and clocks checks
    * - M8
      - Routing only the touched nets cannot be promised for about 400 new
@@ -311,8 +312,9 @@ the test or run that shows it covered.
        measured again after new sinks joined the leaf nets, which the
        updated kit had already pushed near the limit.
      - moderate
-     - The repair stage resizes a tree buffer whose net brings a clock pin
-       over 57 ps, and both figures are measured on the routed ECO.
+     - Each new clock gate drives its flops through tree buffers, and both
+       figures are measured on the routed ECO (53.8 ps at SS, run
+       ``mlo_eco``).
      - ``make mlo-check-targets``, ``dfs_mlo`` sign-off clocks check
    * - M10
      - The interface said that ``radar_confirmed`` follows the one count,

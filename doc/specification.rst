@@ -1075,9 +1075,13 @@ come near. Repair adds hold buffers on the new
 short paths at FF and may buffer the longer new nets, so the bound on added
 cells is 600. No existing cell moves or is removed: the new cells are placed
 at the middle of the pins that they connect to, which puts the confirmer's
-copies next to their twins. ``CHANNEL_2`` and its clock gate are placed
-beside the confirmer, so that only its write data, write enable and read
-value cross from the register block, flop to flop. Fill cells are not logic:
+copies next to their twins. ``CHANNEL_2`` is placed beside the confirmer,
+so that its range wires to the ten comparators stay short, and its clock
+gate beside ``CHANNEL``'s in the register block, so that the write decode
+stays there. A tree buffer beside the new flops carries the gated clock
+across. The glue stands beside the nets that it reads, and reads every
+existing net through a buffer of its own, so that its wires load no net that
+an existing path times on. Fill cells are not logic:
 those near the new cells are taken out to make room, as in the kit ECO's
 replacement stage, and fill goes back after routing. The new cells are
 legalized with every other cell locked.
@@ -1096,20 +1100,51 @@ and each new clocked cell hangs on an existing net:
    * - the second count's clock gate
      - the net at the clock pin of the first count's gate
    * - the second count
-     - the output of its own gate
+     - its gate's output, through two levels of tree buffers as the first
+       count has
    * - ``CHANNEL_2``'s clock gate
-     - the confirmer's net at the first count's gate, beside which it is
+     - the net at the clock pin of ``CHANNEL``'s gate, beside which it is
        placed
    * - ``CHANNEL_2``
-     - the output of its own gate
+     - its gate's output, through a tree buffer beside the flops
    * - ``STATUS.confirmed_2``
      - the net at ``STATUS.confirmed``'s clock pin
 
-Repair works on the updated kit with the banned cells excluded, with hold
-checked at FF after every edit. As in the kit ECO, a tree buffer whose net
-now brings a clock pin over 57 ps at SS is resized, and is then an exception
-to the clock tree that sign-off holds. The new nets and the existing nets
-whose pins change are routed again, and the detailed router may move
+The ECO's stages, under ``build/mlo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - start
+     - ``eco/start.tcl``
+     - the kit ECO's start stage, on the kit-ECO layout
+   * - patch
+     - ``eco/mlo/patch_netlist.py``, ``eco/mlo/patch.tcl``
+     - writes and applies the patch, stitches the new flops into the chains
+       and legalizes the new cells with every other cell locked
+   * - first route
+     - ``eco/route.tcl``
+     - the kit ECO's route stage, on the new cells' nets
+   * - repair
+     - ``eco/mlo/repair.tcl``
+     - repairs slew, capacitance, setup and then hold at FF on the routed
+       and extracted patch; the kit ECO's cells keep their size and place
+       and may change only their threshold voltage
+   * - route
+     - ``eco/route.tcl``
+     - the kit ECO's route stage again, on what repair changed, then fill
+   * - report
+     - ``flow/final_report.tcl``
+     - timing on the extracted layout, router violations and the trees
+
+Repair runs on the routed patch, since before routing the new nets have no
+wires and its estimates are far off (a first try padded 283 paths for hold
+across the block). The updated kit's banned cells are not in its libraries,
+and hold is checked at FF after every edit. The new nets and the existing
+nets whose pins change are routed again, and the detailed router may move
 neighbouring wires to clear its violations.
 
 The ECO's sign-off configuration, ``signoff/dfs_mlo.toml``, takes the patched
