@@ -10,9 +10,12 @@ in :doc:`interface` and the behaviour in :doc:`specification`.
 Builds
 ------
 
-The block exists in two builds, one for each release of the kit. Both come
-from the RTL frozen at commit d78381c and share the outline, macros, pins and
-power grid, so the chip floorplan is the same for either.
+The block exists in three builds. The frozen and ECO builds (release 1.0)
+come from the RTL frozen at commit d78381c, one for each release of the kit.
+The second-channel build (release 1.1, ``dfs_mlo``) adds the confirmer's
+second channel range by a functional ECO on the ECO build. All three share
+the outline, macros, pins and power grid, so the chip floorplan is the same
+for each.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +38,22 @@ power grid, so the chip floorplan is the same for either.
      - ``build/eco_views``
      - ``make eco-views``
      - ``signoff/dfs_eco.toml``
+   * - second channel
+     - updated
+     - ``build/mlo/layout``
+     - ``build/mlo_views``
+     - ``make mlo-views``
+     - ``signoff/dfs_mlo.toml``
 
 A chip built on the original kit takes the frozen build's views. A chip built
 on the updated kit takes the ECO build's views and must not use the frozen
 ones, because their timing models and SPEF were written with the original
-kit's cell libraries and wire capacitance.
+kit's cell libraries and wire capacitance. A chip that runs two links on DFS
+channels (multi-link operation) takes the second-channel build, on the
+updated kit. Its ports are the same, and software tells it apart by the
+revision in ``ID``. The second-channel build is not signed off yet: its
+layout misses setup by 66.1 ps at SS (run record "Second channel: first
+netlist ECO runs"), so its views are not for integration until it is.
 
 The frozen build is the routed layout of commit 7d0461f. The updated kit came
 after its sign-off. It bans every xp33 cell and every inverting AND-OR and

@@ -217,6 +217,17 @@ and the cells without taps and fill.
      - 39,728; 39,728
      - 94,234; 94,234
 
+   * - :doc:`mlo_eco`
+     - 0fd3beb
+     - second-channel ECO on the kit-ECO layout, routed
+     - -66.1
+     - -745.9
+     - 6.3
+     - \-
+     - 0
+     - 39,791
+     - 94,752
+
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
 hold paths of both builds in the release run.
@@ -252,3 +263,4 @@ signal wiring of the routed layout on M2 to M7.
    drc_seeds
    release
    worst_paths
+   mlo_eco

@@ -23,8 +23,9 @@ are recorded in [runs/](runs/README.rst).
 in a clean clone of it, rebuilt both builds from the RTL to GDS and their
 views, passed every project check on each, and gave SIGNOFF PASS with the
 release bars on both configurations in both modes at every corner (run
-[release](runs/release.rst)). The commits after it change only this README
-and runs/.
+[release](runs/release.rst)). The commits after it leave both builds as
+they were: they add the second-channel build below, its patches and stages,
+and a sign-off configuration file that both ECO builds include.
 
 - **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
   commit 7d0461f, rebuilt unchanged.
@@ -38,8 +39,19 @@ and runs/.
 
 Closed are both sign-offs, the banned-cell scan of the ECO netlist, the
 comparison of its outline, macros, pins and power grid with the frozen
-layout, and the hand-off views of both builds. Nothing is open:
-`signoff/pending` is empty.
+layout, and the hand-off views of both builds.
+
+**Release 1.1 is under way and not signed off.** It adds a second
+operating channel to the confirmer for multi-link operation, as a
+functional ECO on the ECO build (`signoff/dfs_mlo.toml`, "Second operating
+channel" in the specification). The RTL, model and bench changes are
+patches in [eco/mlo/](eco/mlo/) that make applies to a copy. The plan was
+reviewed (findings M1 to M11 in the design review), the model and the
+patched RTL pass their checks, and the ECO adds 518 cells to the routed
+kit-ECO layout, moves none, and is proved equal to the patched RTL. Its
+layout misses setup by 66.1 ps at SS, which `signoff/pending` lists (run
+[mlo_eco](runs/mlo_eco.rst)). Its whole sign-off, target checks and views
+have not been run.
 
 Known weaknesses:
 
@@ -79,27 +91,31 @@ clone, or the check named), the ECO figures from the ECO layout of commit
 rebuilt both layouts unchanged and gave the same sign-off figures. Figures marked
 (estimate) rest on the SRAMs' typical-only model or power.
 
-| Target | Specification | Frozen, original kit | ECO, updated kit |
-|---|---|---|---|
-| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) |
-| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles |
-| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) |
-| Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) |
-| Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) |
-| Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) |
-| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps |
-| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps |
-| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) |
-| Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
-| SLVT share | at most 35% of cells | 7.8% | 7.8% |
-| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) |
-| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) |
-| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) |
-| Mutants caught | bar 85% | 28 of 30 | 28 of 30 |
-| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) |
+The second channel's figures are from its layout of commit 0fd3beb (run
+[mlo_eco](runs/mlo_eco.rst) and the checks named). A dash marks a figure
+that has not been measured on it yet.
+
+| Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit |
+|---|---|---|---|---|
+| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | - |
+| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | - |
+| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | - |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,448 for the patched RTL (the ECO adds cells instead) |
+| Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) | 94,752 (flow report) |
+| Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) | identical (`make mlo-check-frozen`) |
+| Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) | 0 of 140 (`make mlo-check-banned`) |
+| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack -66.1 ps in the flow, not met |
+| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +6.3 ps at FF in the flow |
+| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) | - |
+| Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps | 53.8 ps (flow report) |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 | - |
+| SLVT share | at most 35% of cells | 7.8% | 7.8% | - |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | - |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | - |
+| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) |
+| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | - |
+| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 518 added, 5 resized, 0 moved or removed, 1,026 nets rerouted (sign-off frozen check) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) | not run |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
@@ -119,15 +135,23 @@ the RTL. It then writes the updated kit, runs the ECO stages on CI's routed
 database, checks the ECO layout, scans it for banned cells, compares it
 with the frozen layout, runs the update script, the scan, the comparison
 and the replacement stage on bad inputs, and proves the ECO netlist equal
-to the RTL. CI leaves out the ECO's target checks, scan shift and views,
-and both whole sign-offs.
+to the RTL. Last it applies the second channel's patches, checks its model,
+runs the sign-off tool's lock, design and bench checks on
+`signoff/dfs_mlo.toml`, synthesizes the patched RTL, runs the second
+channel's ECO stages on CI's kit-ECO layout, checks that layout, scans it
+for banned cells, compares it with the frozen layout, shifts its chains and
+proves it equal to the patched RTL. CI leaves out the target checks and
+views of both ECO builds, the scan shift of the kit ECO, the second
+channel's mutants, and every whole sign-off.
 
-`make signoff` rebuilds both builds from the RTL to GDS and their hand-off
-views (`make views`, `make eco-views`), runs every project check on each
-(the reference model's, the floorplan and placement checks among them),
-and runs the whole sign-off of `signoff/dfs.toml` (frozen build, original
-kit) and of `signoff/dfs_eco.toml` (ECO build, updated kit), one after the
-other. `make signoff-eco` does the ECO build alone, and
+`make signoff` rebuilds the three builds from the RTL to GDS and their
+hand-off views (`make views`, `make eco-views`, `make mlo-views`), runs
+every project check on each (the reference model's, the floorplan and
+placement checks among them), and runs the whole sign-off of
+`signoff/dfs.toml` (frozen build, original kit), `signoff/dfs_eco.toml`
+(ECO build, updated kit) and `signoff/dfs_mlo.toml` (second channel,
+updated kit), one after the other. `make signoff-eco` and
+`make signoff-mlo` do one ECO build alone, and
 `SIGNOFF_RELEASE=1` adds the release bars. The ECO's stages are `make kit`
 and `make eco-layout`, and they are described in the "Kit update" section
 of [doc/specification.rst](doc/specification.rst). Build products go to
