@@ -463,7 +463,8 @@ $(MLO_DIR)/2_repair.odb: $(MLO_DIR)/patch.sum
 	@mkdir -p $(MLO_DIR)/reports
 	@rm -f $(MLO_DIR)/reports/patch.rpt
 	python3 eco/mlo/patch_netlist.py --netlist $(ECO_LAYOUT_DIR)/final.v --def $(MLO_DIR)/0_start.def \
-	  --lef $(MLO_CELL_LEFS) --glue $(MLO_GLUE_DIR)/mlo_glue.v --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+	  --lef $(MLO_CELL_LEFS) --lib $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*) \
+	  --glue $(MLO_GLUE_DIR)/mlo_glue.v --chains $(FLOW_DIR)/reports/scan_chains.rpt \
 	  --out $(MLO_DIR)/patch_cells.tcl --chains-out $(MLO_DIR)/reports/scan_chains.rpt --report $(MLO_DIR)/reports/patch.rpt \
 	  --start-cells $(MLO_DIR)/start_cells.txt
 	$(MLO_RUN) -log $(MLO_DIR)/patch.log eco/mlo/patch.tcl > /dev/null \

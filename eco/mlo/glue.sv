@@ -1,12 +1,14 @@
 // Register-block side of the second channel, joined to the kit-ECO netlist.
 // Inputs named *_n are the QN nets of the netlist's scan flops, and *_d_old
 // the nets that now reach an existing flop's D or clock-gate enable, which
-// the matching outputs replace.
+// the matching outputs replace. address_high_zero is the register block's
+// own decode of access_address[15:4] == 0.
 module mlo_glue (
   input  logic reset_n,
   input  logic access_valid_n,
   input  logic access_write_n,
-  input  logic [15:0] access_address_n,
+  input  logic [4:0] access_address_n,
+  input  logic address_high_zero,
   input  logic [25:0] access_wdata_n,
   input  logic run_n,
   input  logic [9:0] channel_low_2_n,
@@ -34,7 +36,7 @@ module mlo_glue (
   logic reset;
   logic access_valid;
   logic access_write;
-  logic [15:0] access_address;
+  logic [4:0] access_address;
   logic [25:0] access_wdata;
   logic run;
   logic [9:0] channel_low_2;
@@ -60,7 +62,7 @@ module mlo_glue (
   logic channel_2_address;
 
   assign write_access = access_valid & access_write;
-  assign channel_2_address = access_address == ADDRESS_CHANNEL_2;
+  assign channel_2_address = address_high_zero & (access_address[3:0] == ADDRESS_CHANNEL_2[3:0]);
 
   // CHANNEL_2, behind its own clock gate
   assign channel_2_enable = (write_access & ~run & channel_2_address) | reset;

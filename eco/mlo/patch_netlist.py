@@ -2,6 +2,7 @@
 """Writes the second channel's netlist patch, as odb commands, for the kit-ECO database."""
 
 import argparse
+import gzip
 import re
 import sys
 from collections import defaultdict
@@ -53,6 +54,7 @@ GATE_TRUNK_BUFFER = "BUFx4_ASAP7_75t_L"
 GATE_BUFFER = "BUFx8_ASAP7_75t_L"
 GLUE_INPUT_BUFFER = "BUFx2_ASAP7_75t_R"
 GLUE_FANOUT_BUFFER = "BUFx4_ASAP7_75t_R"
+GLUE_INPUT_INVERTER = "INVx1_ASAP7_75t_R"
 
 # The bridge's address flops drive the register block's decode, and were
 # already its slowest starts on the updated kit (SDFHx1, about 15 fF). Every
@@ -341,6 +343,98 @@ class ConeCopy:
         return result
 
 
+def read_functions(lib_paths):
+    """Each cell output's Liberty function, as a Python expression."""
+    functions = {}
+    for path in lib_paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell \((\S+)\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin \((\S+)\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function : "(.*)";', line)
+                if match and cell:
+                    functions[(cell, pin)] = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+    if not functions:
+        fail("no cell functions in the libraries")
+    return functions
+
+
+def find_decode(netlist, functions, address_nets, low):
+    """A net of the netlist that is 1 exactly when the address bits from low up are 0.
+
+    Every net within eight cells of the address flops whose cone reads the
+    address alone is evaluated over all 65,536 addresses, so a net that is
+    found is exact. Its complement serves too."""
+    width = len(address_nets)
+    size = 1 << width
+    every = (1 << size) - 1
+    bit_values = []
+    for index in range(width):
+        pattern = 0
+        for address in range(size):
+            if (address >> index) & 1:
+                pattern |= 1 << address
+        bit_values.append(pattern)
+    values = {net: every & ~bit_values[index] for index, net in enumerate(address_nets)}
+    unknown = set()
+
+    def value(net, depth=0):
+        if net in values:
+            return values[net]
+        if net in unknown or depth > 12 or net not in netlist.driver:
+            unknown.add(net)
+            return None
+        name, pin = netlist.driver[net]
+        master, pins = netlist.cells[name]
+        function = functions.get((master, pin))
+        if function is None:
+            unknown.add(net)
+            return None
+        inputs = {}
+        for input_pin, input_net in pins.items():
+            if DIRECTIONS[master].get(input_pin) == "INPUT":
+                input_value = value(input_net, depth + 1)
+                if input_value is None:
+                    unknown.add(net)
+                    return None
+                inputs[input_pin] = input_value
+        values[net] = eval(function, {}, inputs) & every
+        return values[net]
+
+    target = every
+    for index in range(low, width):
+        target &= every & ~bit_values[index]
+    frontier = list(address_nets)
+    seen = set(frontier)
+    found = []
+    for _ in range(8):
+        following = []
+        for net in frontier:
+            for sink, _ in netlist.sinks.get(net, []):
+                master = netlist.master(sink)
+                for pin, output in netlist.cells[sink][1].items():
+                    if DIRECTIONS[master].get(pin) == "OUTPUT" and output not in seen:
+                        seen.add(output)
+                        following.append(output)
+                        result = value(output)
+                        if result == target:
+                            found.append((output, True))
+                        elif result == every & ~target:
+                            found.append((output, False))
+        frontier = following
+    if not found:
+        fail(f"no net decodes the address bits from {low} up as 0")
+    return sorted(found)[0]
+
+
 def equivalent_nets(netlist, root):
     """The root net and every net that buffers alone make of it."""
     found = [root]
@@ -422,6 +516,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--glue", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="the updated kit's Liberty, for cell functions")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains-out", required=True)
@@ -501,8 +596,15 @@ def main():
              "confirmed_2_n": patch.output_of(REGISTERS + "confirmed_2$_DFF_P_"),
              "confirm_event_2_n": patch.output_of(CONFIRMER + "confirm_event_2$_DFF_P_"),
              "channel_2_enable": channel_2_enable}
-    for index in range(16):
-        ports[f"access_address_n[{index}]"] = netlist.pin(f"{BRIDGE}access_address[{index}]$_DFFE_PP_", "QN")
+    # The address: its low five bits, and the register block's own decode of
+    #   the bits from 4 up, which spares the glue eleven taps on nets that
+    #   the register block times on
+    address = [netlist.pin(f"{BRIDGE}access_address[{index}]$_DFFE_PP_", "QN") for index in range(16)]
+    for index in range(5):
+        ports[f"access_address_n[{index}]"] = address[index]
+    decode, decode_true = find_decode(netlist, read_functions(args.lib), address, 4)
+    report.append(f"address bits 15 to 4 at 0: net {decode} of {netlist.driver[decode][0]}"
+                  f"{'' if decode_true else ', complemented'}")
     for index in range(26):
         ports[f"access_wdata_n[{index}]"] = netlist.pin(f"{BRIDGE}access_wdata[{index}]$_DFFE_PP_", "QN")
     for index in range(10):
@@ -528,6 +630,7 @@ def main():
     # through a buffer of its own beside each driver, so that its wires do
     # not load nets that existing paths time on
     glue = Netlist(args.glue, DIRECTIONS)
+    ports["address_high_zero"] = decode
     isolated = 0
     for port, net in list(ports.items()):
         if port.split("[")[0].endswith("_old") or net not in netlist.driver:
@@ -537,6 +640,8 @@ def main():
         isolated += 1
         readers = len(glue.sinks.get(port, []))
         master = GLUE_INPUT_BUFFER if readers <= 4 else GLUE_FANOUT_BUFFER
+        if port == "address_high_zero" and not decode_true:
+            master = GLUE_INPUT_INVERTER
         patch.add(f"mlo_glue_input_{isolated}", master, {"A": net, "Y": ports[port]}, places[driver],
                   "input buffer")
     report.append(f"glue inputs buffered beside their drivers: {isolated}")
