@@ -1070,8 +1070,10 @@ The expected size of the patch, from the RTL:
 
 That is about 415 cells before repair. A synthesis of the whole patched RTL
 on the updated kit gives 320 more cells than the frozen one (49 in the
-register block, 271 in the confirmer), which the copies and the glue should
-come near. Repair adds hold buffers on the new
+register block, 271 in the confirmer). The built patch has 491: 296 copied
+gates and buffers, 105 glue cells, 49 flops, two clock gates, three tree
+buffers and 36 buffers through which the glue reads existing nets. Repair
+adds a few more. Repair adds hold buffers on the new
 short paths at FF and may buffer the longer new nets, so the bound on added
 cells is 600. No existing cell moves or is removed: the new cells are placed
 at the middle of the pins that they connect to, which puts the confirmer's
@@ -1081,7 +1083,10 @@ gate beside ``CHANNEL``'s in the register block, so that the write decode
 stays there. A tree buffer beside the new flops carries the gated clock
 across. The glue stands beside the nets that it reads, and reads every
 existing net through a buffer of its own, so that its wires load no net that
-an existing path times on. Fill cells are not logic:
+an existing path times on. For the ``CHANNEL_2`` address it reads the
+register block's own decode of ``access_address[15:4] == 0`` and the four
+low bits, which the patch script finds by evaluating the nets near the
+address flops over every address. Fill cells are not logic:
 those near the new cells are taken out to make room, as in the kit ECO's
 replacement stage, and fill goes back after routing. The new cells are
 legalized with every other cell locked.

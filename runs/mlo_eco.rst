@@ -3,10 +3,11 @@ Second channel: first netlist ECO runs
 
 These runs took the second operating channel (release 1.1) onto the kit
 ECO's routed database, as the specification's *Netlist ECO* describes. They
-were made in the checkout's build folder on the commit that adds the ECO
-stages, each from the kit-ECO layout of release 1.0. The last one is the
-layout that ``make mlo`` builds. It is not signed off: setup misses by
-66.1 ps at SS.
+were made in the checkout's build folder, each from the kit-ECO layout of
+release 1.0. The first four are of commit 0fd3beb and the last of commit
+f36c259, which is the layout that ``make mlo`` builds: it meets setup by
+11.0 ps at SS and hold by 6.0 ps at FF in the flow. Its whole sign-off is
+recorded separately.
 
 What the patch is
 -----------------
@@ -16,14 +17,14 @@ new registers from their twins (291 gates and one clock gate), copies
 ``STATUS.confirmed``'s cone for ``STATUS.confirmed_2`` (5 gates), and joins
 the register block's glue (111 cells, synthesized alone) to the database's
 nets. The routed netlist of every run below was proved equal to the patched
-RTL by ``make mlo-equiv`` in about 20 s, and the chains shift.
+RTL by ``make mlo-equiv`` in about 20 s, and the chains shift. For the last:
 
 .. code-block:: text
 
-   cells added: 3 clock buffer, 2 clock gate, 296 copy, 111 glue, 46 input buffer, 49 register, 507 in all
-   nets added: 514, existing pins moved to new nets: 67
+   address bits 15 to 4 at 0: net _083791_ of _135984_
+   cells added: 3 clock buffer, 2 clock gate, 296 copy, 105 glue, 36 input buffer, 49 register, 491 in all
    scan: 49 flops into 2 chains, clk chains 1869 to 1915 flops, at most 2.2% from the mean
-   PASS equivalence mlo: build/mlo/layout/final.v equals the RTL (24 s)
+   PASS equivalence mlo: build/mlo/layout/final.v equals the RTL (20 s)
    SCAN SHIFT PASS: 16 of 16 chains, 28186 of 28186 scan flops on traced chains
 
 Faults found and fixed
@@ -83,40 +84,60 @@ cells take the free sites nearest to their places before legalization.
      - -58.5 ps
      - +8.2 ps
      - 520
-   * - own repair, start cells kept (last)
+   * - own repair, start cells kept
      - -100.2 ps
      - -66.1 ps
      - +6.3 ps
      - 518
+   * - the register block's own address decode (last)
+     - -196.5 ps
+     - +11.0 ps
+     - +6.0 ps
+     - 495
 
-The third row is 7.6 ps better than the last, but its repair sized and moved
-cells of the start, which the frozen placement does not allow. The last row
-keeps every cell of the start in its place and size, apart from three
-address flops sized up in place and threshold-voltage swaps.
+The third row is 7.6 ps better than the fourth, but its repair sized and
+moved cells of the start, which the frozen placement does not allow. The
+last two rows keep every cell of the start in its place and size, apart from
+three address flops sized up in place and threshold-voltage swaps.
+
+The address decode
+------------------
+
+After the fourth row the worst paths were the register block's own, from
+the bridge's address flops (SDFHx1) to ``u_hold_gate``, ``access_done`` and
+``snapshot_valid``, at -66.1 ps where the kit ECO had +47 to +55 ps. The
+glue tapped all sixteen address nets for the ``CHANNEL_2`` decode. Four of
+its input buffers, on bits 11 to 14, were moved about 40 um by
+legalization, because the routed rows near the bridge have no free site
+clear of wires, and those nets went from 0.8 to 7.4 fF on the kit ECO to
+10 to 16 fF.
+
+The register block already decodes ``access_address[15:4] == 0``. The patch
+script now finds that net by evaluating every net within eight cells of the
+address flops whose cone reads the address alone, over all 65,536
+addresses, and the glue takes it in place of bits 15 to 5. That leaves five
+address taps instead of sixteen, and none on the bits near the full rows.
+Repair then closed setup at +16.2 ps on the old wires and the last routing
+left +11.0 ps.
 
 Where it stands
 ---------------
 
-The last layout has no router violation, hold of +6.3 ps at FF, 53.8 ps of
-clock-pin slew and the frozen outline, macros, pins and grid. Its worst
-setup paths are of two kinds:
-
 .. code-block:: text
 
-   u_register_bridge.access_address[12] -> u_control_registers.u_hold_gate.u_icg   -66.1
-   u_window_confirmer.count_2[6]        -> u_window_confirmer.count_2[15]          -62.3
-   u_control_registers.channel_high_2[3] -> u_window_confirmer.count_decrement_2[2] -59.0
+   routed, extracted
+     setup WNS 11.0 ps, TNS 0.0 ps (slow)
+     hold WNS 6.0 ps, TNS 0.0 ps (fast)
+   cells 94729 (taps and fill aside), macros 29
+   router violations 0
+   PASS clk port-register skew at SS func: 16.4 ps over 140 registers (limit 30 ps)
+   PASS clk clock-pin slew at SS func: 53.8 ps ... 0 of 28327 pins over (limit 60 ps)
+   PASS SLVT share 7.9%: 7,456 SLVT, 11,792 LVT, 75,481 RVT of 94,729 cells (limit 35%)
 
-The register block's own paths start at the bridge's address flops
-(SDFHx1), whose nets had 0.8 to 7.4 fF on the kit ECO. Four of the input
-buffers that tap them were moved about 40 um by legalization, because the
-routed rows near the bridge have no free site clear of wires, and those nets
-now carry 10 to 16 fF. Only three of the sixteen flops have a free site
-beside them to be sized up in place. The copied second count is structurally
-its twin's, but its cells stand on the free sites nearest to their twins
-rather than beside them, and its flops spread over the confirmer, so the
-same 15 gates run about 110 ps slower.
-
-Not run yet: the whole sign-off of ``signoff/dfs_mlo.toml``, the target
-checks and the hand-off views of this build, and the mutants of the patched
-RTL beside the second-channel bench run.
+The sign-off's frozen check holds ports, pins, pin order, outline,
+placement and clock tree to the kit-ECO layout, with the 54 new clocked and
+tree cells as exceptions, and measures 495 cells added, 0 removed or moved,
+16 resized and 904 nets rerouted, all inside the configuration's goals.
+``make mlo-check-targets`` passes, with tree-buffer input slew up to 76.9 ps
+at SS (reported only, as on the frozen build), and ``make mlo-views`` writes
+and checks the 18 hand-off views.
