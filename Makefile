@@ -397,7 +397,7 @@ eco-equiv: $(ECO_LAYOUT_DIR)/final.odb
 MLO_DIR := $(BUILD)/mlo
 MLO_SOURCES := $(MLO_DIR)/src
 MLO_PATCHES := $(wildcard eco/mlo/rtl.patch eco/mlo/model.patch eco/mlo/tb.patch)
-MLO_BENCH_RUNS ?= +test=channels
+MLO_BENCH_RUNS ?=
 MLO_RTL_FILES := $(patsubst rtl/%,$(MLO_SOURCES)/rtl/%,$(RTL_FILES))
 
 $(MLO_DIR)/sources.sum: FORCE
