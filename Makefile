@@ -318,13 +318,18 @@ $(ECO_DIR)/2_repair.odb: $(ECO_DIR)/repair.sum
 # The nets of the cells that the ECO changed are routed again
 $(ECO_DIR)/route.sum: $(ECO_DIR)/2_repair.odb FORCE
 	$(call stamp,$(ECO_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,)
+# $(1) the stage folder, $(2) the layout command with its environment
+define eco_route
+	python3 eco/changed_cells.py $(1)/0_start.def $(1)/2_repair.def --output $(1)/reports/changed_cells.txt
+	$(2) -log $(1)/route.log eco/route.tcl > /dev/null \
+	  || { tail -20 $(1)/route.log; exit 1; }
+	$(2) -log $(1)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(1)/final_report.log; exit 1; }
+	@head -12 $(1)/reports/final.rpt
+endef
+
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_DIR)/route.sum
-	python3 eco/changed_cells.py $(ECO_DIR)/0_start.def $(ECO_DIR)/2_repair.def --output $(ECO_DIR)/reports/changed_cells.txt
-	$(ECO_RUN) -log $(ECO_DIR)/route.log eco/route.tcl > /dev/null \
-	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }
-	$(ECO_RUN) -log $(ECO_DIR)/final_report.log flow/final_report.tcl > /dev/null \
-	  || { tail -20 $(ECO_DIR)/final_report.log; exit 1; }
-	@cat $(ECO_DIR)/reports/final.rpt
+	$(call eco_route,$(ECO_DIR),$(ECO_RUN))
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
 	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(ECO_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
@@ -474,12 +479,7 @@ $(MLO_DIR)/2_repair.odb: $(MLO_DIR)/patch.sum
 $(MLO_DIR)/route.sum: $(MLO_DIR)/2_repair.odb FORCE
 	$(call stamp,$(MLO_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,)
 $(MLO_FIRST_DIR)/final.odb: $(MLO_DIR)/route.sum
-	python3 eco/changed_cells.py $(MLO_DIR)/0_start.def $(MLO_DIR)/2_repair.def --output $(MLO_DIR)/reports/changed_cells.txt
-	$(MLO_RUN) -log $(MLO_DIR)/route.log eco/route.tcl > /dev/null \
-	  || { tail -20 $(MLO_DIR)/route.log; exit 1; }
-	$(MLO_RUN) -log $(MLO_DIR)/final_report.log flow/final_report.tcl > /dev/null \
-	  || { tail -20 $(MLO_DIR)/final_report.log; exit 1; }
-	@head -4 $(MLO_DIR)/reports/final.rpt
+	$(call eco_route,$(MLO_DIR),$(MLO_RUN))
 
 # Second round: repair on the routed and extracted first round, then route
 $(MLO_FIX_DIR)/start.sum: $(MLO_FIRST_DIR)/final.odb FORCE
@@ -499,12 +499,7 @@ $(MLO_FIX_DIR)/2_repair.odb: $(MLO_FIX_DIR)/repair.sum
 $(MLO_FIX_DIR)/route.sum: $(MLO_FIX_DIR)/2_repair.odb FORCE
 	$(call stamp,$(MLO_FIX_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(MLO_LAYOUT_DIR))
 $(MLO_LAYOUT_DIR)/final.odb: $(MLO_FIX_DIR)/route.sum
-	python3 eco/changed_cells.py $(MLO_FIX_DIR)/0_start.def $(MLO_FIX_DIR)/2_repair.def --output $(MLO_FIX_DIR)/reports/changed_cells.txt
-	$(MLO_FIX_RUN) -log $(MLO_FIX_DIR)/route.log eco/route.tcl > /dev/null \
-	  || { tail -20 $(MLO_FIX_DIR)/route.log; exit 1; }
-	$(MLO_FIX_RUN) -log $(MLO_FIX_DIR)/final_report.log flow/final_report.tcl > /dev/null \
-	  || { tail -20 $(MLO_FIX_DIR)/final_report.log; exit 1; }
-	@cat $(MLO_FIX_DIR)/reports/final.rpt
+	$(call eco_route,$(MLO_FIX_DIR),$(MLO_FIX_RUN))
 
 $(MLO_LAYOUT_DIR)/final.gds: $(MLO_LAYOUT_DIR)/final.odb flow/gds.py
 	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(MLO_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
