@@ -28,7 +28,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
 .PHONY: mlo-sources mlo-synth mlo-check-model mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
-.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-views mlo-bench signoff-mlo
+.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -531,9 +531,12 @@ mlo-scan-sim: mlo
 	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(MLO_LAYOUT_DIR)/final.v \
 	  --chains $(MLO_DIR)/reports/scan_chains.rpt --work $(BUILD)/mlo_scan_sim
 
-mlo-equiv: RTL_FILES = $(MLO_RTL_FILES)
-mlo-equiv: SYNTH_DIR = $(MLO_SYNTH_DIR)
+# The check runs in a make of its own, so that the patched sources reach
+# it alone and not the rules that build the layouts
 mlo-equiv: mlo mlo-synth
+	$(MAKE) --no-print-directory mlo-equiv-check RTL_FILES="$(MLO_RTL_FILES)" SYNTH_DIR=$(MLO_SYNTH_DIR)
+
+mlo-equiv-check:
 	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(MLO_LAYOUT_DIR)/final.v mlo
 
 MLO_VIEWS_DIR := $(BUILD)/mlo_views
