@@ -204,7 +204,7 @@ def read_placement(def_path):
                 if match:
                     name = match.group(1).replace("\\", "")
                     places[name] = (int(match.group(3)), int(match.group(4)))
-                    MASTERS[name] = match.group(2)
+                    MASTERS[match.group(1)] = match.group(2)
                     if PHYSICAL.match(match.group(2)) and match.group(2).startswith("FILLER"):
                         fill[places[name][1]].append((places[name][0], WIDTHS[match.group(2)]))
     if not places:
@@ -788,6 +788,12 @@ def main():
             out.write(line + "\n")
 
     # Odb commands
+    #   The database holds the netlist's names with their brackets escaped,
+    #   as DEF writes them; a new register named otherwise would be read back
+    #   from DEF as a bus bit of another name.
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     kinds = defaultdict(int)
     for instance in patch.instances.values():
         kinds[instance["kind"]] += 1
@@ -801,13 +807,13 @@ def main():
         for name in patch.order:
             instance = patch.instances[name]
             x, y = instance["place"]
-            out.write(f"patch_cell {{{name}}} {instance['master']} {x} {y} {{{instance['kind']}}}\n")
+            out.write(f"patch_cell {{{escaped(name)}}} {instance['master']} {x} {y} {{{instance['kind']}}}\n")
             for pin, net in sorted(instance["pins"].items()):
-                out.write(f"patch_pin {{{name}}} {pin} {{{net}}}\n")
+                out.write(f"patch_pin {{{escaped(name)}}} {pin} {{{net}}}\n")
         for name, pin, net in patch.reconnect:
-            out.write(f"patch_pin {{{name}}} {pin} {{{net}}}\n")
+            out.write(f"patch_pin {{{escaped(name)}}} {pin} {{{net}}}\n")
         for name, master in resized:
-            out.write(f"patch_size {{{name}}} {master}\n")
+            out.write(f"patch_size {{{escaped(name)}}} {master}\n")
     Path(args.start_cells).write_text("".join(f"{name}\n" for name, master in MASTERS.items()
                                               if not master.startswith("FILLER")))
     Path(args.report).write_text("\n".join(report) + "\n")
