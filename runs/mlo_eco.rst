@@ -120,6 +120,28 @@ address taps instead of sixteen, and none on the bits near the full rows.
 Repair then closed setup at +16.2 ps on the old wires and the last routing
 left +11.0 ps.
 
+Two faults found by sign-off
+----------------------------
+
+A first whole sign-off of ``signoff/dfs_mlo.toml`` from a clean clone
+(commit efdbba9) stopped on two faults of the build, not of the design.
+
+Its ``size`` check found a banned cell (AOI221x1) in the synthesized
+netlist of the patched RTL. ``make mlo-equiv`` gave the check the patched
+sources as target variables, and make passed them on to the prerequisites,
+so in a clean build the layout's rules ran a second synthesis into
+``build/mlo/synth`` on the original kit. The check now runs in a make of
+its own (commit f29369b).
+
+Its ``parasitics`` check found 143 loaded nets without parasitics, and
+``slack`` a hold miss of 5.0 ps at FF on a new flop's scan output. The
+database holds the netlist's register names with escaped brackets
+(``count\[10\]``), and the patch had created its registers without, so
+that DEF wrote ``count_2[5]`` and sign-off read the name back as a bus bit
+of another. The patch now escapes them (commit 66b53eb). On the same layout
+``signoff run --only parasitics,slack`` then passed, with setup +20.6 ps
+and hold +4.4 ps.
+
 Where it stands
 ---------------
 

@@ -349,7 +349,66 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
      wait_clk(1000);
      reg_check(HISTORY_WINDOW + 16'(2 * bin + 1), word[63:32], '1, "part 1 after the dropped read");
      reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL after reg_rst_n");
-@@ -2182,13 +2303,13 @@
+@@ -2134,6 +2255,58 @@
+     if (acknowledged) $display("note: the history read was served before the reset");
+   endtask
+ 
++  // Both pins at their minimum length, then the bench as after power-on.
++  // The error count carries over, so the run fails on either part.
++  task automatic restart_run();
++    check_ack_balance();
++    case_running = 1'b0;
++    stream_mode = STREAM_IDLE;
++    wait_reg_clk(4);
++    pulse_resets(1'b1, 1'b1, RESET_NS);
++    wait_reg_clk(8);
++    wait_clk(8);
++    outputs_quiet = 1'b1;
++    context_text = "";
++
++    // Stream and output watch
++    stream_line = 0;
++    prelude_done = 1'b0;
++    samples_started = 1'b0;
++    first_sample_edge = 0;
++    seen_reports.delete();
++    report_cycles.delete();
++    foreach (seen_bins[bin]) seen_bins[bin] = 1'b0;
++    confirmations_seen = 0;
++    reports_recorded = 1'b0;
++
++    // Port counts, balanced above
++    acks_seen = 0;
++    acks_taken = 0;
++    acks_dropped = 0;
++
++    // Back-end model
++    foreach (model_slots[s]) model_slots[s] = '{default: 0};
++    foreach (model_far_slot[s]) model_far_slot[s] = 1'b0;
++    foreach (model_history[bin]) model_history[bin] = 64'h0;
++    model_hops.delete();
++    model_count = 0;
++    model_count_2 = 0;
++    model_confirmations = 0;
++    model_dropped = 0;
++    model_cleared_bits = 0;
++    model_stale_loads = 0;
++    model_reached = 0;
++    model_reached_2 = 0;
++    model_reached_both = 0;
++    model_shared_hops = 0;
++    model_outside_hops = 0;
++    model_hops_in_clear = 0;
++    model_cleared_inside = 0;
++    model_cleared_inside_2 = 0;
++    model_pending = 0;
++    model_pending_2 = 0;
++  endtask
++
+   task automatic run_matcher();
+     int group[$];
+     int train[$];
+@@ -2182,13 +2355,13 @@
      // Every hop is done by frame 81
      wait_edge(first_sample_edge + longint'(MATCHER_PROBE_FRAME) * FRAME_LENGTH + 2);
      model_matcher(MATCHER_MATCH, MATCHER_CONFIRM);
@@ -365,7 +424,7 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
      $display("%0d reports, %0d hops, %0d dropped, %0d stale slots loaded, count %0d, %0d %s",
               seen_reports.size(), model_hops.size(), model_dropped, model_stale_loads, model_count,
               model_confirmations, "confirmations");
-@@ -2213,6 +2334,7 @@
+@@ -2213,6 +2386,7 @@
      reg_check(ADDRESS_HOPS, 32'(model_hops.size()), '1, "HOPS");
      reg_check(ADDRESS_DROPPED_BURSTS, 32'(model_dropped), '1, "DROPPED_BURSTS");
      reg_check(ADDRESS_CONFIRM_COUNT, 32'(model_count), '1, "CONFIRM_COUNT");
@@ -373,10 +432,19 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
      reg_check(ADDRESS_CONFIRMATIONS, 32'(model_confirmations), '1, "CONFIRMATIONS");
      reg_check(ADDRESS_STATUS, (model_confirmations > 0) ? STATUS_CONFIRMED : 32'h0, '1, "STATUS");
      reg_check(ADDRESS_LOG_OVERFLOWS, 32'h0, '1, "LOG_OVERFLOWS");
-@@ -2237,6 +2359,321 @@
-     finish_run();
-   endtask
- 
+@@ -2234,6 +2408,332 @@
+     end
+     $display("visit history of %0d reported bins and every sixteenth other bin checked",
+              reported_bins);
++
++    // The dfs_mlo design file has no room for a thirteenth run, so the
++    // channels checks follow here on a freshly reset block
++    restart_run();
++    $display("matcher part done with %0d errors, channels part follows", error_count);
++    channels_checks();
++    finish_run();
++  endtask
++
 +  // Channels: the second range of the dfs_mlo build beside the first
 +
 +  localparam logic [31:0] CHANNELS_DETECT = 32'h0201_F4A0;
@@ -554,13 +622,10 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
 +    end
 +  endfunction
 +
-+  task automatic run_channels();
++  task automatic channels_checks();
 +    int carriers[$];
 +    logic [31:0] refused;
 +
-+    start_watchdog(1.0e6);
-+    start_clocks();
-+    power_on_reset();
 +    load_tables("");
 +    reg_write(ADDRESS_DETECT, CHANNELS_DETECT);
 +    reg_write(ADDRESS_BURST, CHANNELS_BURST);
@@ -689,13 +754,18 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
 +    reg_check(ADDRESS_CHANNEL_2, RESET_CHANNEL_2, '1, "CHANNEL_2 after rst_n");
 +    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after rst_n");
 +    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'h0, '1, "CONFIRM_COUNT_2 after rst_n");
-+    finish_run();
 +  endtask
 +
-   // Main
++  // Kept for debugging. The design file runs these checks inside matcher.
++  task automatic run_channels();
++    start_watchdog(1.0e6);
++    start_clocks();
++    power_on_reset();
++    channels_checks();
+     finish_run();
+   endtask
  
-   initial begin
-@@ -2296,6 +2733,7 @@
+@@ -2296,6 +2796,7 @@
      reports_recorded = 1'b0;
      random_state = 32'h1;
      reference_stages = 11;
@@ -703,7 +773,7 @@ diff -ruN a/tb/dfs_tb.sv b/tb/dfs_tb.sv
  
      trace_accesses = $test$plusargs("trace");
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2314,6 +2752,7 @@
+@@ -2314,6 +2815,7 @@
        "reset_both": run_resets(RESET_BOTH);
        "spectrum": run_spectrum();
        "matcher": run_matcher();
