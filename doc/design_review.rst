@@ -251,7 +251,8 @@ the test or run that shows it covered.
      - Fill near the new cells is taken out before legalization and put back
        after routing, as in the kit ECO. Fill is not logic and is outside
        the cell bounds.
-     - ``dfs_mlo`` sign-off placement and frozen checks
+     - ``dfs_mlo`` sign-off placement and frozen checks (both passed, run
+       ``mlo_signoff``)
    * - M3
      - With ``CHANNEL_2`` never written, a read of 0x000A gives 0x0000_03FF
        where release 1.0 reads 0, and a write there while ``run`` is 1 sets
@@ -269,8 +270,9 @@ the test or run that shows it covered.
      - moderate
      - The clock of each new cell is given one by one: the second count has
        its own gate, which takes the net at the first gate's clock pin.
-     - ``make mlo-equiv`` (clock gates proved as enables), second-channel
-       bench runs on the routed netlist
+     - ``make mlo-equiv`` (clock gates proved as enables), the channels part
+       of bench run ``matcher`` on the patched RTL; on the routed netlist it
+       runs first in the release run
    * - M5
      - If ``register_value`` holds through a multiplexer, a new read term
        ORed into its data input without the access strobe turns a held
@@ -298,7 +300,8 @@ the test or run that shows it covered.
        ``CHANNEL``'s on that gate's net, with a tree buffer beside the new
        flops. The write decode then stays in the register block, and the
        gated clock crosses on a net of its own.
-     - ``dfs_mlo`` sign-off slack and clocks checks
+     - ``dfs_mlo`` sign-off slack and clocks checks (both passed, run
+       ``mlo_signoff``)
    * - M8
      - Routing only the touched nets cannot be promised for about 400 new
        cells under existing wiring: the kit ECO already moved neighbours for
@@ -306,7 +309,8 @@ the test or run that shows it covered.
      - moderate
      - The router may move neighbouring wires, and the rerouted nets are
        bounded as a goal from the ECO's own record.
-     - ``dfs_mlo`` sign-off goal ``nets_rerouted``
+     - ``dfs_mlo`` sign-off goal ``nets_rerouted`` (904, bound 1,500, run
+       ``mlo_signoff``)
    * - M9
      - Clock-pin slew (60 ps at SS) and port-register skew (30 ps) were not
        measured again after new sinks joined the leaf nets, which the
@@ -322,7 +326,8 @@ the test or run that shows it covered.
      - minor
      - The interface gives both: either count pulses it, once if both reach
        the threshold together, and a set wins over its clear.
-     - bench runs on the second channel (both counts in one cycle, W1C)
+     - the channels part of bench run ``matcher`` (both counts in one
+       cycle); a W1C in the cycle of its set is not tested
    * - M11
      - The plan did not say where its bounds stand, what layout the
        ``[frozen]`` table holds the ECO to, or how the edited netlist is
@@ -330,4 +335,4 @@ the test or run that shows it covered.
      - minor
      - ``signoff/dfs_mlo.toml`` holds the bounds as goals and the kit-ECO
        layout as its start, and ``make mlo-equiv`` proves the netlist.
-     - ``dfs_mlo`` sign-off
+     - ``dfs_mlo`` sign-off (SIGNOFF PASS, run ``mlo_signoff``)

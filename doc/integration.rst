@@ -51,9 +51,10 @@ ones, because their timing models and SPEF were written with the original
 kit's cell libraries and wire capacitance. A chip that runs two links on DFS
 channels (multi-link operation) takes the second-channel build, on the
 updated kit. Its ports are the same, and software tells it apart by the
-revision in ``ID``. The second-channel build is not signed off yet: its
-layout misses setup by 66.1 ps at SS (run record "Second channel: first
-netlist ECO runs"), so its views are not for integration until it is.
+revision in ``ID``. The second-channel build passed its sign-off from a
+clean clone of commit 66b53eb (run record "Second channel: sign-off"). It
+is for integration once release 1.1 is made from one clean run of the three
+builds.
 
 The frozen build is the routed layout of commit 7d0461f. The updated kit came
 after its sign-off. It bans every xp33 cell and every inverting AND-OR and

@@ -218,15 +218,26 @@ and the cells without taps and fill.
      - 94,234; 94,234
 
    * - :doc:`mlo_eco`
-     - 0fd3beb
+     - f36c259
      - second-channel ECO on the kit-ECO layout, routed
-     - -66.1
-     - -745.9
-     - 6.3
+     - 11.0
+     - 0
+     - 6.0
      - \-
      - 0
-     - 39,791
-     - 94,752
+     - 39,790
+     - 94,729
+
+   * - :doc:`mlo_signoff`
+     - 66b53eb
+     - second channel, clean clone, sign-off, SIGNOFF PASS
+     - 20.6
+     - 0
+     - 4.4
+     - \-
+     - 0
+     - 39,790
+     - 94,729
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
@@ -264,3 +275,4 @@ signal wiring of the routed layout on M2 to M7.
    release
    worst_paths
    mlo_eco
+   mlo_signoff

@@ -33,3 +33,20 @@ dfs_eco,setup_slack_ns,0.026457
 dfs_eco,synth_cells,80139
 dfs_eco,timed_endpoints,115877
 dfs_eco,wire_length_um,716047
+dfs_mlo,bench_bin_interval_cycles,2
+dfs_mlo,bench_burst_interval_cycles,5
+dfs_mlo,bench_latency_cycles,2140
+dfs_mlo,bench_latency_spread_cycles,0
+dfs_mlo,cell_area_um2,17175.6
+dfs_mlo,core_area_um2,61847.1
+dfs_mlo,die_area_um2,62990.8
+dfs_mlo,excepted_endpoints,2726
+dfs_mlo,exceptions,12
+dfs_mlo,hold_slack_ns,0.004382
+dfs_mlo,max_delays_ns,10.694
+dfs_mlo,period_ns,0.694
+dfs_mlo,power_mw,275.162
+dfs_mlo,setup_slack_ns,0.02059
+dfs_mlo,synth_cells,80419
+dfs_mlo,timed_endpoints,116077
+dfs_mlo,wire_length_um,724860

@@ -48,11 +48,12 @@ channel" in the specification). The RTL, model and bench changes are
 patches in [eco/mlo/](eco/mlo/) that make applies to a copy. The plan was
 reviewed (findings M1 to M11 in the design review), the model and the
 patched RTL pass their checks, and the ECO adds 495 cells to the routed
-kit-ECO layout, moves none, and is proved equal to the patched RTL. Its
-layout meets setup by 11.0 ps at SS and hold by 6.0 ps at FF in the flow,
-and passes its target checks and views (run [mlo_eco](runs/mlo_eco.rst)).
-Its whole sign-off and the release run of the three builds are still to
-come.
+kit-ECO layout, moves none, and is proved equal to the patched RTL (run
+[mlo_eco](runs/mlo_eco.rst)). A clean clone of commit 66b53eb gave SIGNOFF
+PASS on `signoff/dfs_mlo.toml` and passed the build's own checks, and its
+figures are recorded in `runs/signoff.csv` (run
+[mlo_signoff](runs/mlo_signoff.rst)). The release run of the three builds
+from one clean clone is still to come, and until then release 1.0 stands.
 
 Known weaknesses:
 
@@ -92,31 +93,31 @@ clone, or the check named), the ECO figures from the ECO layout of commit
 rebuilt both layouts unchanged and gave the same sign-off figures. Figures marked
 (estimate) rest on the SRAMs' typical-only model or power.
 
-The second channel's figures are from its layout of commit f36c259 (run
-[mlo_eco](runs/mlo_eco.rst) and the checks named), in the flow, not yet in
-sign-off. A dash marks a figure that has not been measured on it yet.
+The second channel's figures are from the sign-off of its layout in a clean
+clone of commit 66b53eb (run [mlo_signoff](runs/mlo_signoff.rst)), or the
+check named, run on the same layout.
 
 | Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit |
 |---|---|---|---|---|
-| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | - |
-| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | - |
-| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | - |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,448 for the patched RTL (the ECO adds cells instead) |
+| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) |
+| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles |
+| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,419 for the patched RTL (the ECO adds cells instead) |
 | Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) | 94,729 (`make mlo-check-targets`) |
 | Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) | identical (`make mlo-check-frozen`) |
 | Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) | 0 of 140 (`make mlo-check-banned`) |
-| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +11.0 ps in the flow |
-| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +6.0 ps at FF in the flow |
+| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +20.6 ps |
+| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +4.4 ps |
 | Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) |
 | Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps | 53.8 ps |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
 | SLVT share | at most 35% of cells | 7.8% | 7.8% | 7.9% |
-| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | - |
-| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | - |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | 1.20% worst rail (estimate) |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | 275.2 mW (estimate) |
 | Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) |
-| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | - |
+| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 |
 | ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS (66b53eb, clean clone) |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
