@@ -144,7 +144,10 @@ channel's ECO stages on CI's kit-ECO layout, checks that layout, scans it
 for banned cells, compares it with the frozen layout, shifts its chains and
 proves it equal to the patched RTL. CI leaves out the target checks and
 views of both ECO builds, the scan shift of the kit ECO, the second
-channel's mutants, and every whole sign-off.
+channel's mutants, and every whole sign-off. A clean-clone CI run of
+commit 5635ea9 passed 30 steps in 34 minutes, 12 of them for the second
+channel's lock, design and bench checks, so CI is a little over its
+30-minute aim.
 
 `make signoff` rebuilds the three builds from the RTL to GDS and their
 hand-off views (`make views`, `make eco-views`, `make mlo-views`), runs
