@@ -576,7 +576,8 @@ check-model:
 # runs/signoff.csv, and SIGNOFF_RELEASE=1 runs all three with the release
 # bars, where no item may stay open (a release run cannot record). The
 # sign-offs run one after the other. Side by side (SIGNOFF_SIDE_BY_SIDE=1)
-# the first two run together, which needs about twice the memory of one.
+# the three run together, with SIGNOFF_JOBS each (12 threads in all at the
+# default), which needs about three times the memory of one.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
@@ -600,14 +601,16 @@ signoff: layout eco-layout mlo-layout mlo-synth
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
 	  $(SIGNOFF_FROZEN) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
 	  $(SIGNOFF_ECO) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
+	  $(SIGNOFF_MLO) > $(BUILD)/signoff/mlo.log 2>&1 & mlo=$$!; \
 	  wait $$frozen || failed="$$failed sign-off"; \
 	  wait $$eco || failed="$$failed eco-sign-off"; \
-	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
+	  wait $$mlo || failed="$$failed mlo-sign-off"; \
+	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/mlo.log; \
 	else \
 	  $(SIGNOFF_FROZEN) || failed="$$failed sign-off"; \
 	  $(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
+	  $(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
 	fi; \
-	$(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
 
