@@ -28,7 +28,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
 .PHONY: mlo-sources mlo-synth mlo-check-model mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
-.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench signoff-mlo
+.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench mlo-bench-start mlo-bench-wait signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -547,6 +547,23 @@ mlo-views: mlo-layout
 mlo-bench: mlo-sources
 	signoff run $(MLO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mlo_bench
 
+# CI's background run of the same, and its collection
+MLO_BENCH_LOG := $(BUILD)/ci/mlo-bench-run.log
+MLO_BENCH_STATUS := $(BUILD)/ci/mlo-bench-run.status
+mlo-bench-start: mlo-sources
+	mkdir -p $(BUILD)/ci
+	rm -f $(MLO_BENCH_STATUS)
+	{ $(MAKE) --no-print-directory mlo-bench THREADS=4 > $(MLO_BENCH_LOG) 2>&1; echo $$? > $(MLO_BENCH_STATUS); } &
+
+mlo-bench-wait:
+	@test -f $(MLO_BENCH_LOG) || { echo "FAIL mlo-bench: the background run was never started"; exit 1; }
+	@waited=0; while [ ! -s $(MLO_BENCH_STATUS) ]; do \
+	  [ $$waited -lt 3600 ] || { echo "FAIL mlo-bench: no result after an hour"; exit 1; }; \
+	  sleep 10; waited=$$((waited + 10)); \
+	done
+	@cat $(MLO_BENCH_LOG)
+	@test "$$(cat $(MLO_BENCH_STATUS))" = 0 || { echo "FAIL mlo-bench: exit status $$(cat $(MLO_BENCH_STATUS))"; exit 1; }
+
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
 
@@ -636,8 +653,12 @@ signoff-mlo: mlo-layout mlo-synth
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-CI_STEPS := model four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
-	kit check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv \
+# The second channel's bench needs only the kit and the patched sources, so
+# it starts in the background with four threads right after the kit step and
+# is collected at its place in the list. That takes its 12 minutes off CI's
+# critical path.
+CI_STEPS := model kit mlo-bench-start four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
+	check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv \
 	mlo-check-model mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
@@ -661,7 +682,8 @@ CI_check-frozen-bad := $(MAKE) --no-print-directory check-frozen-bad
 CI_check-replace-cases := $(MAKE) --no-print-directory check-replace-cases
 CI_eco-equiv := $(MAKE) --no-print-directory eco-equiv
 CI_mlo-check-model := $(MAKE) --no-print-directory mlo-check-model
-CI_mlo-bench := $(MAKE) --no-print-directory mlo-bench
+CI_mlo-bench-start := $(MAKE) --no-print-directory mlo-bench-start
+CI_mlo-bench := $(MAKE) --no-print-directory mlo-bench-wait
 CI_mlo-synth := $(MAKE) --no-print-directory mlo-synth
 CI_mlo := $(MAKE) --no-print-directory mlo
 CI_check-mlo-routed := $(MAKE) --no-print-directory check-mlo-routed
