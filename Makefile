@@ -593,8 +593,9 @@ check-model:
 # runs/signoff.csv, and SIGNOFF_RELEASE=1 runs all three with the release
 # bars, where no item may stay open (a release run cannot record). The
 # sign-offs run one after the other. Side by side (SIGNOFF_SIDE_BY_SIDE=1)
-# the three run together, with SIGNOFF_JOBS each (12 threads in all at the
-# default), which needs about three times the memory of one.
+# the first two run together and the third after them. One sign-off takes
+# about 13 GB at its peak, and three together ran out of memory on a 47 GB
+# machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
@@ -618,16 +619,14 @@ signoff: layout eco-layout mlo-layout mlo-synth
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
 	  $(SIGNOFF_FROZEN) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
 	  $(SIGNOFF_ECO) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	  $(SIGNOFF_MLO) > $(BUILD)/signoff/mlo.log 2>&1 & mlo=$$!; \
 	  wait $$frozen || failed="$$failed sign-off"; \
 	  wait $$eco || failed="$$failed eco-sign-off"; \
-	  wait $$mlo || failed="$$failed mlo-sign-off"; \
-	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/mlo.log; \
+	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
 	else \
 	  $(SIGNOFF_FROZEN) || failed="$$failed sign-off"; \
 	  $(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
-	  $(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
 	fi; \
+	$(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
 
