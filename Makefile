@@ -27,7 +27,7 @@ FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
-.PHONY: mlo-sources mlo-synth mlo-check-model mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
+.PHONY: mlo-sources mlo-synth mlo-check-model mlo-four-state mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
 .PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench mlo-bench-start mlo-bench-wait signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
@@ -423,6 +423,10 @@ mlo-sources: $(MLO_DIR)/design.json
 mlo-check-model: mlo-sources
 	python3 $(MLO_SOURCES)/model/check_model.py
 
+mlo-four-state: mlo-sources
+	DFS_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MLO_DIR)/design.json)" \
+	  sh tb/run_four_state.sh
+
 # The register block's side of the patch, synthesized alone on the updated kit
 MLO_GLUE_DIR := $(MLO_DIR)/glue
 $(MLO_GLUE_DIR)/inputs.sum: $(MLO_DIR)/design.json FORCE
@@ -605,7 +609,7 @@ ECO_SIGNOFF_CONFIG := signoff/dfs_eco.toml
 MLO_SIGNOFF_CONFIG := signoff/dfs_mlo.toml
 OWN_CHECKS := check-model four-state check-floorplan check-placed check-routed scan-sim equiv check-targets views
 ECO_OWN_CHECKS := check-eco-routed check-kit-bad check-banned check-frozen check-frozen-bad check-replace-cases eco-check-targets eco-scan-sim eco-equiv eco-views
-MLO_OWN_CHECKS := mlo-check-model check-mlo-routed mlo-check-banned mlo-check-frozen mlo-check-targets mlo-scan-sim mlo-equiv mlo-views
+MLO_OWN_CHECKS := mlo-check-model mlo-four-state check-mlo-routed mlo-check-banned mlo-check-frozen mlo-check-targets mlo-scan-sim mlo-equiv mlo-views
 SIGNOFF_FROZEN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/full
 SIGNOFF_ECO = signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eco
 SIGNOFF_MLO = signoff run $(MLO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/mlo
@@ -658,7 +662,7 @@ signoff-mlo: mlo-layout mlo-synth
 # critical path.
 CI_STEPS := model kit mlo-bench-start four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
 	check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv \
-	mlo-check-model mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv
+	mlo-check-model mlo-four-state mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
@@ -681,6 +685,7 @@ CI_check-frozen-bad := $(MAKE) --no-print-directory check-frozen-bad
 CI_check-replace-cases := $(MAKE) --no-print-directory check-replace-cases
 CI_eco-equiv := $(MAKE) --no-print-directory eco-equiv
 CI_mlo-check-model := $(MAKE) --no-print-directory mlo-check-model
+CI_mlo-four-state := $(MAKE) --no-print-directory mlo-four-state
 CI_mlo-bench-start := $(MAKE) --no-print-directory mlo-bench-start
 CI_mlo-bench := $(MAKE) --no-print-directory mlo-bench-wait
 CI_mlo-synth := $(MAKE) --no-print-directory mlo-synth
