@@ -271,8 +271,8 @@ the test or run that shows it covered.
      - The clock of each new cell is given one by one: the second count has
        its own gate, which takes the net at the first gate's clock pin.
      - ``make mlo-equiv`` (clock gates proved as enables), the channels part
-       of bench run ``matcher`` on the patched RTL; on the routed netlist it
-       runs first in the release run
+       of bench run ``matcher`` on the patched RTL, and on the routed netlist
+       in the release 1.1 sign-off's gate-level runs
    * - M5
      - If ``register_value`` holds through a multiplexer, a new read term
        ORed into its data input without the access strobe turns a held

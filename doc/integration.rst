@@ -51,10 +51,12 @@ ones, because their timing models and SPEF were written with the original
 kit's cell libraries and wire capacitance. A chip that runs two links on DFS
 channels (multi-link operation) takes the second-channel build, on the
 updated kit. Its ports are the same, and software tells it apart by the
-revision in ``ID``. The second-channel build passed its sign-off from a
-clean clone of commit 66b53eb (run record "Second channel: sign-off"). It
-is for integration once release 1.1 is made from one clean run of the three
-builds.
+revision in ``ID``. Release 1.1 (run record "Release 1.1") signed off all
+three builds from one clean clone, and the second-channel build is ready for
+integration from that release on. A chip that runs a single link may take
+either updated-kit build. The kit ECO build keeps release 1.0's registers
+exactly, and the second-channel build behaves as release 1.0 while
+``CHANNEL_2`` keeps its reset value.
 
 The frozen build is the routed layout of commit 7d0461f. The updated kit came
 after its sign-off. It bans every xp33 cell and every inverting AND-OR and
@@ -82,12 +84,13 @@ Views
 ``build/layout`` into ``build/views`` and then runs ``flow/check_views.py``
 on them. ``make eco-views`` does the same for the ECO layout in
 ``build/eco/layout``, with the updated kit's Liberty and extraction rules,
-into ``build/eco_views``. Every timing model is written in a layout session
-of its own with only its corner loaded. With the slow and fast corners
-loaded together, the fast model once took the slow corner's minimum period
-for ``clk`` (672 ps instead of 379 ps).
+into ``build/eco_views``, and ``make mlo-views`` for the second channel's
+layout in ``build/mlo/layout`` into ``build/mlo_views``. Every timing model
+is written in a layout session of its own with only its corner loaded. With
+the slow and fast corners loaded together, the fast model once took the slow
+corner's minimum period for ``clk`` (672 ps instead of 379 ps).
 
-Both builds deliver the same files under the same names. Check
+The three builds deliver the same files under the same names. Check
 ``layout.sha256`` in the views folder against the SHA-256 of the layout's
 ``final.def`` before handing a set over (the values are given under
 "Timing of the views" below).
@@ -140,7 +143,7 @@ Both builds deliver the same files under the same names. Check
 The timing models are written from a copy of the mode's constraints without
 ``set_driving_cell``, so that no driver is counted into the arcs. The
 delivered SDCs keep the driver, but without its library name, so that they
-can be read at any corner. The abstract is the same file in both builds.
+can be read at any corner. The abstract is the same file in the three builds.
 
 Corners and modes
 -----------------
@@ -259,7 +262,7 @@ the specification's figure for IR analysis, so these are estimates.
 
 The whole sign-off run of ``signoff/dfs_eco.toml`` on the ECO layout
 (commit 50346d1) read 1.20% on VDD and 1.13% on VSS at 275.1 mW, also
-estimates. The grid is the same in both builds.
+estimates. The grid is the same in the three builds.
 
 Clocks and resets
 -----------------
@@ -331,7 +334,7 @@ The budgets are those of :doc:`interface`. They count from the mean clock
 arrival at the block's registers, not from the clock port. The SDCs express
 this with ``-reference_pin`` on a register clock pin near the mean, named as
 in the flat netlist, so in the chip's flat timing that name needs the block
-instance's path in front. The two builds name different pins, so take the
+instance's path in front. The three builds name different pins, so take the
 SDCs of the build that is integrated.
 
 .. list-table::
@@ -340,17 +343,21 @@ SDCs of the build that is integrated.
    * - Clock
      - Reference pin, frozen
      - Reference pin, ECO
+     - Reference pin, second channel
    * - ``clk``
      - ``u_channelizer.u_fft.u_twiddle10.u_round_re.pair[1][5]$_DFF_P_/CLK``
      - ``u_burst_log.entry[12]$_DFFE_PP_/CLK``
+     - ``u_channelizer.u_fft.u_twiddle6.factor_minus[9]$_DFF_P_/CLK``
    * - ``reg_clk``
      - ``u_bridge_reset_port.stage_4$_DFF_P_/CLK``
      - ``u_port_reset.stage_4$_DFF_P_/CLK``
+     - ``u_register_bridge.u_acknowledge_sync.stage_1$_DFF_P_/CLK``
 
 Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
 the worst slack of the port paths in the mode's constraints session, setup
 at SS and hold at FF. The frozen margins come from the sign-off run at
-commit 7d0461f and the ECO margins from ``build/eco_views/reports``.
+commit 7d0461f, the ECO margins from ``build/eco_views/reports`` and the
+second channel's from ``build/mlo_views/reports`` of the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -360,43 +367,55 @@ commit 7d0461f and the ECO margins from ``build/eco_views/reports``.
      - Budget
      - Setup at SS, frozen (ps)
      - Setup at SS, ECO (ps)
+     - Setup at SS, second channel (ps)
      - Hold at FF, frozen (ps)
      - Hold at FF, ECO (ps)
+     - Hold at FF, second channel (ps)
    * - ``s_axis_*``
      - ``clk``
      - 310 ps input delay
      - 34.9
      - 25.4
+     - 27.7
      - 21.9
      - 21.4
+     - 22.6
    * - ``m_axis_*``, ``radar_confirmed``
      - ``clk``
      - 280 ps output delay
      - 165.0
      - 155.6
+     - 147.2
      - 29.1
      - 28.7
+     - 23.7
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.0 ns input delay
      - 1,148.8
      - 1,112.3
+     - 1,108.4
      - 14.2
      - 15.3
+     - 15.1
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2.0 ns output delay
      - 1,516.4
      - 1,488.6
+     - 1,487.7
      - 130.7
      - 136.0
+     - 136.1
    * - ``scan_*``, ``test_mode`` (``shift``)
      - ``clk``, and ``reg_clk`` for chain 15
      - 3.0 ns
      - 6,464.5
      - 6,435.4
+     - 6,449.6
      - 16.5
      - 18.6
+     - 19.7
 
 Timing of the views
 -------------------
@@ -416,6 +435,11 @@ SHA-256
 recorded in ``build/eco_views/layout.sha256``. The view check passed all 18
 of its items on them as well.
 
+The second channel's views were written from ``build/mlo/layout``, whose
+``final.def`` has SHA-256
+``b4b2302a71977a70b7d939ca2b6aab6feb4a3274dca117234afcdfc57c7e7641``, in
+the release 1.1 run, and the view check passed all 18 of its items on them.
+
 The slacks below come from the view sessions, one corner each, on parasitics
 extracted with each kit's own rules. The reports of these sessions give the
 slack without its path.
@@ -427,54 +451,71 @@ slack without its path.
      - Corner
      - Setup WNS, frozen (ps)
      - Setup WNS, ECO (ps)
+     - Setup WNS, second channel (ps)
      - Hold WNS, frozen (ps)
      - Hold WNS, ECO (ps)
+     - Hold WNS, second channel (ps)
    * - ``func``
      - SS
      - 26.1
      - 20.5
+     - 11.0
      - 32.2
      - 31.3
+     - 13.6
    * - ``func``
      - TT
      - 126.5
      - 120.7
+     - 121.5
      - 18.6
      - 17.9
+     - 9.2
    * - ``func``
      - FF
      - 169.0
      - 163.9
+     - 164.0
      - 7.3
      - 7.7
+     - 6.0
    * - ``shift``
      - SS
      - 6,471.1
      - 6,442.5
+     - 6,436.1
      - 22.2
      - 26.7
+     - 13.6
    * - ``shift``
      - TT
      - 6,616.7
      - 6,599.7
+     - 6,600.5
      - 16.3
      - 17.9
+     - 9.2
    * - ``shift``
      - FF
      - 6,703.4
      - 6,686.1
+     - 6,683.0
      - 7.3
      - 7.7
+     - 6.0
 
-Hold at FF is 7.3 ps in both modes of the frozen build and 7.7 ps in both
-modes of the ECO build. The flow's own final report, which loads both corners
+Hold at FF is 7.3 ps in both modes of the frozen build, 7.7 ps in both
+modes of the ECO build and 6.0 ps in both modes of the second-channel
+build. The flow's own final report, which loads both corners
 and the flow constraints, reads the same figures on the same layouts, on a
 register to register path on ``clk`` from ``u_control_registers.write_hold[14]``
 to ``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
 stage. For the ECO layout that report is ``build/eco/reports/final.rpt``,
 which reads setup +20.5 ps at SS and hold +7.7 ps at FF. The chip should not
 count on more hold margin inside the block than 7.3 ps with the frozen build
-or 7.7 ps with the ECO build.
+or 7.7 ps with the ECO build. With the second-channel build it should count on
+4.4 ps, the sign-off's figure on the scan input of a new flop
+(``u_control_registers.channel_high_2[0]``).
 
 The models' minimum period for ``clk`` and their clock-to-output delays
 changed too. The clock-to-output figure is the largest entry of the port's
@@ -520,16 +561,17 @@ rising-edge tables (slowest clock transition, largest load), as
      - 791.8
      - 595.6
 
-The SPEF of both builds holds 101,744 nets. The total net capacitance in
-``dfs_SS.spef`` is 117.15 pF in the frozen build and 131.21 pF in the ECO
-build, 12% more, as the updated kit's M1 to M7 scaling gives.
+The SPEF of the frozen and ECO builds holds 101,744 nets. The total net
+capacitance in ``dfs_SS.spef`` is 117.15 pF in the frozen build and 131.21 pF
+in the ECO build, 12% more, as the updated kit's M1 to M7 scaling gives. The
+second channel's SPEF holds 102,235 nets and 133.28 pF.
 
 What the views leave out
 ------------------------
 
 - The fakerams have a typical timing view only. It is used at every corner
   with twice the usual derate (0.90 early, 1.10 late), so every figure at SS
-  and FF that includes a macro arc is an estimate, in both builds. This
+  and FF that includes a macro arc is an estimate, in every build. This
   covers the internal slacks and the ``clk`` minimum period in the SS and FF
   models. The IR figures are estimates too, because the macros' power is the
   specification's figure.

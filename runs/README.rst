@@ -239,6 +239,18 @@ and the cells without taps and fill.
      - 39,790
      - 94,729
 
+   * - :doc:`release_1_1`
+     - bcbcb14
+     - release 1.1, clean clone, the three sign-offs with the release bars,
+       SIGNOFF PASS
+     - 32.1; 26.5; 20.6
+     - 0; 0; 0
+     - 6.7; 8.0; 4.4
+     - 0; \-; \-
+     - 0; 0; 0
+     - 39,728; 39,728; 39,790
+     - 94,234; 94,234; 94,729
+
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
 hold paths of both builds in the release run.
@@ -276,3 +288,4 @@ signal wiring of the routed layout on M2 to M7.
    worst_paths
    mlo_eco
    mlo_signoff
+   release_1_1

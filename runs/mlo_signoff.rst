@@ -62,8 +62,9 @@ channel's checks were a run of their own and not yet in the twelve that the
 design file lists. Commit 955c467 runs them inside the matcher run. Its
 bench passed in a clean-clone CI run (``make mlo-bench``), and its mutants
 in ``signoff run --only lock,design,bench,mutants`` in the checkout, with
-the same figures. Coverage has not been run on that bench. The release run
-of the three builds is still to come.
+the same figures. Coverage and gate-level runs on that bench came with the
+release 1.1 run of the three builds (run record "Release 1.1"), where both
+passed and the figures above came out the same.
 
 The same notes as on the other builds stand: DRC ran on 130 of the 648
 windows and does not judge 103,402 markers in rules that stock blocks break,

@@ -19,13 +19,9 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 1.0 is commit fd3e2a4.** `make signoff SIGNOFF_RELEASE=1`, run
-in a clean clone of it, rebuilt both builds from the RTL to GDS and their
-views, passed every project check on each, and gave SIGNOFF PASS with the
-release bars on both configurations in both modes at every corner (run
-[release](runs/release.rst)). The commits after it leave both builds as
-they were: they add the second-channel build below, its patches and stages,
-and a sign-off configuration file that both ECO builds include.
+**Release 1.1 is commit bcbcb14.** It holds three builds of the block, each
+with its own sign-off configuration, and
+[doc/integration.rst](doc/integration.rst) says which build a chip takes.
 
 - **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
   commit 7d0461f, rebuilt unchanged.
@@ -34,45 +30,67 @@ and a sign-off configuration file that both ECO builds include.
   script [eco/update_kit.py](eco/update_kit.py) writes the updated kit, and
   the ECO stages in [eco/](eco/) take the frozen routed database onto it.
   One clock-tree buffer was resized, and the outline, macros, pins and power
-  grid are the frozen layout's. The banned-cell scan and the frozen
-  comparison pass (run [eco_kit_update](runs/eco_kit_update.rst)).
+  grid are the frozen layout's (run [eco_kit_update](runs/eco_kit_update.rst)).
+- **Second-channel build, updated kit** (`signoff/dfs_mlo.toml`): a
+  functional ECO on the ECO build that adds a second operating channel to
+  the confirmer, for chips that run two links on DFS channels ("Second
+  operating channel" in the specification). The RTL, model and bench changes
+  are patches in [eco/mlo/](eco/mlo/) that make applies to a copy. The plan
+  was reviewed (findings M1 to M11 in the design review). The ECO adds 495
+  cells to the routed kit-ECO layout, moves none, and is proved equal to the
+  patched RTL (run [mlo_eco](runs/mlo_eco.rst)).
 
-Closed are both sign-offs, the banned-cell scan of the ECO netlist, the
-comparison of its outline, macros, pins and power grid with the frozen
-layout, and the hand-off views of both builds.
+`make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1`, run in a clean
+clone of bcbcb14 beside the checkout, rebuilt the three builds from the RTL
+to GDS and their views, passed every project check on each, and gave SIGNOFF
+PASS with the release bars on `signoff/dfs.toml` and `signoff/dfs_mlo.toml`.
+That commit ran the three sign-offs side by side, and the machine's
+out-of-memory killer stopped the one of `signoff/dfs_eco.toml` ten minutes
+in. Run again alone in the same clone with the same command, it gave SIGNOFF
+PASS too (run [release_1_1](runs/release_1_1.rst)). Side by side now runs two
+sign-offs at a time. The other commits after bcbcb14 add the four-state
+simulation of the patched RTL to the second channel's checks (it passed),
+start CI's second-channel bench in the background, and bring the documents
+up to date. Release 1.0 is commit fd3e2a4 (run
+[release](runs/release.rst)).
 
-**Release 1.1 is under way and not signed off.** It adds a second
-operating channel to the confirmer for multi-link operation, as a
-functional ECO on the ECO build (`signoff/dfs_mlo.toml`, "Second operating
-channel" in the specification). The RTL, model and bench changes are
-patches in [eco/mlo/](eco/mlo/) that make applies to a copy. The plan was
-reviewed (findings M1 to M11 in the design review), the model and the
-patched RTL pass their checks, and the ECO adds 495 cells to the routed
-kit-ECO layout, moves none, and is proved equal to the patched RTL (run
-[mlo_eco](runs/mlo_eco.rst)). A clean clone of commit 66b53eb gave SIGNOFF
-PASS on `signoff/dfs_mlo.toml` and passed the build's own checks, and its
-figures are recorded in `runs/signoff.csv` (run
-[mlo_signoff](runs/mlo_signoff.rst)). The release run of the three builds
-from one clean clone is still to come, and until then release 1.0 stands.
+Closed are the three sign-offs with the release bars, the banned-cell scans
+of both updated-kit netlists, the comparison of their outline, macros, pins
+and power grid with the frozen layout, the scan shift and equivalence checks
+of every build, and the hand-off views of the three builds.
+`signoff/pending` is empty, and no item is open.
 
 Known weaknesses:
 
 - The DRC deck runs on a sample of 130 of the 648 windows. A second draw
-  also passed on both layouts (run [drc_seeds](runs/drc_seeds.rst)), but
-  the overlap of the two draws is not known. Markers in the rules that
-  stock blocks break are not judged, and the kit has no antenna rules.
+  also passed on the frozen and ECO layouts (run
+  [drc_seeds](runs/drc_seeds.rst)), but the overlap of the two draws is not
+  known. Markers in the rules that stock blocks break are not judged, and
+  the kit has no antenna rules.
 - The SRAM macros have typical-only timing and the specification's power,
   so slack through them, power and IR drop are estimates.
 - The sign-off's mutant runs caught 28 of 30 mutants over all modules and
-  18 of 20 in control logic. The four survivors and the scan check's limits
-  are listed in [tb/README.rst](tb/README.rst).
-- The sign-off's RTL-to-netlist check rests 3 of its 86,937 compare points
-  on random cycles. The project's own equivalence proof covers them.
+  18 of 20 in control logic on every build. The four survivors and the scan
+  check's limits are listed in [tb/README.rst](tb/README.rst).
+- The second channel's bench leaves out the cases whose cycle it cannot aim
+  at from the ports: a write of 1 to `STATUS.confirmed_2` in the cycle in
+  which the second count reaches the threshold, a read of `CONFIRM_COUNT_2`
+  while hops and clears change it, and a range written while a clear is
+  still under way after `run` is cleared (review finding M6).
+- The sign-off allows twelve bench runs, so the second channel's checks run
+  inside the matcher run. Its twelve runs took 26 s on a quiet machine and
+  52 s in the release run, where the bench check notes that over 40 s makes
+  gate-level and mutant runs slow.
+- The sign-off's RTL-to-netlist check rests 3 of its compare points (86,937
+  in the frozen and ECO builds, 87,084 in the second channel's) on random
+  cycles. The project's own equivalence proof covers them.
 - The replacement stage has no mapping for eleven banned functions, which
   the design does not use.
 - The constraints set no slew limit on clock paths. The specification's
-  60 ps is judged at clock pins, and tree-buffer inputs reach 75 ps at SS,
-  which is reported only.
+  60 ps is judged at clock pins, and tree-buffer inputs reach 75 ps at SS in
+  the ECO build and 76.9 ps in the second channel's, which is reported only.
+- The second channel's repair stage repeats about twelve reporting lines of
+  the kit ECO's repair stage, which stays as release 1.0 built it.
 
 ## RTL freeze
 
@@ -95,7 +113,9 @@ rebuilt both layouts unchanged and gave the same sign-off figures. Figures marke
 
 The second channel's figures are from the sign-off of its layout in a clean
 clone of commit 66b53eb (run [mlo_signoff](runs/mlo_signoff.rst)), or the
-check named, run on the same layout.
+check named, run on the same layout. The release 1.1 run of commit bcbcb14
+rebuilt the three layouts and gave the same sign-off figures, which its
+record check compared (run [release_1_1](runs/release_1_1.rst)).
 
 | Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit |
 |---|---|---|---|---|
@@ -117,7 +137,7 @@ check named, run on the same layout.
 | Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) |
 | Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 |
 | ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS, release 1.0 (fd3e2a4) | SIGNOFF PASS (66b53eb, clean clone) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
@@ -138,16 +158,20 @@ database, checks the ECO layout, scans it for banned cells, compares it
 with the frozen layout, runs the update script, the scan, the comparison
 and the replacement stage on bad inputs, and proves the ECO netlist equal
 to the RTL. Last it applies the second channel's patches, checks its model,
-runs the sign-off tool's lock, design and bench checks on
-`signoff/dfs_mlo.toml`, synthesizes the patched RTL, runs the second
-channel's ECO stages on CI's kit-ECO layout, checks that layout, scans it
+runs the four-state simulation of the patched RTL and the sign-off tool's
+lock, design and bench checks on `signoff/dfs_mlo.toml`, synthesizes the
+patched RTL, runs the second channel's ECO stages on CI's kit-ECO layout, checks that layout, scans it
 for banned cells, compares it with the frozen layout, shifts its chains and
 proves it equal to the patched RTL. CI leaves out the target checks and
 views of both ECO builds, the scan shift of the kit ECO, the second
-channel's mutants, and every whole sign-off. A clean-clone CI run of
-commit 5635ea9 passed 30 steps in 34 minutes, 12 of them for the second
-channel's lock, design and bench checks, so CI is a little over its
-30-minute aim.
+channel's mutants, and every whole sign-off. The second channel's bench
+needs only the kit and the patched sources, so CI starts it in the
+background right after the kit step and collects it in its place. A
+clean-clone CI run of commit 5635ea9, with that bench in line, took 34
+minutes, 12 of them for the bench, which was a little over CI's 30-minute
+aim. The background start and its collection passed in a short `make ci`
+run of the second channel's first steps, and a whole CI run has not been
+timed with them.
 
 `make signoff` rebuilds the three builds from the RTL to GDS and their
 hand-off views (`make views`, `make eco-views`, `make mlo-views`), runs
@@ -155,7 +179,9 @@ every project check on each (the reference model's, the floorplan and
 placement checks among them), and runs the whole sign-off of
 `signoff/dfs.toml` (frozen build, original kit), `signoff/dfs_eco.toml`
 (ECO build, updated kit) and `signoff/dfs_mlo.toml` (second channel,
-updated kit), one after the other. `make signoff-eco` and
+updated kit), one after the other, or with `SIGNOFF_SIDE_BY_SIDE=1` the
+first two together and then the third. Each sign-off takes about 13 GB, so
+three together do not fit a 47 GB machine. `make signoff-eco` and
 `make signoff-mlo` do one ECO build alone, and
 `SIGNOFF_RELEASE=1` adds the release bars. The ECO's stages are `make kit`
 and `make eco-layout`, and they are described in the "Kit update" section
