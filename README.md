@@ -20,8 +20,10 @@ are recorded in [runs/](runs/README.rst).
 ## Status
 
 **Release 1.1 is commit bcbcb14.** It holds three builds of the block, each
-with its own sign-off configuration, and
-[doc/integration.rst](doc/integration.rst) says which build a chip takes.
+with its own sign-off configuration. A chip on the original kit takes the
+frozen build, and a chip on the updated kit takes the ECO build, or the
+second-channel build if it runs two links on DFS channels. The hand-off
+views and their use are in [doc/integration.rst](doc/integration.rst).
 
 - **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
   commit 7d0461f, rebuilt unchanged.
