@@ -171,9 +171,10 @@ needs only the kit and the patched sources, so CI starts it in the
 background right after the kit step and collects it in its place. A
 clean-clone CI run of commit 5635ea9, with that bench in line, took 34
 minutes, 12 of them for the bench, which was a little over CI's 30-minute
-aim. The background start and its collection passed in a short `make ci`
-run of the second channel's first steps, and a whole CI run has not been
-timed with them.
+aim. A clean-clone CI run of commit 3a45bcb, with the bench in the
+background, passed 32 steps in 38 minutes. It was not shorter, because the
+first bench, its mutants and the early sign-off checks slowed beside the
+background bench (820 s and 352 s), so CI stays over its 30-minute aim.
 
 `make signoff` rebuilds the three builds from the RTL to GDS and their
 hand-off views (`make views`, `make eco-views`, `make mlo-views`), runs
