@@ -30,8 +30,10 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .PHONY: mlo-sources mlo-synth mlo-check-model mlo-four-state mlo-patch mlo mlo-gds mlo-layout check-mlo-routed mlo-check-banned mlo-check-frozen
 .PHONY: spare spare-gds spare-layout check-spare-routed check-spares check-spares-bad spare-check-banned spare-check-frozen
 .PHONY: spare-check-targets spare-scan-sim spare-equiv spare-equiv-check spare-views signoff-spare
-.PHONY: metal-sources metal-check-model metal-four-state metal-bench metal metal-gds metal-layout
-.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench mlo-bench-start mlo-bench-wait signoff-mlo
+.PHONY: check-release-1-1 check-release-1-1-bad layout-gds-all
+.PHONY: metal-sources metal-check-model metal-four-state metal-bench metal metal-gds metal-layout metal-synth
+.PHONY: check-metal-routed metal-check-banned metal-check-frozen metal-check-targets metal-scan-sim metal-equiv metal-equiv-check metal-views signoff-metal
+.PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench spare-bench bench-chain-start mlo-bench-wait spare-bench-wait metal-bench-wait signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -554,185 +556,28 @@ mlo-views: mlo-layout
 mlo-bench: mlo-sources
 	signoff run $(MLO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mlo_bench
 
-# CI's background run of the same, and its collection
-MLO_BENCH_LOG := $(BUILD)/ci/mlo-bench-run.log
-MLO_BENCH_STATUS := $(BUILD)/ci/mlo-bench-run.status
-mlo-bench-start: mlo-sources
-	mkdir -p $(BUILD)/ci
-	rm -f $(MLO_BENCH_STATUS)
-	{ $(MAKE) --no-print-directory mlo-bench THREADS=4 > $(MLO_BENCH_LOG) 2>&1; echo $$? > $(MLO_BENCH_STATUS); } &
+spare-bench: mlo-sources
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/spare_bench
 
-mlo-bench-wait:
-	@test -f $(MLO_BENCH_LOG) || { echo "FAIL mlo-bench: the background run was never started"; exit 1; }
-	@waited=0; while [ ! -s $(MLO_BENCH_STATUS) ]; do \
-	  [ $$waited -lt 3600 ] || { echo "FAIL mlo-bench: no result after an hour"; exit 1; }; \
+# CI's background runs of the benches of the three second-channel builds,
+# one after the other, and their collection
+BENCH_CHAIN := mlo spare metal
+bench-chain-start: mlo-sources metal-sources
+	mkdir -p $(BUILD)/ci
+	rm -f $(BENCH_CHAIN:%=$(BUILD)/ci/%-bench-run.status)
+	{ for build in $(BENCH_CHAIN); do \
+	    $(MAKE) --no-print-directory $$build-bench THREADS=4 > $(BUILD)/ci/$$build-bench-run.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/$$build-bench-run.status; \
+	  done; } &
+
+$(BENCH_CHAIN:%=%-bench-wait): %-bench-wait:
+	@test -f $(BUILD)/ci/$*-bench-run.log || { echo "FAIL $*-bench: the background run was never started"; exit 1; }
+	@waited=0; while [ ! -s $(BUILD)/ci/$*-bench-run.status ]; do \
+	  [ $$waited -lt 3600 ] || { echo "FAIL $*-bench: no result after an hour"; exit 1; }; \
 	  sleep 10; waited=$$((waited + 10)); \
 	done
-	@cat $(MLO_BENCH_LOG)
-	@test "$$(cat $(MLO_BENCH_STATUS))" = 0 || { echo "FAIL mlo-bench: exit status $$(cat $(MLO_BENCH_STATUS))"; exit 1; }
-
-# ---------------------------------------------------------------- spare cells
-# Release 1.2 adds spare groups to the second channel's routed database, in
-# free sites, tied off and with nothing else changed. The start stage is the
-# kit ECO's, on the second channel's layout, and the route stage is the kit
-# ECO's, on the spares' tie nets, then fill.
-SPARE_DIR := $(BUILD)/spare
-SPARE_LAYOUT_DIR := $(SPARE_DIR)/layout
-SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(SPARE_DIR) LAYOUT_DIR=$(SPARE_LAYOUT_DIR) FROZEN_DB=$(MLO_LAYOUT_DIR)/final.odb \
-	$(LAYOUT_RUN)
-SPARE_CELL_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACROS:%=$(KIT_DIR)/lef/%.lef)
-
-$(SPARE_DIR)/start.sum: $(MLO_LAYOUT_DIR)/final.odb FORCE
-	$(call stamp,$(MLO_LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
-$(SPARE_DIR)/0_start.odb: $(SPARE_DIR)/start.sum
-	$(SPARE_RUN) -log $(SPARE_DIR)/start.log eco/start.tcl > /dev/null \
-	  || { tail -20 $(SPARE_DIR)/start.log; exit 1; }
-	@cat $(SPARE_DIR)/reports/start.rpt
-
-$(SPARE_DIR)/insert.sum: $(SPARE_DIR)/0_start.odb FORCE
-	$(call stamp,$(SPARE_DIR)/0_start.def eco/spare/group.tsv eco/spare/plan_spares.py eco/spare/insert.tcl $(ECO_COMMON),)
-$(SPARE_DIR)/2_repair.odb: $(SPARE_DIR)/insert.sum
-	@mkdir -p $(SPARE_DIR)/reports
-	python3 eco/spare/plan_spares.py --def $(SPARE_DIR)/0_start.def --lef $(SPARE_CELL_LEFS) --group eco/spare/group.tsv \
-	  --out $(SPARE_DIR)/spare_cells.tcl --report $(SPARE_DIR)/reports/plan.rpt
-	$(SPARE_RUN) -log $(SPARE_DIR)/insert.log eco/spare/insert.tcl > /dev/null \
-	  || { tail -20 $(SPARE_DIR)/insert.log; exit 1; }
-
-$(SPARE_DIR)/route.sum: $(SPARE_DIR)/2_repair.odb FORCE
-	$(call stamp,$(SPARE_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(SPARE_LAYOUT_DIR))
-$(SPARE_LAYOUT_DIR)/final.odb: $(SPARE_DIR)/route.sum
-	$(call eco_route,$(SPARE_DIR),$(SPARE_RUN))
-
-$(SPARE_LAYOUT_DIR)/final.gds: $(SPARE_LAYOUT_DIR)/final.odb flow/gds.py
-	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(SPARE_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
-	  > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
-	@tail -3 $(SPARE_DIR)/gds.log | cut -c 1-200
-
-spare: $(SPARE_LAYOUT_DIR)/final.odb
-spare-gds: $(SPARE_LAYOUT_DIR)/final.gds
-spare-layout: spare spare-gds
-
-# ---------------------------------------------------------------- spare checks
-# The second channel's checks on the spare build, and the spares' own count
-# and reach. Its function, chains and RTL are the second channel's.
-SPARE_CHECK = python3 eco/spare/check_spares.py --group eco/spare/group.tsv --ban-list $(KIT_DIR)/banned_cells.txt \
-	--lef $(SPARE_CELL_LEFS)
-
-check-spare-routed: spare
-	python3 flow/check_routed.py $(SPARE_DIR) signoff/pending --eco spare
-
-check-spares: spare
-	$(SPARE_CHECK) --def $(SPARE_LAYOUT_DIR)/final.def --report $(SPARE_DIR)/reports/spares.rpt
-
-# The same check on bad copies of the spare DEF; each must fail
-check-spares-bad: spare
-	sh tests/cases/spare/bad_inputs.sh $(SPARE_LAYOUT_DIR)/final.def eco/spare/group.tsv $(KIT_DIR)/banned_cells.txt \
-	  $(BUILD)/spare_cases $(SPARE_CELL_LEFS)
-
-spare-check-banned: spare
-	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(SPARE_LAYOUT_DIR)/final.v $(SPARE_LAYOUT_DIR)/final.def
-
-spare-check-frozen: spare
-	python3 flow/floorplan_record.py compare $(LAYOUT_DIR)/final.def $(SPARE_LAYOUT_DIR)/final.def
-
-spare-check-targets: THREADS := 4
-spare-check-targets: spare
-	$(call check_targets,$(SPARE_LAYOUT_DIR)/final.odb,$(BUILD)/spare_targets,$(KIT_DIR))
-
-spare-scan-sim: spare
-	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(SPARE_LAYOUT_DIR)/final.v \
-	  --chains $(MLO_DIR)/reports/scan_chains.rpt --work $(BUILD)/spare_scan_sim
-
-spare-equiv: spare mlo-synth
-	$(MAKE) --no-print-directory spare-equiv-check RTL_FILES="$(MLO_RTL_FILES)" SYNTH_DIR=$(MLO_SYNTH_DIR)
-
-spare-equiv-check:
-	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(SPARE_LAYOUT_DIR)/final.v spare
-
-SPARE_VIEWS_DIR := $(BUILD)/spare_views
-spare-views: spare-layout
-	$(MAKE) --no-print-directory views LAYOUT_DIR=$(SPARE_LAYOUT_DIR) VIEWS_DIR=$(SPARE_VIEWS_DIR) PLATFORM_DIR=$(KIT_DIR) \
-	  -o $(SPARE_LAYOUT_DIR)/final.odb -o $(SPARE_LAYOUT_DIR)/final.gds
-
-# ---------------------------------------------------------------- metal-only ECO
-# The counts held at 0 and revision 3, made in metal on the spare build. Its
-# RTL, model and bench are the second channel's with the patches of
-# eco/metal applied after those of eco/mlo, in a copy under build/metal.
-# METAL_PATCHES without the RTL patch gives the bench with the second
-# channel's RTL, on which the new case must fail.
-METAL_DIR := $(BUILD)/metal
-METAL_SOURCES = $(METAL_DIR)/src
-METAL_PATCHES ?= $(wildcard eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch)
-METAL_RTL_FILES = $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(RTL_FILES))
-
-$(METAL_DIR)/sources.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.sh tb/*.py tb/macros/*) $(wildcard model/*.py) $(MLO_PATCHES) $(METAL_PATCHES) design.json eco/mlo/design_file.py,$(MLO_PATCHES) $(METAL_PATCHES))
-
-$(METAL_DIR)/design.json: $(METAL_DIR)/sources.sum
-	rm -rf $(METAL_SOURCES)
-	mkdir -p $(METAL_SOURCES)
-	cp -R rtl tb model $(METAL_SOURCES)/
-	for patch in $(MLO_PATCHES) $(METAL_PATCHES); do \
-	  patch -d $(METAL_SOURCES) -p1 --quiet --forward --no-backup-if-mismatch < $$patch \
-	    || { echo "FAIL metal sources: $$patch does not apply"; exit 1; }; \
-	done
-	python3 eco/mlo/design_file.py design.json $@ --sources $(METAL_SOURCES)
-
-metal-sources: $(METAL_DIR)/design.json
-
-metal-check-model: metal-sources
-	python3 $(METAL_SOURCES)/model/check_model.py
-
-metal-four-state: metal-sources
-	DFS_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DIR)/design.json)" \
-	  sh tb/run_four_state.sh
-
-METAL_SIGNOFF_CONFIG := signoff/dfs_metal.toml
-metal-bench: metal-sources
-	signoff run $(METAL_SIGNOFF_CONFIG) -D sources=$(METAL_DIR) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(notdir $(METAL_DIR))_bench
-
-# The metal patch on the spare build's database. The start stage is the kit
-# ECO's, on the spare layout. The patch stage rewires spares and routes the
-# changed nets; no cell is placed and fill stays as it is.
-METAL_LAYOUT_DIR = $(METAL_DIR)/layout
-METAL_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(METAL_DIR) LAYOUT_DIR=$(METAL_LAYOUT_DIR) FROZEN_DB=$(SPARE_LAYOUT_DIR)/final.odb \
-	$(LAYOUT_RUN)
-METAL_COMMON := $(ECO_COMMON) eco/metal/settings.tcl
-# The patch is written in two passes: the nets that it may load, then, with
-# their slack from the start's timing, the patch itself
-METAL_PATCH_NETLIST = python3 eco/metal/patch_netlist.py --netlist $(SPARE_LAYOUT_DIR)/final.v --def $(METAL_DIR)/0_start.def \
-	--lef $(SPARE_CELL_LEFS) --lib $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*)
-
-$(METAL_DIR)/start.sum: $(SPARE_LAYOUT_DIR)/final.odb FORCE
-	$(call stamp,$(SPARE_LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
-$(METAL_DIR)/0_start.odb: $(METAL_DIR)/start.sum
-	$(METAL_RUN) -log $(METAL_DIR)/start.log eco/start.tcl > /dev/null \
-	  || { tail -20 $(METAL_DIR)/start.log; exit 1; }
-	@cat $(METAL_DIR)/reports/start.rpt
-
-$(METAL_DIR)/patch.sum: $(METAL_DIR)/0_start.odb FORCE
-	$(call stamp,$(METAL_DIR)/0_start.def $(SPARE_LAYOUT_DIR)/final.v $(SDC_FILES) $(METAL_COMMON) eco/mlo/patch_netlist.py eco/metal/patch_netlist.py eco/metal/slacks.tcl eco/metal/patch.tcl flow/final_report.tcl,$(METAL_LAYOUT_DIR))
-$(METAL_LAYOUT_DIR)/final.odb: $(METAL_DIR)/patch.sum
-	@mkdir -p $(METAL_DIR)/reports
-	$(METAL_PATCH_NETLIST) --candidates $(METAL_DIR)/candidates.txt
-	$(METAL_RUN) -log $(METAL_DIR)/slacks.log eco/metal/slacks.tcl > /dev/null \
-	  || { tail -20 $(METAL_DIR)/slacks.log; exit 1; }
-	$(METAL_PATCH_NETLIST) --slacks $(METAL_DIR)/slacks.txt \
-	  --out $(METAL_DIR)/metal_cells.tcl --nets-out $(METAL_DIR)/reports/patch_nets.txt --report $(METAL_DIR)/reports/patch.rpt
-	$(METAL_RUN) -log $(METAL_DIR)/patch.log eco/metal/patch.tcl > /dev/null \
-	  || { tail -20 $(METAL_DIR)/patch.log; exit 1; }
-	$(METAL_RUN) -log $(METAL_DIR)/final_report.log flow/final_report.tcl > /dev/null \
-	  || { tail -20 $(METAL_DIR)/final_report.log; exit 1; }
-	@head -12 $(METAL_DIR)/reports/final.rpt
-
-$(METAL_LAYOUT_DIR)/final.gds: $(METAL_LAYOUT_DIR)/final.odb flow/gds.py
-	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(METAL_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
-	  > $(METAL_DIR)/gds.log 2>&1 || { tail -20 $(METAL_DIR)/gds.log; exit 1; }
-	@tail -3 $(METAL_DIR)/gds.log | cut -c 1-200
-
-metal: $(METAL_LAYOUT_DIR)/final.odb
-metal-gds: $(METAL_LAYOUT_DIR)/final.gds
-metal-layout: metal metal-gds
+	@cat $(BUILD)/ci/$*-bench-run.log
+	@test "$$(cat $(BUILD)/ci/$*-bench-run.status)" = 0 || { echo "FAIL $*-bench: exit status $$(cat $(BUILD)/ci/$*-bench-run.status)"; exit 1; }
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
@@ -756,16 +601,18 @@ four-state:
 check-model:
 	python3 model/check_model.py
 
-# The whole sign-off of the three builds, with the project's own checks:
-# the frozen build on the original kit, the kit ECO on the updated kit and
-# the second channel's ECO on the kit ECO. Every check runs, and the target
-# fails at the end if any one failed. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv, and SIGNOFF_RELEASE=1 runs all three with the release
-# bars, where no item may stay open (a release run cannot record). The
-# sign-offs run one after the other. Side by side (SIGNOFF_SIDE_BY_SIDE=1)
-# the first two run together and the third after them. One sign-off takes
-# about 13 GB at its peak, and three together ran out of memory on a 47 GB
-# machine.
+# The whole sign-off of the five builds, with the project's own checks: the
+# frozen build on the original kit, the kit ECO on the updated kit, the
+# second channel's ECO on the kit ECO, the spare build on the second
+# channel's and its metal revision. Every check runs, and the target fails
+# at the end if any one failed. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv, and SIGNOFF_RELEASE=1 runs the sign-offs with the release
+# bars, where no item may stay open (a release run cannot record).
+# SIGNOFF_BUILDS picks the builds whose sign-off runs; every build is still
+# built and its own checks run, and the release 1.1 builds are compared with
+# that release's record. The sign-offs run one after the other, or two at a
+# time with SIGNOFF_SIDE_BY_SIDE=1. One sign-off takes about 13 GB at its
+# peak, and three together ran out of memory on a 47 GB machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
@@ -783,24 +630,50 @@ SPARE_SIGNOFF_CONFIG := signoff/dfs_spare.toml
 SPARE_OWN_CHECKS := check-spare-routed check-spares check-spares-bad spare-check-banned spare-check-frozen spare-check-targets \
 	spare-scan-sim spare-equiv spare-views
 SIGNOFF_SPARE = signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/spare
+METAL_OWN_CHECKS := metal-check-model metal-four-state check-metal-routed metal-check-banned metal-check-frozen metal-check-targets \
+	metal-scan-sim metal-equiv metal-views
+SIGNOFF_METAL = signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/metal
 
-signoff: layout eco-layout mlo-layout mlo-synth
+SIGNOFF_BUILDS ?= frozen eco mlo spare metal
+SIGNOFF_RUN_frozen = $(SIGNOFF_FROZEN)
+SIGNOFF_RUN_eco = $(SIGNOFF_ECO)
+SIGNOFF_RUN_mlo = $(SIGNOFF_MLO)
+SIGNOFF_RUN_spare = $(SIGNOFF_SPARE)
+SIGNOFF_RUN_metal = $(SIGNOFF_METAL)
+
+signoff: layout eco-layout mlo-layout mlo-synth spare-layout metal-layout metal-synth metal-sources
 	@failed=""; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(MLO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(MLO_OWN_CHECKS) $(SPARE_OWN_CHECKS) $(METAL_OWN_CHECKS) \
+	    check-release-1-1 check-release-1-1-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	mkdir -p $(BUILD)/signoff; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  $(SIGNOFF_FROZEN) > $(BUILD)/signoff/full.log 2>&1 & frozen=$$!; \
-	  $(SIGNOFF_ECO) > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	  wait $$frozen || failed="$$failed sign-off"; \
-	  wait $$eco || failed="$$failed eco-sign-off"; \
-	  cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco.log; \
-	else \
-	  $(SIGNOFF_FROZEN) || failed="$$failed sign-off"; \
-	  $(SIGNOFF_ECO) || failed="$$failed eco-sign-off"; \
-	fi; \
-	$(SIGNOFF_MLO) || failed="$$failed mlo-sign-off"; \
+	set -- $(SIGNOFF_BUILDS); \
+	while [ $$# -gt 0 ]; do \
+	  first=$$1; shift; second=""; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ] && [ $$# -gt 0 ]; then second=$$1; shift; fi; \
+	  for build in $$first $$second; do \
+	    case $$build in \
+	      frozen|eco|mlo|spare|metal) ;; \
+	      *) echo "FAIL make signoff: no build $$build"; exit 1 ;; \
+	    esac; \
+	  done; \
+	  pids=""; \
+	  for build in $$first $$second; do \
+	    case $$build in \
+	      frozen) $(SIGNOFF_RUN_frozen) > $(BUILD)/signoff/frozen.log 2>&1 & ;; \
+	      eco) $(SIGNOFF_RUN_eco) > $(BUILD)/signoff/eco.log 2>&1 & ;; \
+	      mlo) $(SIGNOFF_RUN_mlo) > $(BUILD)/signoff/mlo.log 2>&1 & ;; \
+	      spare) $(SIGNOFF_RUN_spare) > $(BUILD)/signoff/spare.log 2>&1 & ;; \
+	      metal) $(SIGNOFF_RUN_metal) > $(BUILD)/signoff/metal.log 2>&1 & ;; \
+	    esac; \
+	    pids="$$pids $$build:$$!"; \
+	  done; \
+	  for entry in $$pids; do \
+	    wait $${entry#*:} || failed="$$failed $${entry%%:*}-sign-off"; \
+	    cat $(BUILD)/signoff/$${entry%%:*}.log; \
+	  done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
 
@@ -832,16 +705,38 @@ signoff-spare: spare-layout mlo-synth mlo-sources
 	if [ -n "$$failed" ]; then echo "FAIL make signoff-spare:$$failed"; exit 1; fi; \
 	echo "PASS make signoff-spare"
 
+signoff-metal: metal-layout metal-synth metal-sources
+	@failed=""; \
+	for check in $(METAL_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF_METAL) || failed="$$failed metal-sign-off"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff-metal:$$failed"; exit 1; fi; \
+	echo "PASS make signoff-metal"
+
+# The three builds of release 1.1, rebuilt, against that release's record of
+# their final DEF, netlist and GDS (the GDS without its write dates)
+check-release-1-1: layout-gds-all
+	python3 flow/layout_hash.py runs/release_1_1.sha256 dfs=$(LAYOUT_DIR) dfs_eco=$(ECO_LAYOUT_DIR) dfs_mlo=$(MLO_LAYOUT_DIR)
+
+check-release-1-1-bad:
+	sh tests/cases/layout_hash/run_bad_inputs.sh $(BUILD)/layout_hash_cases
+
+layout-gds-all: gds eco-gds mlo-gds
+
 # ---------------------------------------------------------------- CI
 # Steps run in order and the first failure ends the run. Each prints its
 # verdict, its time and the verdict lines of its log.
-# The second channel's bench needs only the kit and the patched sources, so
-# it starts in the background with four threads right after the kit step and
-# is collected at its place in the list. That takes its 12 minutes off CI's
-# critical path.
-CI_STEPS := model kit mlo-bench-start four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
+# The second-channel builds' benches need only the kit and the patched
+# sources, so they start in the background, one after the other with four
+# threads, right after the kit step, and each is collected at its place in
+# the list. That takes about 36 minutes of benches off CI's critical path.
+CI_STEPS := model kit bench-chain-start four-state bench-mutants synth check-floorplan place check-placed early route check-routed scan-sim equiv \
 	check-kit-bad eco check-eco-routed check-banned check-frozen check-frozen-bad check-replace-cases eco-equiv \
-	mlo-check-model mlo-four-state mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv
+	mlo-check-model mlo-four-state mlo-bench mlo-synth mlo check-mlo-routed mlo-check-banned mlo-check-frozen mlo-scan-sim mlo-equiv \
+	spare check-spare-routed check-spares check-spares-bad spare-check-banned spare-check-frozen spare-scan-sim spare-equiv spare-bench \
+	metal-check-model metal-four-state metal-synth metal check-metal-routed metal-check-banned metal-check-frozen metal-scan-sim metal-equiv \
+	metal-bench
 CI_model := python3 model/check_model.py
 CI_four-state := $(MAKE) --no-print-directory four-state
 CI_bench-mutants := $(MAKE) --no-print-directory bench-mutants
@@ -865,7 +760,7 @@ CI_check-replace-cases := $(MAKE) --no-print-directory check-replace-cases
 CI_eco-equiv := $(MAKE) --no-print-directory eco-equiv
 CI_mlo-check-model := $(MAKE) --no-print-directory mlo-check-model
 CI_mlo-four-state := $(MAKE) --no-print-directory mlo-four-state
-CI_mlo-bench-start := $(MAKE) --no-print-directory mlo-bench-start
+CI_bench-chain-start := $(MAKE) --no-print-directory bench-chain-start
 CI_mlo-bench := $(MAKE) --no-print-directory mlo-bench-wait
 CI_mlo-synth := $(MAKE) --no-print-directory mlo-synth
 CI_mlo := $(MAKE) --no-print-directory mlo
@@ -874,6 +769,11 @@ CI_mlo-check-banned := $(MAKE) --no-print-directory mlo-check-banned
 CI_mlo-check-frozen := $(MAKE) --no-print-directory mlo-check-frozen
 CI_mlo-scan-sim := $(MAKE) --no-print-directory mlo-scan-sim
 CI_mlo-equiv := $(MAKE) --no-print-directory mlo-equiv
+CI_spare-bench := $(MAKE) --no-print-directory spare-bench-wait
+CI_metal-bench := $(MAKE) --no-print-directory metal-bench-wait
+$(foreach step,spare check-spare-routed check-spares check-spares-bad spare-check-banned spare-check-frozen spare-scan-sim spare-equiv \
+	metal-check-model metal-four-state metal-synth metal check-metal-routed metal-check-banned metal-check-frozen metal-scan-sim metal-equiv,\
+	$(eval CI_$(step) := $$(MAKE) --no-print-directory $(step)))
 
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
