@@ -7,7 +7,10 @@ mode changes (L), and budgets (B). A second reading of the plan added the
 cases R1 to R6, the project's own runs found P1 and P2, and the ECO onto the
 updated kit found K1 to K4. The plan of the second operating channel
 (release 1.1) was reviewed the same way, from the requirements and the plan
-alone, before its RTL was written, and gave M1 to M11. Every finding below
+alone, before its RTL was written, and gave M1 to M11. The plan of the
+metal-only change on the spare build (release 1.2) was read the same way,
+from the requirements of the change and the plan alone, before its patch was
+written, and gave S1 to S6. Every finding below
 has a failing case that was worked through by hand, the change made, and
 the test or run that shows it covered.
 
@@ -336,3 +339,65 @@ the test or run that shows it covered.
      - ``signoff/dfs_mlo.toml`` holds the bounds as goals and the kit-ECO
        layout as its start, and ``make mlo-equiv`` proves the netlist.
      - ``dfs_mlo`` sign-off (SIGNOFF PASS, run ``mlo_signoff``)
+   * - S1
+     - The first plan took the sign of the new sum from its bit 7 and put
+       an AND3 and a NOR2 driving 21 pins after it. Bit 7 comes late out of
+       the adder, so every count bit would get a path 145 to 190 ps longer
+       than its own, against 11 to 45 ps of slack at SS.
+     - serious
+     - The fall below 0 is taken from registers alone: a decode of count
+       bits 16 to 2 at 0 and a low term from bits 2 to 0, the rise and the
+       falls. The patch script takes only nets with setup slack to spare,
+       measured on the start, and each half of the count's last gates gets
+       its own AOI21 and BUFx4f. A first try with the nets nearest the low
+       bits lost 49 ps on the second count's adder (run ``metal_eco``).
+     - setup at SS on the routed ``dfs_metal`` layout (``make
+       check-metal-routed``) and the ``dfs_metal`` sign-off slack check
+   * - S2
+     - Rerouting every existing net that gains a load on M1 to M4 would
+       drop any of its wires on M5 and up, which the held layers forbid, or
+       leave the net unroutable.
+     - moderate
+     - The existing nets keep their wires, and the router only adds the new
+       connections to them, in an incremental global route opened before
+       the pins move. The new nets are routed on M2 to M4.
+     - ``[frozen] layers`` in the ``dfs_metal`` sign-off
+   * - S3
+     - Each group holds one AND3x1, and the change needs eight of them, so
+       it reaches far: the tenth-nearest group is 25 to 35 um from the
+       count registers on average.
+     - moderate
+     - None to the groups, whose contents follow a rule that does not
+       depend on this change. The patch takes each spare nearest its
+       inputs, and the groups used lie within 13 um of the count registers
+       (run ``metal_eco``).
+     - the patch report's distances
+   * - S4
+     - The interface still named ``dfs_mlo`` alone for ``CHANNEL_2``,
+       ``CONFIRM_COUNT_2`` and ``STATUS`` bit 4, gave no ``ID`` for the new
+       builds, and did not say that ``dfs_metal`` holds the counts at 0.
+     - moderate
+     - The register table and the specification name the builds of each
+       behaviour.
+     - :doc:`interface`, the register table; bench run ``registers`` with
+       the ``ID`` of each build
+   * - S5
+     - The case that the requirements give can pass on the second-channel
+       RTL: with no hops the clear walks the bins in order, about one a
+       cycle, so a range of low bins is already cleared when the range is
+       written, and nothing wraps.
+     - moderate
+     - The case sets bits in every bin of the new range in the epoch being
+       cleared, writes the range at once, and reports how many bins the
+       clear still owed at the write, failing if none.
+     - the metal build's bench case (seen to fail on the second-channel RTL,
+       run ``metal_bench``)
+   * - S6
+     - The plan counted about 40 touched nets, against about 51 when the
+       ``keep`` nets and one tie net for each group used are counted, so
+       the bound on rerouted nets left less room for the router's
+       neighbours than it claimed.
+     - minor
+     - The plan counts the touched nets from the patch and bounds the
+       rerouted nets at 150.
+     - ``dfs_metal`` sign-off goal ``nets_rerouted``

@@ -159,8 +159,9 @@ that took sample 2048 f + 2047 and D = 94. The latency of a frame's last
 report position (m = 1,023) is therefore 2,140 edges, and it never changes.
 
 ``radar_confirmed`` is high for exactly one edge each time the confirmer's
-count reaches ``CONFIRM_THRESHOLD``. In ``dfs_mlo`` it is high for one edge
-each time either count reaches it, and for one edge when both reach it at
+count reaches ``CONFIRM_THRESHOLD``. In the second-channel builds (``dfs_mlo``,
+``dfs_spare`` and ``dfs_metal``) it is high for one edge each time either
+count reaches it, and for one edge when both reach it at
 the same edge.
 
 Register port
@@ -201,7 +202,8 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0DF5_0001, 0x0DF5_0002 in ``dfs_mlo``
+     - 0x0DF5_0001 in ``dfs`` and ``dfs_eco``, 0x0DF5_0002 in ``dfs_mlo``
+       and ``dfs_spare``, 0x0DF5_0003 in ``dfs_metal``
      - [31:16] block identifier, [15:0] revision
    * - 0x0001
      - ``CONTROL``
@@ -213,7 +215,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - RO, W1C
      - 0
      - [0] confirmed (W1C), [1] config_error (W1C), [2] sweep_busy (RO),
-       [3] log_overflowed (W1C), [4] confirmed_2 (W1C, ``dfs_mlo`` only)
+       [3] log_overflowed (W1C), [4] confirmed_2 (W1C, second-channel builds)
    * - 0x0003
      - ``DETECT``
      - RW
@@ -253,7 +255,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - number of track slots
    * - 0x000A
      - ``CHANNEL_2``
-     - RW, ``dfs_mlo`` only
+     - RW, second-channel builds
      - 0x0000_03FF
      - [9:0] low bin, [25:16] high bin of the second channel
    * - 0x0010
@@ -290,7 +292,8 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - ``CONFIRM_COUNT``
      - RO
      - 0
-     - [16:0] the confirmer's count
+     - [16:0] the confirmer's count, held at 0 by a fall below 0 in
+       ``dfs_metal``
    * - 0x0017
      - ``CONFIRMATIONS``
      - RO
@@ -314,9 +317,10 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - copy of ``BURSTS_TAKEN``: entries that the matcher took
    * - 0x001B
      - ``CONFIRM_COUNT_2``
-     - RO, ``dfs_mlo`` only
+     - RO, second-channel builds
      - 0
-     - [16:0] the confirmer's second count
+     - [16:0] the confirmer's second count, held at 0 by a fall below 0
+       in ``dfs_metal``
    * - 0x1000-0x17FF
      - coefficients
      - RW while run = 0
@@ -438,7 +442,7 @@ Where requests meet
        flight is abandoned and tried again, so no bit is lost and the count
        stays exact
    * - a hop or a clear for a bin inside both channel ranges
-       (``dfs_mlo``)
+       (second-channel builds)
      - both counts change in the same cycle; either count reaching the
        threshold pulses ``radar_confirmed`` once, and both in one cycle
        pulse it once

@@ -880,8 +880,9 @@ operation, both on DFS channels) has one scan radio, so the detector must
 watch both operating channels at once. Release 1.1 adds a second channel
 range to the confirmer, with a count of its own over the same visit
 history. It is taken as a functional ECO on the routed database of the
-kit-ECO build, and is present only in that build, ``dfs_mlo``. The frozen
-and kit-ECO builds of release 1.0 do not have it.
+kit-ECO build, ``dfs_mlo``, and is present in the builds made from it,
+``dfs_spare`` and ``dfs_metal`` (see *Spare cells*). The frozen and kit-ECO
+builds of release 1.0 do not have it.
 
 .. list-table::
    :header-rows: 1
@@ -933,8 +934,9 @@ clears the second count together with the first and the history, and leaves
 ``CHANNEL_2`` as written. ``rst_n`` resets ``CHANNEL_2``, the count and
 ``STATUS.confirmed_2``, and ``reg_rst_n`` leaves them alone.
 
-``ID`` reads 0x0DF5_0002 in ``dfs_mlo`` and 0x0DF5_0001 in release 1.0's
-builds. The low half is the revision.
+``ID`` reads 0x0DF5_0002 in ``dfs_mlo`` and ``dfs_spare``, 0x0DF5_0003 in
+``dfs_metal`` and 0x0DF5_0001 in release 1.0's builds. The low half is the
+revision.
 
 Two ranges that overlap are allowed, and so are equal ranges, which make both
 counts move together and reach the threshold in the same cycle.
@@ -944,7 +946,8 @@ under way when ``run`` is cleared finishes with the ranges of that moment, so
 after a range is written with ``run`` at 0, its count may fall for bits that
 were set under the old range, and may wrap below 0. This holds for
 ``CHANNEL`` in release 1.0 as well. Each count is exact again from the next
-start, which clears both.
+start, which clears both. In ``dfs_metal`` such a fall leaves the count at 0
+instead (see *Metal-only ECO*).
 
 Where events meet on the second count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,3 +1163,286 @@ kit-ECO layout, with the new clocked cells and any resized tree buffer as
 exceptions, and its goals bound the added, removed, moved and resized cells
 and the rerouted nets by the figures above. The project's own equivalence
 check proves the routed netlist equal to the patched RTL.
+
+Spare cells
+-----------
+
+A block that goes to tape-out carries spare cells, so that a fix found late
+can be made in the metal masks alone, with the base layers unchanged.
+Release 1.2 adds them to the second-channel build, which is the one that new
+multi-link chips on the updated kit take, as the build ``dfs_spare``. It
+then proves them with a first metal-only change, the build ``dfs_metal``.
+The three earlier builds stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Start
+     - Change
+   * - ``dfs`` (frozen)
+     - RTL
+     - none
+   * - ``dfs_eco``
+     - frozen routed database
+     - updated kit
+   * - ``dfs_mlo``
+     - kit-ECO routed database
+     - second channel
+   * - ``dfs_spare``
+     - second-channel routed database
+     - spare groups in free sites
+   * - ``dfs_metal``
+     - spare routed database
+     - counts held at 0, revision 3, in metal only
+
+What a group holds
+~~~~~~~~~~~~~~~~~~
+
+A fix found late is most often a term added to or taken from the next-state
+or decode logic of existing registers: an AND or OR of a few existing nets,
+a choice between two, an inversion, or a compare bit. A spare group holds
+the cells for such terms and two drive strengths for buffering, with its own
+tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - INVx2
+     - inversion, and the complement of a select
+   * - BUFx2, BUFx4f
+     - a long or heavily loaded new net, or a new load kept off a critical
+       net
+   * - NAND2xp5, NOR2x1
+     - inverted two-input terms
+   * - AND3x1, OR3x1
+     - three-input terms, or two-input ones with an input on a tie
+   * - XOR2xp5
+     - compares and parity
+   * - AO22x1
+     - a 2:1 select, with the inverter for the select's complement
+   * - AOI21x1
+     - an AND-OR with inversion in one stage
+   * - TIELOx1, TIEHIx1
+     - the group's ties
+
+All are RVT, the flavor of most of the block's logic, and none is banned by
+the updated kit. SLVT is left out because of its leakage. The group holds no
+flip-flop. Every change that we can foresee is to the next-state or decode
+logic of existing registers, and a new state bit would need a clock from the
+tree, which would change the tree's balance, and a place in a scan chain,
+neither of which a metal change can add cleanly.
+
+Every input of a group's ten spares is on one net, driven by the group's
+TIELOx1. The TIEHIx1 output stays open until a fix needs a 1, for example
+for the third input of an AND3x1 used as an AND of two. Spares, ties and the
+tie nets are set dont_touch, so that no repair uses or resizes them. A spare
+that a fix takes has its inputs moved from the tie net to its new nets, and
+its output joined to its load, all in metal.
+
+How many, and where
+~~~~~~~~~~~~~~~~~~~
+
+The plan places groups of ten spares and two ties by a fixed rule that does
+not depend on any particular later change:
+
+1. Group points stand on a square grid of 26 um pitch over the core. A
+   point that finds no free stretch within 10 um (it falls on a macro, its
+   halo or a blocked channel) is dropped.
+2. The control units get groups of their own, at the centres of clusters of
+   their registers, one for every 30 registers of the register block, the
+   bridge and the register port, one for every 70 of the confirmer, one for
+   every 40 of the matcher outside its slots, and one for every 200 of the
+   detector and correlator. Gates lose their unit's name in the flat
+   netlist, so a unit is found by its registers.
+3. Where a standard cell is still farther than 21 um from every group's
+   point, a group is added at the farthest one, until none is.
+
+A group stands on the free stretch of a row nearest its point, within 10 um,
+or else as two halves on two neighbouring rows. A free site is one that only
+fill covers, outside every macro's 1 um halo and every placement blockage,
+so no spare goes in a halo or a blocked channel. The plan keeps 4 um under
+the 25 um reach, since a group's centre is not exactly its point.
+
+On the second-channel layout this gives 114 groups: 49 on the grid, 47 in
+the control units and 8 for coverage. That is 1,140 spares (1.2% of the
+94,729 routed cells) and 228 ties, 1,368 cells in all. Every standard cell
+lies within 20.8 um of a group's centre, 8.5 um on average. ``eco/spare/
+check_spares.py`` counts the spares by cell and measures each standard
+cell's distance to the nearest group on the final DEF, independently of the
+plan.
+
+Spare build stages
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - start
+     - ``eco/start.tcl``
+     - times the second channel's layout on the updated kit
+   * - insert
+     - ``eco/spare/plan_spares.py``, ``eco/spare/insert.tcl``
+     - takes fill out, places the groups where the plan puts them, ties
+       their inputs and checks that no cell of the start moved or changed
+   * - route
+     - ``eco/route.tcl``
+     - routes the tie nets and fills again
+   * - report
+     - ``flow/final_report.tcl``
+     - timing on the extracted layout, router violations and the trees
+
+There is no repair stage, since the spares load no existing net and the
+cells of the start are not touched. The detailed router may move
+neighbouring wires to clear its violations, which is why setup and hold are
+timed again. The sign-off configuration, ``signoff/dfs_spare.toml``, holds
+ports, pins, pin order, outline, logic, placement and clock tree to the
+second channel's layout, and its goals bound the added cells at 1,368 and
+the removed, moved and resized ones at 0. Fill is not counted as a cell.
+
+Metal-only ECO
+--------------
+
+The first fix made in metal alone is to the confirmer's counts. It is built
+on the spare build's routed database as ``dfs_metal``, the spare build's
+metal revision.
+
+Behaviour
+~~~~~~~~~
+
+In the second-channel and spare builds, a clear that is still under way when
+``run`` is cleared finishes with the ranges of that moment (see *Second
+operating channel*). A range written then makes its count fall for bits set
+under the old range, down through 0 to 0x1FFFF. In ``dfs_metal``, a fall that
+would take ``CONFIRM_COUNT`` or ``CONFIRM_COUNT_2`` below 0 leaves it at 0:
+in each cycle the count becomes max(0, count + rise - falls), with the rise
+(0 or 1) and up to four falls of that cycle. The threshold test is unchanged,
+since it looks at a hop's rise alone. ``ID`` reads 0x0DF5_0003, so that
+software can tell the metal revision apart. Nothing else changes.
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch in ``eco/metal/``, applied after the second channel's
+patches to a copy under ``build/metal``. In ``window_confirmer.sv`` each count
+loads 0 when ``{1'b0, count} + rise < falls``, as it does at reset and at the
+start, and in ``dfs_pkg.sv`` the identifier's revision becomes 3. The model
+and the bench take patches of their own.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Synthesis gave each count's next state as the sum of its 17 bits ANDed, in
+the last gate of every bit, with one net that is 0 at reset and at the start
+(``keep`` below, the inverse of ``reset | start``, buffered). The fix
+replaces ``keep`` at those gates with a new net that is also 0 when the count
+would go below 0:
+
+    keep_new = ~(clear | (zero & fewer))
+
+Here ``clear`` is the existing net from which ``keep`` is inverted, ``zero``
+is 1 when the count bits above a low field are all 0, and ``fewer`` is 1 when
+the low field plus the rise is less than the falls. The product is exact for
+every value of the count register, not only for the values that the design
+reaches. A fall below 0 needs the count at 3 or less, since at most four
+falls come in a cycle, so any low field of two or more bits will do. Both
+terms come from registers, so ``keep_new`` does not wait for the count's
+adder. A first plan took the sign from bit 7 of the new sum, which arrives
+late, and would have missed setup by far (review finding S1).
+
+The difficulty is the second count. The second channel's patch copied the
+first count's gates, and each of its register QN nets also runs 30 um west
+to the register block's read-back of ``CONFIRM_COUNT_2``, so its adder had
+11 ps of setup slack at SS in the flow. A new input with its wire on such a
+net costs it 10 to 40 ps. The patch script therefore works from the start's
+timing: a first pass lists the nets that it may load, a timing run gives
+their slack and arrival, and the second pass chooses.
+
+1. A register QN net of either count with less than 60 ps of slack and a
+   load more than 15 um away gives that load to a spare BUFx2 beside the
+   register. That takes the read-back wire off the weak QN driver (ten nets
+   of the second count).
+2. ``zero`` is an AND3 tree over the netlist's own decodes of several count
+   bits, the QN nets, and inverters of the QN nets joined in pairs by a
+   NOR2. Every choice is priced by the slack that its new load would eat,
+   a QN net or a gate of the smallest drive three times over, and the
+   cheapest cover is taken. The tree joins the earliest nets first.
+3. ``fewer`` is found by evaluating every net near the low bits over the
+   low field's registers. For the first count an AOI21 of three nets gives
+   it for bits 1 and 0. For the second count no spare gives it from nets
+   with 30 ps of slack until the field holds bits 2 to 0, where it is a NOR
+   of two nets. The earlier net's inverse then joins the ``zero`` tree and
+   the later one's inverse goes to the last gate.
+4. Each half of the count's last gates, split by place, gets an AOI21 of
+   ``zero``, the last input and ``clear``, beside the last input's driver,
+   and a BUFx4f that drives the half (10 or 11 gates, 21 pins in all).
+
+The script proves the decode and the low term together equal to
+``{1'b0, count} + rise < falls`` over every value of the count, the rise and
+the falls, and the equivalence check proves the routed netlist equal to the
+patched RTL.
+
+Revision 3 sets ``ID`` bit 0 again at address 0, which the second channel's
+patch cleared there. One OR3x1 joins the net that the patch decodes as an
+``ID`` read (``access_valid`` with the low five address bits 0) into the
+term of bit 0 that carries the new read values, before the gate that loads
+``register_value[0]``. Its third input stays on the tie.
+
+The change takes 30 spares from 17 groups, all within 15 um of the point
+that the script aims each at, and adds, removes, moves, resizes or changes
+the threshold voltage of no cell. It touches 77 nets: 31 new ones, the
+existing nets that gain or lose a pin, ``keep``, which loses 42 pins, and the
+tie nets of the spares used. The routed layout meets setup at SS by 0.9 ps in
+the flow's own extraction. The runs that led here are in ``runs/``
+(``metal_eco``).
+
+Masks
+~~~~~
+
+The base layers, every cell and the fill stay as they are. The new nets are
+routed on M2 to M4. This flow's router, however, routes every existing net
+whose pins change again as a whole, on its own layers, and ``keep`` and
+``clear`` run up to M7, so M1 to M7 and the vias V1 to V6 change. M8 and M9,
+which carry power alone, and V7 and V8 are held, and the sign-off
+configuration holds them with ``[frozen] layers``. Holding M5 to M7 as well
+would need a router that keeps a changed net's wires and adds only the new
+branch.
+
+Stages and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - start
+     - ``eco/start.tcl``
+     - times the spare build's layout on the updated kit
+   * - slacks
+     - ``eco/metal/slacks.tcl``
+     - the setup slack and arrival at SS of every net that the patch may
+       load, on the extracted start
+   * - patch
+     - ``eco/metal/patch_netlist.py``, ``eco/metal/patch.tcl``
+     - finds the nets and the spares, moves their pins inside an
+       incremental global route, routes the changed nets, and checks that
+       no cell was added, removed, moved or resized
+   * - report
+     - ``flow/final_report.tcl``
+     - timing on the extracted layout, router violations and the trees
+
+There is no repair stage. The buffers of the first step above are the
+change's only timing repair, and they are spares rewired like the rest.
+``signoff/dfs_metal.toml`` takes the patched RTL and bench and the synthesis
+of the patched RTL. Its ``[frozen]`` table holds ports, pins, pin order,
+outline, clock tree and base layers to the spare build's layout, and the
+held layers. Its goals hold the added, removed, moved and resized cells at
+0 and bound the rerouted nets at 150, the 77 nets of the change and about
+as many again for the neighbours that the router moves.
