@@ -579,6 +579,206 @@ $(BENCH_CHAIN:%=%-bench-wait): %-bench-wait:
 	@cat $(BUILD)/ci/$*-bench-run.log
 	@test "$$(cat $(BUILD)/ci/$*-bench-run.status)" = 0 || { echo "FAIL $*-bench: exit status $$(cat $(BUILD)/ci/$*-bench-run.status)"; exit 1; }
 
+# ---------------------------------------------------------------- spare cells
+# Release 1.2 adds spare groups to the second channel's routed database, in
+# free sites, tied off and with nothing else changed. The start stage is the
+# kit ECO's, on the second channel's layout, and the route stage is the kit
+# ECO's, on the spares' tie nets, then fill.
+SPARE_DIR := $(BUILD)/spare
+SPARE_LAYOUT_DIR := $(SPARE_DIR)/layout
+SPARE_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(SPARE_DIR) LAYOUT_DIR=$(SPARE_LAYOUT_DIR) FROZEN_DB=$(MLO_LAYOUT_DIR)/final.odb \
+	$(LAYOUT_RUN)
+SPARE_CELL_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(MACROS:%=$(KIT_DIR)/lef/%.lef)
+
+$(SPARE_DIR)/start.sum: $(MLO_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp,$(MLO_LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
+$(SPARE_DIR)/0_start.odb: $(SPARE_DIR)/start.sum
+	$(SPARE_RUN) -log $(SPARE_DIR)/start.log eco/start.tcl > /dev/null \
+	  || { tail -20 $(SPARE_DIR)/start.log; exit 1; }
+	@cat $(SPARE_DIR)/reports/start.rpt
+
+$(SPARE_DIR)/insert.sum: $(SPARE_DIR)/0_start.odb FORCE
+	$(call stamp,$(SPARE_DIR)/0_start.def eco/spare/group.tsv eco/spare/plan_spares.py eco/spare/insert.tcl $(ECO_COMMON),)
+$(SPARE_DIR)/2_repair.odb: $(SPARE_DIR)/insert.sum
+	@mkdir -p $(SPARE_DIR)/reports
+	python3 eco/spare/plan_spares.py --def $(SPARE_DIR)/0_start.def --lef $(SPARE_CELL_LEFS) --group eco/spare/group.tsv \
+	  --out $(SPARE_DIR)/spare_cells.tcl --report $(SPARE_DIR)/reports/plan.rpt
+	$(SPARE_RUN) -log $(SPARE_DIR)/insert.log eco/spare/insert.tcl > /dev/null \
+	  || { tail -20 $(SPARE_DIR)/insert.log; exit 1; }
+
+$(SPARE_DIR)/route.sum: $(SPARE_DIR)/2_repair.odb FORCE
+	$(call stamp,$(SPARE_DIR)/2_repair.def $(SDC_FILES) $(ECO_COMMON) eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(SPARE_LAYOUT_DIR))
+$(SPARE_LAYOUT_DIR)/final.odb: $(SPARE_DIR)/route.sum
+	$(call eco_route,$(SPARE_DIR),$(SPARE_RUN))
+
+$(SPARE_LAYOUT_DIR)/final.gds: $(SPARE_LAYOUT_DIR)/final.odb flow/gds.py
+	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(SPARE_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
+	  > $(SPARE_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/gds.log; exit 1; }
+	@tail -3 $(SPARE_DIR)/gds.log | cut -c 1-200
+
+spare: $(SPARE_LAYOUT_DIR)/final.odb
+spare-gds: $(SPARE_LAYOUT_DIR)/final.gds
+spare-layout: spare spare-gds
+
+# ---------------------------------------------------------------- spare checks
+# The second channel's checks on the spare build, and the spares' own count
+# and reach. Its function, chains and RTL are the second channel's.
+SPARE_CHECK = python3 eco/spare/check_spares.py --group eco/spare/group.tsv --ban-list $(KIT_DIR)/banned_cells.txt \
+	--lef $(SPARE_CELL_LEFS)
+
+check-spare-routed: spare
+	python3 flow/check_routed.py $(SPARE_DIR) signoff/pending --eco spare
+
+check-spares: spare
+	$(SPARE_CHECK) --def $(SPARE_LAYOUT_DIR)/final.def --report $(SPARE_DIR)/reports/spares.rpt
+
+# The same check on bad copies of the spare DEF; each must fail
+check-spares-bad: spare
+	sh tests/cases/spare/bad_inputs.sh $(SPARE_LAYOUT_DIR)/final.def eco/spare/group.tsv $(KIT_DIR)/banned_cells.txt \
+	  $(BUILD)/spare_cases $(SPARE_CELL_LEFS)
+
+spare-check-banned: spare
+	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(SPARE_LAYOUT_DIR)/final.v $(SPARE_LAYOUT_DIR)/final.def
+
+spare-check-frozen: spare
+	python3 flow/floorplan_record.py compare $(LAYOUT_DIR)/final.def $(SPARE_LAYOUT_DIR)/final.def
+
+spare-check-targets: THREADS := 4
+spare-check-targets: spare
+	$(call check_targets,$(SPARE_LAYOUT_DIR)/final.odb,$(BUILD)/spare_targets,$(KIT_DIR))
+
+spare-scan-sim: spare
+	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(SPARE_LAYOUT_DIR)/final.v \
+	  --chains $(MLO_DIR)/reports/scan_chains.rpt --work $(BUILD)/spare_scan_sim
+
+spare-equiv: spare mlo-synth
+	$(MAKE) --no-print-directory spare-equiv-check RTL_FILES="$(MLO_RTL_FILES)" SYNTH_DIR=$(MLO_SYNTH_DIR)
+
+spare-equiv-check:
+	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(SPARE_LAYOUT_DIR)/final.v spare
+
+SPARE_VIEWS_DIR := $(BUILD)/spare_views
+spare-views: spare-layout
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(SPARE_LAYOUT_DIR) VIEWS_DIR=$(SPARE_VIEWS_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  -o $(SPARE_LAYOUT_DIR)/final.odb -o $(SPARE_LAYOUT_DIR)/final.gds
+
+# ---------------------------------------------------------------- metal-only ECO
+# The counts held at 0 and revision 3, made in metal on the spare build. Its
+# RTL, model and bench are the second channel's with the patches of
+# eco/metal applied after those of eco/mlo, in a copy under build/metal.
+# METAL_PATCHES without the RTL patch gives the bench with the second
+# channel's RTL, on which the new case must fail.
+METAL_DIR := $(BUILD)/metal
+METAL_SOURCES = $(METAL_DIR)/src
+METAL_PATCHES ?= $(wildcard eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch)
+METAL_RTL_FILES = $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(RTL_FILES))
+
+$(METAL_DIR)/sources.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/*.sh tb/*.py tb/macros/*) $(wildcard model/*.py) $(MLO_PATCHES) $(METAL_PATCHES) design.json eco/mlo/design_file.py,$(MLO_PATCHES) $(METAL_PATCHES))
+
+$(METAL_DIR)/design.json: $(METAL_DIR)/sources.sum
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -R rtl tb model $(METAL_SOURCES)/
+	for patch in $(MLO_PATCHES) $(METAL_PATCHES); do \
+	  patch -d $(METAL_SOURCES) -p1 --quiet --forward --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL metal sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/mlo/design_file.py design.json $@ --sources $(METAL_SOURCES)
+
+metal-sources: $(METAL_DIR)/design.json
+
+metal-check-model: metal-sources
+	python3 $(METAL_SOURCES)/model/check_model.py
+
+metal-four-state: metal-sources
+	DFS_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DIR)/design.json)" \
+	  sh tb/run_four_state.sh
+
+# The patched RTL synthesized whole on the updated kit, which sign-off's
+# equivalence compares the layout with
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+metal-synth: metal-sources $(KIT_DIR)/banned_cells.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" PLATFORM_DIR=$(KIT_DIR)
+
+METAL_SIGNOFF_CONFIG := signoff/dfs_metal.toml
+metal-bench: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) -D sources=$(METAL_DIR) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(notdir $(METAL_DIR))_bench
+
+# The metal patch on the spare build's database. The start stage is the kit
+# ECO's, on the spare layout. The patch stage rewires spares and routes the
+# changed nets; no cell is placed and fill stays as it is.
+METAL_LAYOUT_DIR = $(METAL_DIR)/layout
+METAL_RUN = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(METAL_DIR) LAYOUT_DIR=$(METAL_LAYOUT_DIR) FROZEN_DB=$(SPARE_LAYOUT_DIR)/final.odb \
+	$(LAYOUT_RUN)
+METAL_COMMON := $(ECO_COMMON) eco/metal/settings.tcl
+# The patch is written in two passes: the nets that it may load, then, with
+# their slack from the start's timing, the patch itself
+METAL_PATCH_NETLIST = python3 eco/metal/patch_netlist.py --netlist $(SPARE_LAYOUT_DIR)/final.v --def $(METAL_DIR)/0_start.def \
+	--lef $(SPARE_CELL_LEFS) --lib $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*)
+
+$(METAL_DIR)/start.sum: $(SPARE_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp,$(SPARE_LAYOUT_DIR)/final.def $(SDC_FILES) $(ECO_COMMON) eco/start.tcl,)
+$(METAL_DIR)/0_start.odb: $(METAL_DIR)/start.sum
+	$(METAL_RUN) -log $(METAL_DIR)/start.log eco/start.tcl > /dev/null \
+	  || { tail -20 $(METAL_DIR)/start.log; exit 1; }
+	@cat $(METAL_DIR)/reports/start.rpt
+
+$(METAL_DIR)/patch.sum: $(METAL_DIR)/0_start.odb FORCE
+	$(call stamp,$(METAL_DIR)/0_start.def $(SPARE_LAYOUT_DIR)/final.v $(SDC_FILES) $(METAL_COMMON) eco/mlo/patch_netlist.py eco/metal/patch_netlist.py eco/metal/slacks.tcl eco/metal/patch.tcl flow/final_report.tcl,$(METAL_LAYOUT_DIR))
+$(METAL_LAYOUT_DIR)/final.odb: $(METAL_DIR)/patch.sum
+	@mkdir -p $(METAL_DIR)/reports
+	$(METAL_PATCH_NETLIST) --candidates $(METAL_DIR)/candidates.txt
+	$(METAL_RUN) -log $(METAL_DIR)/slacks.log eco/metal/slacks.tcl > /dev/null \
+	  || { tail -20 $(METAL_DIR)/slacks.log; exit 1; }
+	$(METAL_PATCH_NETLIST) --slacks $(METAL_DIR)/slacks.txt \
+	  --out $(METAL_DIR)/metal_cells.tcl --nets-out $(METAL_DIR)/reports/patch_nets.txt --report $(METAL_DIR)/reports/patch.rpt
+	$(METAL_RUN) -log $(METAL_DIR)/patch.log eco/metal/patch.tcl > /dev/null \
+	  || { tail -20 $(METAL_DIR)/patch.log; exit 1; }
+	$(METAL_RUN) -log $(METAL_DIR)/final_report.log flow/final_report.tcl > /dev/null \
+	  || { tail -20 $(METAL_DIR)/final_report.log; exit 1; }
+	@head -12 $(METAL_DIR)/reports/final.rpt
+
+$(METAL_LAYOUT_DIR)/final.gds: $(METAL_LAYOUT_DIR)/final.odb flow/gds.py
+	PLATFORM_DIR=$(KIT_DIR) klayout -zz -r flow/gds.py -rd layout_def=$(METAL_LAYOUT_DIR)/final.def -rd layout_gds=$@ \
+	  > $(METAL_DIR)/gds.log 2>&1 || { tail -20 $(METAL_DIR)/gds.log; exit 1; }
+	@tail -3 $(METAL_DIR)/gds.log | cut -c 1-200
+
+metal: $(METAL_LAYOUT_DIR)/final.odb
+metal-gds: $(METAL_LAYOUT_DIR)/final.gds
+metal-layout: metal metal-gds
+
+# ---------------------------------------------------------------- metal checks
+# The second channel's checks on the metal build: its chains are the second
+# channel's, which the spares leave as they are, and its RTL the metal copy
+check-metal-routed: metal
+	python3 flow/check_routed.py $(METAL_DIR) signoff/pending --eco metal
+
+metal-check-banned: metal
+	python3 eco/check_banned.py --ban-list $(KIT_DIR)/banned_cells.txt $(METAL_LAYOUT_DIR)/final.v $(METAL_LAYOUT_DIR)/final.def
+
+metal-check-frozen: metal
+	python3 flow/floorplan_record.py compare $(LAYOUT_DIR)/final.def $(METAL_LAYOUT_DIR)/final.def
+
+metal-check-targets: THREADS := 4
+metal-check-targets: metal
+	$(call check_targets,$(METAL_LAYOUT_DIR)/final.odb,$(BUILD)/metal_targets,$(KIT_DIR))
+
+metal-scan-sim: metal
+	PLATFORM_DIR=$(KIT_DIR) SIM_GATE_RUN='$(SIM_GATE_RUN)' python3 tb/scan_shift.py --netlist $(METAL_LAYOUT_DIR)/final.v \
+	  --chains $(MLO_DIR)/reports/scan_chains.rpt --work $(BUILD)/metal_scan_sim
+
+metal-equiv: metal metal-synth
+	$(MAKE) --no-print-directory metal-equiv-check RTL_FILES="$(METAL_RTL_FILES)" SYNTH_DIR=$(METAL_SYNTH_DIR)
+
+metal-equiv-check:
+	PLATFORM_DIR=$(KIT_DIR) $(EQUIV_CHECK) $(METAL_LAYOUT_DIR)/final.v metal
+
+METAL_VIEWS_DIR := $(BUILD)/metal_views
+metal-views: metal-layout
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(METAL_LAYOUT_DIR) VIEWS_DIR=$(METAL_VIEWS_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  -o $(METAL_LAYOUT_DIR)/final.odb -o $(METAL_LAYOUT_DIR)/final.gds
+
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CONFIG := signoff/dfs.toml
 
