@@ -293,7 +293,9 @@ the test or run that shows it covered.
      - None in the design, since release 1.0's ``CHANNEL`` behaves the same
        way. The specification states it, and that each count is exact
        again from the next start.
-     - none: the bench does not write a range while a clear is under way
+     - the metal build's bench case "counts held at 0" writes both ranges
+       while a clear is under way; on the second-channel RTL both counts
+       wrap (0x1FFE7 and 0x1FFEB), which that build's specification allows
    * - M7
      - The plan clocked ``CHANNEL_2`` from the register block's leaf net
        but placed it beside the confirmer, 84 to 190 um away, or else ran

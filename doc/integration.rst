@@ -10,12 +10,15 @@ in :doc:`interface` and the behaviour in :doc:`specification`.
 Builds
 ------
 
-The block exists in three builds. The frozen and ECO builds (release 1.0)
+The block exists in five builds. The frozen and ECO builds (release 1.0)
 come from the RTL frozen at commit d78381c, one for each release of the kit.
 The second-channel build (release 1.1, ``dfs_mlo``) adds the confirmer's
-second channel range by a functional ECO on the ECO build. All three share
-the outline, macros, pins and power grid, so the chip floorplan is the same
-for each.
+second channel range by a functional ECO on the ECO build. The spare build
+(``dfs_spare``) is the second-channel build with spare cells, and the metal
+build (``dfs_metal``) is the spare build's metal revision, which holds both
+confirm counts at 0 where a fall would take them below 0. All five share the
+outline, macros, pins and power grid, so the chip floorplan is the same for
+each.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +47,18 @@ for each.
      - ``build/mlo_views``
      - ``make mlo-views``
      - ``signoff/dfs_mlo.toml``
+   * - spare
+     - updated
+     - ``build/spare/layout``
+     - ``build/spare_views``
+     - ``make spare-views``
+     - ``signoff/dfs_spare.toml``
+   * - metal
+     - updated
+     - ``build/metal/layout``
+     - ``build/metal_views``
+     - ``make metal-views``
+     - ``signoff/dfs_metal.toml``
 
 A chip built on the original kit takes the frozen build's views. A chip built
 on the updated kit takes the ECO build's views and must not use the frozen
@@ -57,6 +72,16 @@ integration from that release on. A chip that runs a single link may take
 either updated-kit build. The kit ECO build keeps release 1.0's registers
 exactly, and the second-channel build behaves as release 1.0 while
 ``CHANNEL_2`` keeps its reset value.
+
+A new multi-link tape-out takes the spare build rather than the
+second-channel build. It behaves exactly as the second-channel build and
+carries 1,140 spare cells in 114 groups, each with its own tie cells, so
+that a fix found later can be made in the metal masks. The metal build is
+its first such revision. Every cell and the fill stand as in the spare
+build, and only M1 to M7 and the vias V1 to V6 differ, so a chip taped out
+with the spare build can take it by new masks of those layers alone. Its
+``ID`` reads 0x0DF5_0003. Both builds have the second-channel build's ports
+and pins.
 
 The frozen build is the routed layout of commit 7d0461f. The updated kit came
 after its sign-off. It bans every xp33 cell and every inverting AND-OR and

@@ -251,6 +251,28 @@ and the cells without taps and fill.
      - 39,728; 39,728; 39,790
      - 94,234; 94,234; 94,729
 
+   * - :doc:`spare_build`
+     - 1e4f732
+     - spare groups on the second channel's layout, routed
+     - 11.0
+     - 0
+     - 6.0
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
+   * - :doc:`metal_eco`
+     - 3dad71e
+     - metal-only change on the spare layout, routed
+     - 0.9
+     - 0
+     - 6.4
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
 hold paths of both builds in the release run.
@@ -289,3 +311,5 @@ signal wiring of the routed layout on M2 to M7.
    mlo_eco
    mlo_signoff
    release_1_1
+   spare_build
+   metal_eco

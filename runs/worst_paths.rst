@@ -5,7 +5,9 @@ These are the worst setup path at SS and the worst hold path at FF, both in
 func mode, as the sign-off timing reports of the release 1.0 run give them
 (``signoff run --release`` from a clean clone of fd3e2a4, reports
 ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of each
-configuration). Delays are in ps. Only the largest steps of each path are
+configuration). The second-channel build's come from the release 1.1 run,
+and the spare and metal builds' from their recording sign-offs, each named
+in its section. Delays are in ps. Only the largest steps of each path are
 shown.
 
 Frozen build
@@ -87,3 +89,43 @@ data path more than the clock path.
      288.9  data arrival time
      280.9  data required time (8.0 uncertainty, -12.0 reconvergence, 50.0 hold)
        8.0  slack (MET)
+
+Second-channel build
+--------------------
+
+From the release 1.1 run (clean clone of bcbcb14, ``signoff/dfs_mlo.toml``).
+
+Setup at SS, +20.6 ps. The worst path runs from a ``CHANNEL_2`` register
+to a fall register of the second count, through the range test of a
+clear's bin (the comparator's OA332 and MAJ cells).
+
+.. code-block:: text
+
+   Startpoint: u_control_registers.channel_high_2[5]$_DFF_P_
+   Endpoint:   u_window_confirmer.count_decrement_2[0]$_DFF_P_
+     169.3  u_control_registers.channel_high_2[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      68.9  mlo_confirmer_98/Y (INVx1_ASAP7_75t_R)
+      56.8  mlo_confirmer_103/Y (OA332x1_ASAP7_75t_R)
+      50.0  mlo_confirmer_105/Y (MAJx2_ASAP7_75t_R)
+     964.9  data arrival time
+     985.5  data required time (20.0 uncertainty, 15.0 reconvergence, 30.6 setup)
+      20.6  slack (MET)
+
+The range register's QN net drives the ten comparators of the clears and the
+hop, so its clock-to-output is 169 ps. That is what limits the path.
+
+Hold at FF, +4.4 ps. The scan input of ``CHANNEL_2``'s low bit, which
+follows a matcher register in its chain, with no gate between.
+
+.. code-block:: text
+
+   Startpoint: u_track_matcher.tolerance_amp[2]$_DFF_P_
+   Endpoint:   u_control_registers.channel_high_2[0]$_DFF_P_ (SI)
+      36.2  u_track_matcher.tolerance_amp[2]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+     243.6  data arrival time
+     239.2  data required time (8.0 uncertainty, -9.1 reconvergence, 7.4 hold)
+       4.4  slack (MET)
+
+The two flops hang on different branches of the tree, and the capture clock
+comes about 26 ps after the launch clock, which a short scan hop only just
+covers.

@@ -42,6 +42,27 @@ views and their use are in [doc/integration.rst](doc/integration.rst).
   cells to the routed kit-ECO layout, moves none, and is proved equal to the
   patched RTL (run [mlo_eco](runs/mlo_eco.rst)).
 
+**Release 1.2 is under way.** It adds two builds for new multi-link
+tape-outs on the updated kit. The release run itself, from one clean clone
+of the release commit, is still to do.
+
+- **Spare build, updated kit** (`signoff/dfs_spare.toml`): the
+  second-channel build with 114 groups of ten RVT spare cells and their two
+  tie cells in free sites ("Spare cells" in the specification). Every cell
+  lies within 20.8 um of a group, and no cell of the second-channel layout
+  moved or changed (run [spare_build](runs/spare_build.rst)). A new
+  multi-link tape-out takes this build.
+- **Metal build, updated kit** (`signoff/dfs_metal.toml`): the spare
+  build's metal revision. Both confirm counts stay at 0 where a fall would
+  take them below 0 (review finding M6), and `ID` reads 0x0DF5_0003
+  ("Metal-only ECO" in the specification). Thirty spares are rewired and no
+  cell is added, removed, moved or resized. The plan was reviewed (findings
+  S1 to S6). M1 to M7 and V1 to V6 change, and the base layers, the fill,
+  M8, M9, V7 and V8 are held (run [metal_eco](runs/metal_eco.rst)). A chip
+  taped out with the spare build takes this fix as its metal revision.
+
+SIGNOFF_RECORDS
+
 `make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1`, run in a clean
 clone of bcbcb14 beside the checkout, rebuilt the three builds from the RTL
 to GDS and their views, passed every project check on each, and gave SIGNOFF
@@ -76,9 +97,11 @@ Known weaknesses:
   check's limits are listed in [tb/README.rst](tb/README.rst).
 - The second channel's bench leaves out the cases whose cycle it cannot aim
   at from the ports: a write of 1 to `STATUS.confirmed_2` in the cycle in
-  which the second count reaches the threshold, a read of `CONFIRM_COUNT_2`
-  while hops and clears change it, and a range written while a clear is
-  still under way after `run` is cleared (review finding M6).
+  which the second count reaches the threshold, and a read of
+  `CONFIRM_COUNT_2` while hops and clears change it. The metal build's bench
+  adds a read of it while hops raise it, and a range written while a clear
+  is still under way after `run` is cleared (review finding M6), on which
+  the second-channel RTL's counts wrap.
 - The sign-off allows twelve bench runs, so the second channel's checks run
   inside the matcher run. Its twelve runs took 26 s on a quiet machine and
   52 s in the release run, where the bench check notes that over 40 s makes
@@ -93,6 +116,22 @@ Known weaknesses:
   the ECO build and 76.9 ps in the second channel's, which is reported only.
 - The second channel's repair stage repeats about twelve reporting lines of
   the kit ECO's repair stage, which stays as release 1.0 built it.
+- The metal change holds only M8, M9, V7 and V8 besides the base layers.
+  The router in this flow routes each existing net whose pins change again
+  as a whole, on its own layers, and the count's `keep` and `clear` nets run
+  up to M7, so M1 to M7 change. A router that keeps a changed net's wires
+  and adds only the new branch would hold M5 to M7 as well.
+- The metal change meets setup at SS by 0.9 ps in the flow's own extraction
+  (METAL_SIGNOFF_SETUP at sign-off). The second count's adder had 11 ps to
+  spare before the change, and the patch moves ten far read-back loads
+  behind spare buffers to keep it.
+- Each spare group holds one AND3, so the eight that the metal change needs
+  come from eight groups (review finding S3).
+- The metal build's bench does not aim a write of 1 to `STATUS.confirmed_2`
+  at the cycle in which the second count reaches the threshold, checks a
+  read of `CONFIRM_COUNT_2` while clears lower it only loosely, and gives
+  five bins of its new range no pulse (they are listed in
+  [tb/README.rst](tb/README.rst)).
 
 ## RTL freeze
 
@@ -164,28 +203,38 @@ runs the four-state simulation of the patched RTL and the sign-off tool's
 lock, design and bench checks on `signoff/dfs_mlo.toml`, synthesizes the
 patched RTL, runs the second channel's ECO stages on CI's kit-ECO layout, checks that layout, scans it
 for banned cells, compares it with the frozen layout, shifts its chains and
-proves it equal to the patched RTL. CI leaves out the target checks and
-views of both ECO builds, the scan shift of the kit ECO, the second
-channel's mutants, and every whole sign-off. The second channel's bench
-needs only the kit and the patched sources, so CI starts it in the
-background right after the kit step and collects it in its place. A
-clean-clone CI run of commit 5635ea9, with that bench in line, took 34
-minutes, 12 of them for the bench, which was a little over CI's 30-minute
-aim. A clean-clone CI run of commit 3a45bcb, with the bench in the
-background, passed 32 steps in 38 minutes. It was not shorter, because the
-first bench, its mutants and the early sign-off checks slowed beside the
-background bench (820 s and 352 s), so CI stays over its 30-minute aim.
+proves it equal to the patched RTL. It then builds the spare groups on that
+layout, checks the routed spare layout, counts the spares and measures their
+reach (and sees that check fail on 15 bad copies), scans for banned cells,
+compares with the frozen layout, shifts the chains and proves equivalence,
+and does the same for the metal revision after checking its model, its
+four-state simulation and its synthesis. CI leaves out the target checks
+and views of the ECO builds, the scan shift of the kit ECO, the mutants of
+the second-channel builds, and every whole sign-off. The benches of the
+three second-channel builds (the sign-off tool's lock, design and bench
+checks on `signoff/dfs_mlo.toml`, `signoff/dfs_spare.toml` and
+`signoff/dfs_metal.toml`) need only the kit and the patched sources, so CI
+starts them in the background, one after the other, right after the kit
+step, and collects each in its place. A clean-clone CI run of commit
+4cd7854 passed 51 steps, 0 failed, in 60 minutes, beside two whole
+sign-offs on the same machine, so CI is over its 30-minute aim. Earlier, a
+clean-clone CI of commit 3a45bcb, with 32 steps, took 38 minutes.
 
-`make signoff` rebuilds the three builds from the RTL to GDS and their
-hand-off views (`make views`, `make eco-views`, `make mlo-views`), runs
-every project check on each (the reference model's, the floorplan and
-placement checks among them), and runs the whole sign-off of
-`signoff/dfs.toml` (frozen build, original kit), `signoff/dfs_eco.toml`
-(ECO build, updated kit) and `signoff/dfs_mlo.toml` (second channel,
-updated kit), one after the other, or with `SIGNOFF_SIDE_BY_SIDE=1` the
-first two together and then the third. Each sign-off takes about 13 GB, so
-three together do not fit a 47 GB machine. `make signoff-eco` and
-`make signoff-mlo` do one ECO build alone, and
+`make signoff` rebuilds the five builds from the RTL to GDS and their
+hand-off views (`make views`, `make eco-views`, `make mlo-views`, `make
+spare-views`, `make metal-views`), runs every project check on each (the
+reference model's, the floorplan and placement checks among them), compares
+the three release 1.1 builds with that release's hashes
+(`make check-release-1-1`, whose GDS hash leaves out the write dates), and
+runs the whole sign-off of `signoff/dfs.toml` (frozen build, original kit),
+`signoff/dfs_eco.toml` (ECO build, updated kit), `signoff/dfs_mlo.toml`
+(second channel), `signoff/dfs_spare.toml` (spare build) and
+`signoff/dfs_metal.toml` (metal revision). `SIGNOFF_BUILDS` names the
+builds whose sign-off runs (all five by default). They run one after the
+other, or two at a time with `SIGNOFF_SIDE_BY_SIDE=1`. Each sign-off takes
+about 13 GB, so three together do not fit a 47 GB machine. `make
+signoff-eco`, `make signoff-mlo`, `make signoff-spare` and `make
+signoff-metal` do one build alone with its own checks, and
 `SIGNOFF_RELEASE=1` adds the release bars. The ECO's stages are `make kit`
 and `make eco-layout`, and they are described in the "Kit update" section
 of [doc/specification.rst](doc/specification.rst). Build products go to
