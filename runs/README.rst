@@ -262,6 +262,17 @@ and the cells without taps and fill.
      - 39,908
      - 96,097
 
+   * - :doc:`spare_build` (sign-off)
+     - 1e4f732
+     - spare build, clean clone, sign-off, SIGNOFF PASS
+     - 20.6
+     - 0
+     - 4.4
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
    * - :doc:`metal_eco`
      - 3dad71e
      - metal-only change on the spare layout, routed

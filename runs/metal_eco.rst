@@ -72,7 +72,19 @@ items, the held layers included, and setup +7.3 ps, hold +4.2 ps, against
 -5.4 ps in the flow. The whole sign-off of the final patch is recorded in
 ``runs/signoff.csv``.
 
-The metal build's own checks on the final layout passed: ``make
-check-metal-routed``, ``metal-check-banned``, ``metal-check-frozen``,
-``metal-check-targets``, ``metal-scan-sim``, ``metal-equiv`` and
-``metal-views``.
+The metal build's own checks passed on the final layout in a clean clone
+of 5ec5767 (below): the model's self-checks, the four-state simulation,
+``make check-metal-routed``, ``metal-check-banned``, ``metal-check-frozen``,
+``metal-check-targets`` (port-register skew 23.8 ps, clock-pin slew 53.8 ps
+at SS), ``metal-scan-sim``, ``metal-equiv`` and ``metal-views``. In the
+checkout the first run of these checks went past a Makefile from which the
+rules had been cut by mistake, so make found nothing to do for some of them
+and that run counts for nothing. The clone's run and CI's are the ones that
+stand.
+
+The recording sign-off (``make signoff-metal SIGNOFF_RECORD=--record`` in a
+clean clone of 5ec5767) rebuilt the metal layout byte-identical to the
+checkout's (DEF 2ffa6749) and passed all 82 own checks of the build. Its
+sign-off passed lock, size, structure, design, frozen (10 of 10, the held
+layers included), equiv, placement, LVS and grid, and was still running
+when the working session ended, so it is not recorded yet.

@@ -50,3 +50,20 @@ dfs_mlo,setup_slack_ns,0.02059
 dfs_mlo,synth_cells,80419
 dfs_mlo,timed_endpoints,116077
 dfs_mlo,wire_length_um,724860
+dfs_spare,bench_bin_interval_cycles,2
+dfs_spare,bench_burst_interval_cycles,5
+dfs_spare,bench_latency_cycles,2140
+dfs_spare,bench_latency_spread_cycles,0
+dfs_spare,cell_area_um2,17293.6
+dfs_spare,core_area_um2,61847.1
+dfs_spare,die_area_um2,62990.8
+dfs_spare,excepted_endpoints,2726
+dfs_spare,exceptions,12
+dfs_spare,hold_slack_ns,0.00438
+dfs_spare,max_delays_ns,10.694
+dfs_spare,period_ns,0.694
+dfs_spare,power_mw,275.163
+dfs_spare,setup_slack_ns,0.020582
+dfs_spare,synth_cells,80419
+dfs_spare,timed_endpoints,116077
+dfs_spare,wire_length_um,725341

@@ -129,3 +129,20 @@ follows a matcher register in its chain, with no gate between.
 The two flops hang on different branches of the tree, and the capture clock
 comes about 26 ps after the launch clock, which a short scan hop only just
 covers.
+
+Spare build
+-----------
+
+From the recording sign-off of 1e4f732 (``signoff/dfs_spare.toml``). The
+worst setup path at SS (+20.6 ps) and the worst hold path at FF (+4.4 ps)
+are exactly the second-channel build's above, step for step, since the
+spares load no net and the router moved no wire on those paths.
+
+Metal build
+-----------
+
+Its recording sign-off had not ended when this record was written. In the
+flow's own extraction the worst setup path at SS (+0.9 ps) runs from the
+second count's rise register to its bit 6, through the inverse of the low
+term's later net, then an AOI21 and a BUFx4f of the change (run
+``metal_eco``).

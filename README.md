@@ -61,7 +61,20 @@ of the release commit, is still to do.
   M8, M9, V7 and V8 are held (run [metal_eco](runs/metal_eco.rst)). A chip
   taped out with the spare build takes this fix as its metal revision.
 
-SIGNOFF_RECORDS
+`make signoff-spare SIGNOFF_RECORD=--record`, run in a clean clone of
+1e4f732 beside the checkout, rebuilt the spare build from the RTL, passed
+its own checks and gave SIGNOFF PASS on `signoff/dfs_spare.toml` (29
+passed), recorded in `runs/signoff.csv` (run
+[spare_build](runs/spare_build.rst)). The metal build's own checks all
+passed in a clean clone of 5ec5767, and its recording sign-off passed
+lock, size, structure, design, frozen (with the held layers), equivalence,
+placement, LVS and grid before the working session ended it, so the metal
+build is not signed off yet. A clean-clone CI of 4cd7854, with both new
+builds' stages, checks and benches, passed 51 steps. Still to do for
+release 1.2: the metal build's recording sign-off, then the release run from
+one clean clone (`make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1
+SIGNOFF_BUILDS="spare metal"`, with the three release 1.1 builds rebuilt and
+compared with that release's hashes, which they matched in the checkout).
 
 `make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1`, run in a clean
 clone of bcbcb14 beside the checkout, rebuilt the three builds from the RTL
@@ -122,7 +135,8 @@ Known weaknesses:
   up to M7, so M1 to M7 change. A router that keeps a changed net's wires
   and adds only the new branch would hold M5 to M7 as well.
 - The metal change meets setup at SS by 0.9 ps in the flow's own extraction
-  (METAL_SIGNOFF_SETUP at sign-off). The second count's adder had 11 ps to
+  (+7.3 ps at sign-off on try 6 of [metal_eco](runs/metal_eco.rst), whose
+  flow figure was -5.4 ps). The second count's adder had 11 ps to
   spare before the change, and the patch moves ten far read-back loads
   behind spare buffers to keep it.
 - Each spare group holds one AND3, so the eight that the metal change needs
@@ -158,27 +172,27 @@ check named, run on the same layout. The release 1.1 run of commit bcbcb14
 rebuilt the three layouts and gave the same sign-off figures, which its
 record check compared (run [release_1_1](runs/release_1_1.rst)).
 
-| Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit |
-|---|---|---|---|---|
-| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) |
-| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles |
-| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,419 for the patched RTL (the ECO adds cells instead) |
-| Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) | 94,729 (`make mlo-check-targets`) |
-| Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) | identical (`make mlo-check-frozen`) |
-| Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) | 0 of 140 (`make mlo-check-banned`) |
-| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +20.6 ps |
-| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +4.4 ps |
-| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) |
-| Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps | 53.8 ps |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
-| SLVT share | at most 35% of cells | 7.8% | 7.8% | 7.9% |
-| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | 1.20% worst rail (estimate) |
-| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | 275.2 mW (estimate) |
-| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) |
-| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 |
-| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) |
+| Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit | Spare, updated kit | Metal revision, updated kit |
+|---|---|---|---|---|---|---|
+| Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`, CI) |
+| Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles (CI) |
+| Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 (CI) |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,419 for the patched RTL (the ECO adds cells instead) | 80,419 (the second channel's netlist) | the same RTL but for the change |
+| Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) | 94,729 (`make mlo-check-targets`) | 96,097 with 1,368 spares and ties (`make spare-check-targets`) | 96,097, none added (`make metal-check-targets`) |
+| Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) | identical (`make mlo-check-frozen`) | identical (`make spare-check-frozen`) | identical (`make metal-check-frozen`) |
+| Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) | 0 of 140 (`make mlo-check-banned`) | 0 of 140 (`make spare-check-banned`) | 0 of 140 (`make metal-check-banned`) |
+| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +20.6 ps | slack +20.6 ps | +0.9 ps in the flow; sign-off to come |
+| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +4.4 ps | slack +4.4 ps | +6.4 ps at FF in the flow; sign-off to come |
+| Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) |
+| Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps | 53.8 ps | 53.8 ps | 53.8 ps |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
+| SLVT share | at most 35% of cells | 7.8% | 7.8% | 7.9% | 7.8% | 7.8% |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | 1.20% worst rail (estimate) | 1.21% VDD, 1.13% VSS (estimate) | sign-off to come |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | 275.2 mW (estimate) | 275.2 mW (estimate) | sign-off to come |
+| Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) | the second channel's chains, all shift (`make spare-scan-sim`) | the same chains, all shift (`make metal-scan-sim`) |
+| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 | sign-off to come |
+| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) | 1,254 added as sign-off counts them (1,368 spares and ties), 0 removed, moved or resized, 126 nets rerouted | 0 added, removed, moved or resized; 30 spares rewired, 77 nets touched |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) | SIGNOFF PASS, recording run of 1e4f732 | not yet signed off |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
