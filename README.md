@@ -170,7 +170,11 @@ The second channel's figures are from the sign-off of its layout in a clean
 clone of commit 66b53eb (run [mlo_signoff](runs/mlo_signoff.rst)), or the
 check named, run on the same layout. The release 1.1 run of commit bcbcb14
 rebuilt the three layouts and gave the same sign-off figures, which its
-record check compared (run [release_1_1](runs/release_1_1.rst)).
+record check compared (run [release_1_1](runs/release_1_1.rst)). The spare
+build's figures are from its recording sign-off in a clean clone of 1e4f732
+(run [spare_build](runs/spare_build.rst)). The metal build's are from its own
+checks in a clean clone of 5ec5767 and from the flow's extraction (run
+[metal_eco](runs/metal_eco.rst)), since its sign-off has not ended yet.
 
 | Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit | Spare, updated kit | Metal revision, updated kit |
 |---|---|---|---|---|---|---|
