@@ -560,15 +560,21 @@ spare-bench: mlo-sources
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/spare_bench
 
 # CI's background runs of the benches of the three second-channel builds,
-# one after the other, and their collection
+# beside the flow, and their collection. Each bench spends about 20 minutes
+# compiling its simulation model, and one after the other the three were
+# CI's longest path, so they run in two lanes.
+BENCH_LANES := mlo,spare metal
 BENCH_CHAIN := mlo spare metal
 bench-chain-start: mlo-sources metal-sources
 	mkdir -p $(BUILD)/ci
 	rm -f $(BENCH_CHAIN:%=$(BUILD)/ci/%-bench-run.status)
-	{ for build in $(BENCH_CHAIN); do \
-	    $(MAKE) --no-print-directory $$build-bench THREADS=4 > $(BUILD)/ci/$$build-bench-run.log 2>&1; \
-	    echo $$? > $(BUILD)/ci/$$build-bench-run.status; \
-	  done; } &
+	for build in $(BENCH_CHAIN); do : > $(BUILD)/ci/$$build-bench-run.log; done
+	for lane in $(BENCH_LANES); do \
+	  { for build in $$(echo $$lane | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$build-bench THREADS=4 > $(BUILD)/ci/$$build-bench-run.log 2>&1; \
+	      echo $$? > $(BUILD)/ci/$$build-bench-run.status; \
+	    done; } & \
+	done
 
 $(BENCH_CHAIN:%=%-bench-wait): %-bench-wait:
 	@test -f $(BUILD)/ci/$*-bench-run.log || { echo "FAIL $*-bench: the background run was never started"; exit 1; }
