@@ -37,7 +37,6 @@ TERM_GATES = {
     "or3": (("A", "B", "C"), lambda a, b, c: a | b | c),
     "and_or_invert": (("A1", "A2", "B"), lambda a, b, c: ~((a & b) | c)),
 }
-TERM_HIGH = {}
 FALLS = {"count": "count_decrement", "count_2": "count_decrement_2"}
 SPARE = re.compile(r"^spare_(g\d{3})_(\w+)$")
 BUFFER = re.compile(r"^BUF\w*_ASAP7_75t_\w+$")
@@ -180,7 +179,6 @@ class Patch:
         self.touched = set()
         self.new_nets = 0
         self.new_drivers = {}
-        self.highs = {}
         self.candidates = set()
         self.slacks = None
         self.arrivals = {}
@@ -225,15 +223,6 @@ class Patch:
         points += [self.places[cell] for cell in loads]
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    def high_net(self, cell):
-        """The net of the cell's group's high tie, made on first use."""
-        group = SPARE.match(cell).group(1)
-        tie = f"spare_{group}_tie_high"
-        if group not in self.highs:
-            self.highs[group] = self.net(f"metal_{group}_high")
-            self.pin(tie, "H", self.highs[group])
-        return self.highs[group]
-
     def net(self, name):
         self.commands.append(f"metal_net {name}")
         self.new_nets += 1
@@ -246,17 +235,14 @@ class Patch:
         self.touched.add(net)
         self.commands.append(f"metal_pin {cell} {pin} {net}")
 
-    def gate(self, kind, pins, input_nets, output_net, loads=(), high=(), near=None):
+    def gate(self, kind, pins, input_nets, output_net, loads=(), near=None):
         """A spare of a kind with its inputs on nets and its output on a net.
 
-        Inputs named in high go to the group's high tie, and the others not
-        named stay on its low tie."""
+        Inputs not named stay on the group's low tie."""
         point = self.point([near]) if near else self.point(input_nets, loads)
         cell = self.spares.take(kind, point)
         for pin, net in zip(pins, input_nets):
             self.pin(cell, pin, net)
-        for pin in high:
-            self.pin(cell, pin, self.high_net(cell))
         master = self.netlist.master(cell)
         out_pin = [p for p, d in second_channel.DIRECTIONS[master].items() if d == "OUTPUT"][0]
         self.pin(cell, out_pin, output_net)
@@ -453,7 +439,7 @@ def count_floor(netlist, functions, patch, count, report):
         last_input = patch.inverse(late)
     else:
         last_input = patch.net(f"metal_{count}_fewer")
-        patch.gate(kind, pins, list(term_nets), last_input, high=TERM_HIGH.get(kind, ()))
+        patch.gate(kind, pins, list(term_nets), last_input)
     ready = {net: patch.arrival(net) for net in tree}
     index = 0
     while len(tree) > 1:
@@ -461,7 +447,10 @@ def count_floor(netlist, functions, patch, count, report):
         group, tree = tree[:3], tree[3:]
         index += 1
         out = patch.net(f"metal_{count}_zero_{index}")
-        patch.gate("and3", ("A", "B", "C"), group, out, high=("A", "B", "C")[len(group):])
+        # A two-input AND takes its earlier net on two pins. The high tie
+        # stays unloaded, since sign-off counts a tie cell that gains its
+        # first pin as an added cell.
+        patch.gate("and3", ("A", "B", "C"), group + group[:1] * (3 - len(group)), out)
         ready[out] = max(ready[net] for net in group) + GATE_DELAY_PS
         tree.append(out)
     zero = tree[0]
