@@ -1236,8 +1236,10 @@ tree, which would change the tree's balance, and a place in a scan chain,
 neither of which a metal change can add cleanly.
 
 Every input of a group's ten spares is on one net, driven by the group's
-TIELOx1. The TIEHIx1 output stays open until a fix needs a 1, for example
-for the third input of an AND3x1 used as an AND of two. Spares, ties and the
+TIELOx1. The TIEHIx1 output stays open until a fix needs a 1 that none of
+its own nets can give. Note that sign-off counts a tie that gains its first
+pin as an added cell, so an AND3x1 used as an AND of two takes one of its
+nets on two inputs instead. Spares, ties and the
 tie nets are set dont_touch, so that no repair uses or resizes them. A spare
 that a fix takes has its inputs moved from the tie net to its new nets, and
 its output joined to its load, all in metal.
@@ -1371,7 +1373,8 @@ their slack and arrival, and the second pass chooses.
    bits, the QN nets, and inverters of the QN nets joined in pairs by a
    NOR2. Every choice is priced by the slack that its new load would eat,
    a QN net or a gate of the smallest drive three times over, and the
-   cheapest cover is taken. The tree joins the earliest nets first.
+   cheapest cover is taken. The tree joins the earliest nets first, and an
+   AND3 that joins two nets takes the earlier one on two inputs.
 3. ``fewer`` is found by evaluating every net near the low bits over the
    low field's registers. For the first count an AOI21 of three nets gives
    it for bits 1 and 0. For the second count no spare gives it from nets
@@ -1393,11 +1396,11 @@ patch cleared there. One OR3x1 joins the net that the patch decodes as an
 term of bit 0 that carries the new read values, before the gate that loads
 ``register_value[0]``. Its third input stays on the tie.
 
-The change takes 30 spares from 17 groups, all within 15 um of the point
+The change takes 30 spares from 12 groups, all within 15 um of the point
 that the script aims each at, and adds, removes, moves, resizes or changes
-the threshold voltage of no cell. It touches 77 nets: 31 new ones, the
+the threshold voltage of no cell. It touches 76 nets: 30 new ones, the
 existing nets that gain or lose a pin, ``keep``, which loses 42 pins, and the
-tie nets of the spares used. The routed layout meets setup at SS by 0.9 ps in
+tie nets of the spares used. The routed layout meets setup at SS by 1.2 ps in
 the flow's own extraction. The runs that led here are in ``runs/``
 (``metal_eco``).
 
@@ -1444,5 +1447,5 @@ change's only timing repair, and they are spares rewired like the rest.
 of the patched RTL. Its ``[frozen]`` table holds ports, pins, pin order,
 outline, clock tree and base layers to the spare build's layout, and the
 held layers. Its goals hold the added, removed, moved and resized cells at
-0 and bound the rerouted nets at 150, the 77 nets of the change and about
+0 and bound the rerouted nets at 150, the 76 nets of the change and about
 as many again for the neighbours that the router moves.

@@ -284,9 +284,43 @@ and the cells without taps and fill.
      - 39,908
      - 96,097
 
+   * - :doc:`metal_eco` (sign-off)
+     - 1c69bb8
+     - metal build, clean clone, sign-off, SIGNOFF FAIL (goals: one tie
+       cell counted as added)
+     - 17.0
+     - 0
+     - 4.3
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
+   * - :doc:`metal_eco`
+     - 857ad0c
+     - metal change with every high tie open, routed
+     - 1.2
+     - 0
+     - 6.2
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
+   * - :doc:`metal_eco` (sign-off)
+     - 857ad0c
+     - metal build, checkout, sign-off, SIGNOFF PASS
+     - 17.2
+     - 0
+     - 4.3
+     - \-
+     - 0
+     - 39,908
+     - 96,097
+
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
-hold paths of both builds in the release run.
+hold paths of each build at sign-off.
 
 The ECO's overflow is not given because incremental global routing prints
 no congestion table.

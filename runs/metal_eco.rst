@@ -59,32 +59,92 @@ equivalence check was run on the final patch and passed. All figures below are t
      - the AOI21s placed beside that inverse's driver
      - +0.9
      - met
+   * - 10
+     - an AND3 of the decode that joins two nets takes the earlier one on
+       two inputs, not the group's high tie (below)
+     - +1.2
+     - met; the worst path is now the ``ID`` read, from an address register
+       through the read decode and the change's OR3 to ``register_value[0]``
 
-The final patch takes 30 spares from 17 groups and touches 77 nets. Hold is
-6.4 ps at FF, router violations 0, clock-pin slew 53.8 ps. The comparison of
-each net's wiring with the spare build shows 86 nets changed, 9 of them
-neighbours that the router moved, on M1 to M7. The router routes an
-existing net whose pins change again whole, so ``keep`` and ``clear`` moved
-on M5 to M7. M8, M9, V7 and V8 did not change.
+The final patch takes 30 spares from 12 groups and touches 76 nets. Hold is
+6.2 ps at FF, router violations 0. The router routes an existing net whose
+pins change again whole, so ``keep`` and ``clear`` moved on M5 to M7. M8,
+M9, V7 and V8 did not change.
 
 A partial sign-off of try 6 (frozen and slack) passed: frozen 10 of 10
 items, the held layers included, and setup +7.3 ps, hold +4.2 ps, against
--5.4 ps in the flow. The whole sign-off of the final patch is recorded in
-``runs/signoff.csv``.
+-5.4 ps in the flow.
 
-The metal build's own checks passed on the final layout in a clean clone
-of 5ec5767 (below): the model's self-checks, the four-state simulation,
-``make check-metal-routed``, ``metal-check-banned``, ``metal-check-frozen``,
+Sign-off
+--------
+
+The recording sign-off of try 9 (``make signoff-metal
+SIGNOFF_RECORD=--record`` in a clean clone of 1c69bb8, beside the
+checkout), rebuilt the metal layout byte-identical to the checkout's (DEF
+2ffa6749) and passed the build's 82 own checks and 28 sign-off checks, but
+failed its goals::
+
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail cells_added: 1 (at most 0)
+    SIGNOFF FAIL dfs_metal (not signed off): 28 passed; failed: goals
+
+No instance was added: the instance lists of the start and final layouts,
+with their masters and places, were the same. The one that counted was
+``spare_g093_tie_high``. In the spare build every TIEHIx1 has no pin on any
+net, and sign-off leaves such a cell out of its count, as it does fill
+(this is why it counted 1,254 of the spare build's 1,368 cells). Try 9 used
+that tie for the third input of an AND3 of the ``zero`` tree that joins only
+two nets, which gave it its first pin. Such an AND3 now takes its earlier
+net on two inputs. The only change to the layout is that AND3's third pin
+and the tie's net, and the flow's setup went from +0.9 to +1.2 ps. The
+specification's spare plan now says that a fix should leave the TIEHIx1
+open where one of its own nets can do.
+
+The rebuilt layout (DEF aa4fddf6) passed all the build's own checks in the
+checkout: the model's 82 self-checks, the four-state simulation,
+``check-metal-routed``, ``metal-check-banned``, ``metal-check-frozen``,
 ``metal-check-targets`` (port-register skew 23.8 ps, clock-pin slew 53.8 ps
-at SS), ``metal-scan-sim``, ``metal-equiv`` and ``metal-views``. In the
-checkout the first run of these checks went past a Makefile from which the
-rules had been cut by mistake, so make found nothing to do for some of them
-and that run counts for nothing. The clone's run and CI's are the ones that
-stand.
+at SS), ``metal-scan-sim`` (16 chains), ``metal-equiv`` and ``metal-views``
+(18 items). ``signoff run signoff/dfs_metal.toml -j 8 --record`` on it, in
+the checkout at 857ad0c, took 2 h 32 min and passed::
 
-The recording sign-off (``make signoff-metal SIGNOFF_RECORD=--record`` in a
-clean clone of 5ec5767) rebuilt the metal layout byte-identical to the
-checkout's (DEF 2ffa6749) and passed all 82 own checks of the build. Its
-sign-off passed lock, size, structure, design, frozen (10 of 10, the held
-layers included), equiv, placement, LVS and grid, and was still running
-when the working session ended, so it is not recorded yet.
+    PASS  frozen       10 of 10 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        11 of 11 items passed
+    SIGNOFF PASS dfs_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Try 9, clean clone of 1c69bb8
+     - 857ad0c, checkout
+   * - setup at SS, hold at FF
+     - +17.0 ps, +4.3 ps
+     - +17.2 ps, +4.3 ps
+   * - cells added, removed, moved, resized
+     - 1, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off's count)
+     - 86
+     - 83
+   * - IR drop VDD, VSS (estimate)
+     - passed
+     - 1.21%, 1.13%
+   * - power at TT (estimate)
+     - 275.2 mW
+     - 275.2 mW
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - verdict
+     - SIGNOFF FAIL (goals)
+     - SIGNOFF PASS
+
+The worst paths are in ``worst_paths``. The sign-off that an earlier
+session started in a clean clone of 5ec5767 was stopped after its grid
+check and counts for nothing.

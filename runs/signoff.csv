@@ -33,6 +33,23 @@ dfs_eco,setup_slack_ns,0.026457
 dfs_eco,synth_cells,80139
 dfs_eco,timed_endpoints,115877
 dfs_eco,wire_length_um,716047
+dfs_metal,bench_bin_interval_cycles,2
+dfs_metal,bench_burst_interval_cycles,5
+dfs_metal,bench_latency_cycles,2140
+dfs_metal,bench_latency_spread_cycles,0
+dfs_metal,cell_area_um2,17293.6
+dfs_metal,core_area_um2,61847.1
+dfs_metal,die_area_um2,62990.8
+dfs_metal,excepted_endpoints,2726
+dfs_metal,exceptions,12
+dfs_metal,hold_slack_ns,0.004309
+dfs_metal,max_delays_ns,10.694
+dfs_metal,period_ns,0.694
+dfs_metal,power_mw,275.164
+dfs_metal,setup_slack_ns,0.017244
+dfs_metal,synth_cells,80444
+dfs_metal,timed_endpoints,116077
+dfs_metal,wire_length_um,725956
 dfs_mlo,bench_bin_interval_cycles,2
 dfs_mlo,bench_burst_interval_cycles,5
 dfs_mlo,bench_latency_cycles,2140

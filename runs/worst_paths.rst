@@ -141,8 +141,32 @@ spares load no net and the router moved no wire on those paths.
 Metal build
 -----------
 
-Its recording sign-off had not ended when this record was written. In the
-flow's own extraction the worst setup path at SS (+0.9 ps) runs from the
-second count's rise register to its bit 6, through the inverse of the low
-term's later net, then an AOI21 and a BUFx4f of the change (run
-``metal_eco``).
+From the recording sign-off of the patch of 857ad0c, run in the checkout
+(``signoff/dfs_metal.toml``).
+
+Setup at SS, +17.2 ps. The worst path is now the ``ID`` read, from an
+address register of the register bridge through the second channel's read
+decode to bit 0 of the read value, where the change's OR3 joins the ``ID``
+decode in.
+
+.. code-block:: text
+
+   Startpoint: u_register_bridge.access_address[3]$_DFFE_PP_
+   Endpoint:   u_control_registers.register_value[0]$_DFFE_PP_
+      84.6  u_register_bridge.access_address[3]$_DFFE_PP_/QN (SDFHx3_ASAP7_75t_L)
+      89.9  mlo_glue_093/Y (INVx1_ASAP7_75t_R)
+     140.4  mlo_glue_094/Y (OR5x2_ASAP7_75t_L)
+      65.2  spare_g018_or3/Y (OR3x1_ASAP7_75t_R)
+     989.4  data arrival time
+    1006.6  data required time (20.0 uncertainty, 30.8 reconvergence, 26.2 setup)
+      17.2  slack (MET)
+
+The OR5 drives the twelve read terms of the second channel's registers, and
+the INVx1 before it drives 11 fF, so the two take 230 ps. The launch clock
+comes 46.5 ps after the capture clock, of which reconvergence gives back 31.
+The flow's own extraction puts the same path at +1.2 ps. The count paths
+that the change closed in the flow are not among the five worst of the
+``clk`` group, the last of which has +28.5 ps, so they have more.
+
+Hold at FF, +4.3 ps. The same scan hop into ``CHANNEL_2``'s low bit as in
+the second-channel and spare builds, 0.1 ps less.

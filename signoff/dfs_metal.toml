@@ -23,8 +23,8 @@ reason = """A metal-only change: spares are rewired and no cell moves. The route
 pins change as a whole, and the count's keep and clear nets run up to M7, so M1 to M7 and V1 to V6 change.
 M8 and M9 carry power alone. The logic and netlist are not kept, because the change is functional."""
 
-# No cell added, removed, moved or resized; the change touches about 60 nets,
-# and the router may move as many neighbours again
+# No cell added, removed, moved or resized; the change touches 76 nets, and
+# the router may move as many neighbours again
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -65,16 +65,20 @@ of the release commit, is still to do.
 1e4f732 beside the checkout, rebuilt the spare build from the RTL, passed
 its own checks and gave SIGNOFF PASS on `signoff/dfs_spare.toml` (29
 passed), recorded in `runs/signoff.csv` (run
-[spare_build](runs/spare_build.rst)). The metal build's own checks all
-passed in a clean clone of 5ec5767, and its recording sign-off passed
-lock, size, structure, design, frozen (with the held layers), equivalence,
-placement, LVS and grid before the working session ended it, so the metal
-build is not signed off yet. A clean-clone CI of 4cd7854, with both new
-builds' stages, checks and benches, passed 51 steps. Still to do for
-release 1.2: the metal build's recording sign-off, then the release run from
-one clean clone (`make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1
-SIGNOFF_BUILDS="spare metal"`, with the three release 1.1 builds rebuilt and
-compared with that release's hashes, which they matched in the checkout).
+[spare_build](runs/spare_build.rst)). The metal build's recording sign-off
+in a clean clone of 1c69bb8 passed 28 checks and failed its goals, since
+sign-off counted as added a spare TIEHIx1 that the patch had given its
+first pin. The patch of commit 857ad0c leaves every high tie open. Its
+layout passed all the build's own checks in the checkout, and
+`signoff run signoff/dfs_metal.toml --record` on it gave SIGNOFF PASS (29
+passed), recorded in `runs/signoff.csv` (run
+[metal_eco](runs/metal_eco.rst)).
+`make signoff SIGNOFF_BUILDS=`, which runs no sign-off, in a clean clone
+of ef96f52 (whose metal patch was still the earlier one) rebuilt the five
+builds, passed every own check of each and matched the three release 1.1
+builds to that release's hashes. Still to do for release 1.2 is the
+release run from one clean clone of the release commit (`make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_BUILDS="spare metal"`).
 
 `make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1`, run in a clean
 clone of bcbcb14 beside the checkout, rebuilt the three builds from the RTL
@@ -93,8 +97,10 @@ up to date. Release 1.0 is commit fd3e2a4 (run
 Closed are the three sign-offs with the release bars, the banned-cell scans
 of both updated-kit netlists, the comparison of their outline, macros, pins
 and power grid with the frozen layout, the scan shift and equivalence checks
-of every build, and the hand-off views of the three builds.
-`signoff/pending` is empty, and no item is open.
+of every build, and the hand-off views of the three builds. The spare and
+metal builds of release 1.2 pass their whole sign-offs and every own check,
+but their sign-offs with the release bars from one clean clone are still to
+run. `signoff/pending` is empty.
 
 Known weaknesses:
 
@@ -134,13 +140,13 @@ Known weaknesses:
   as a whole, on its own layers, and the count's `keep` and `clear` nets run
   up to M7, so M1 to M7 change. A router that keeps a changed net's wires
   and adds only the new branch would hold M5 to M7 as well.
-- The metal change meets setup at SS by 0.9 ps in the flow's own extraction
-  (+7.3 ps at sign-off on try 6 of [metal_eco](runs/metal_eco.rst), whose
-  flow figure was -5.4 ps). The second count's adder had 11 ps to
+- The metal change meets setup at SS by 1.2 ps in the flow's own extraction
+  and by 17.2 ps at sign-off (run [metal_eco](runs/metal_eco.rst)), both on
+  the `ID` read through the change's OR3. The second count's adder had 11 ps to
   spare before the change, and the patch moves ten far read-back loads
   behind spare buffers to keep it.
-- Each spare group holds one AND3, so the eight that the metal change needs
-  come from eight groups (review finding S3).
+- Each spare group holds one AND3, so the nine that the metal change takes
+  come from nine groups (review finding S3).
 - The metal build's bench does not aim a write of 1 to `STATUS.confirmed_2`
   at the cycle in which the second count reaches the threshold, checks a
   read of `CONFIRM_COUNT_2` while clears lower it only loosely, and gives
@@ -172,31 +178,31 @@ check named, run on the same layout. The release 1.1 run of commit bcbcb14
 rebuilt the three layouts and gave the same sign-off figures, which its
 record check compared (run [release_1_1](runs/release_1_1.rst)). The spare
 build's figures are from its recording sign-off in a clean clone of 1e4f732
-(run [spare_build](runs/spare_build.rst)). The metal build's are from its own
-checks in a clean clone of 5ec5767 and from the flow's extraction (run
-[metal_eco](runs/metal_eco.rst)), since its sign-off has not ended yet.
+(run [spare_build](runs/spare_build.rst)). The metal build's are from its
+recording sign-off and own checks at commit 857ad0c, in the checkout (run
+[metal_eco](runs/metal_eco.rst)).
 
 | Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit | Spare, updated kit | Metal revision, updated kit |
 |---|---|---|---|---|---|---|
 | Bin update interval | at most 2 cycles | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`) | 2.00 cycles (bench `workload`, CI) |
 | Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles | 5.00 cycles (CI) |
 | Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 (CI) |
-| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,419 for the patched RTL (the ECO adds cells instead) | 80,419 (the second channel's netlist) | the same RTL but for the change |
+| Synthesized cells | about 80,000 (ceiling 160,000) | 80,139 at SLOTS = 31 | 80,139 (same netlist) | 80,419 for the patched RTL (the ECO adds cells instead) | 80,419 (the second channel's netlist) | 80,444 for the metal RTL (sign-off) |
 | Routed cells, taps and fill aside | at most 105,000 | 94,234 (`make check-targets`) | 94,234 (`make eco-check-targets`) | 94,729 (`make mlo-check-targets`) | 96,097 with 1,368 spares and ties (`make spare-check-targets`) | 96,097, none added (`make metal-check-targets`) |
 | Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | core 351.324 x 176.040 um, 62.0%; die 62,990.8 um2 | identical (`make check-frozen`) | identical (`make mlo-check-frozen`) | identical (`make spare-check-frozen`) | identical (`make metal-check-frozen`) |
 | Banned cells | none in the ECO netlist | not applicable | 0 of 140 (`make check-banned`) | 0 of 140 (`make mlo-check-banned`) | 0 of 140 (`make spare-check-banned`) | 0 of 140 (`make metal-check-banned`) |
-| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +20.6 ps | slack +20.6 ps | +0.9 ps in the flow; sign-off to come |
-| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +4.4 ps | slack +4.4 ps | +6.4 ps at FF in the flow; sign-off to come |
+| Clock period, setup with 5% OCV | 694 ps | slack +32.1 ps | slack +26.5 ps | slack +20.6 ps | slack +20.6 ps | slack +17.2 ps |
+| Hold, every corner | met | slack +6.7 ps | slack +8.0 ps | slack +4.4 ps | slack +4.4 ps | slack +4.3 ps |
 | Port-register skew | within 30 ps | 23.0 ps worst (`clk`, SS, shift) | 25.0 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) | 23.8 ps worst (`clk`, SS, shift) |
 | Clock-pin slew at SS | within 60 ps | 57.8 ps | 53.8 ps | 53.8 ps | 53.8 ps | 53.8 ps |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
 | SLVT share | at most 35% of cells | 7.8% | 7.8% | 7.9% | 7.8% | 7.8% |
-| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | 1.20% worst rail (estimate) | 1.21% VDD, 1.13% VSS (estimate) | sign-off to come |
-| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | 275.2 mW (estimate) | 275.2 mW (estimate) | sign-off to come |
+| Static IR drop | at most 3% per rail | 1.20% VDD, 1.12% VSS (estimate) | 1.20% VDD, 1.13% VSS (estimate) | 1.20% worst rail (estimate) | 1.21% VDD, 1.13% VSS (estimate) | 1.21% VDD, 1.13% VSS (estimate) |
+| Power at the workload, TT | about 0.3 W planned | 274.5 mW (estimate) | 275.1 mW (estimate) | 275.2 mW (estimate) | 275.2 mW (estimate) | 275.2 mW (estimate) |
 | Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) | the second channel's chains, all shift (`make spare-scan-sim`) | the same chains, all shift (`make metal-scan-sim`) |
-| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 | sign-off to come |
-| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) | 1,254 added as sign-off counts them (1,368 spares and ties), 0 removed, moved or resized, 126 nets rerouted | 0 added, removed, moved or resized; 30 spares rewired, 77 nets touched |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) | SIGNOFF PASS, recording run of 1e4f732 | not yet signed off |
+| Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 |
+| ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) | 1,254 added as sign-off counts them (1,368 spares and ties), 0 removed, moved or resized, 126 nets rerouted | 0 added, removed, moved or resized; 30 spares rewired, 76 nets touched, 83 rerouted |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) | SIGNOFF PASS, recording run of 1e4f732 | SIGNOFF PASS, recording run of 857ad0c |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
@@ -232,11 +238,15 @@ the second-channel builds, and every whole sign-off. The benches of the
 three second-channel builds (the sign-off tool's lock, design and bench
 checks on `signoff/dfs_mlo.toml`, `signoff/dfs_spare.toml` and
 `signoff/dfs_metal.toml`) need only the kit and the patched sources, so CI
-starts them in the background, one after the other, right after the kit
-step, and collects each in its place. A clean-clone CI run of commit
-4cd7854 passed 51 steps, 0 failed, in 60 minutes, beside two whole
-sign-offs on the same machine, so CI is over its 30-minute aim. Earlier, a
-clean-clone CI of commit 3a45bcb, with 32 steps, took 38 minutes.
+starts them in the background right after the kit step, in two lanes (the
+second channel's then the spare build's, and the metal build's), and
+collects each in its place. Each bench spends about 20 minutes compiling its
+simulation model. A clean-clone CI run of commit ef96f52, the first with the
+two lanes, passed 51 steps, 0 failed, in 56 minutes beside a whole sign-off
+on the same machine. The benches were done before CI reached their steps,
+so the flow's steps set its length. The landing CI of commit 1c69bb8, with the
+benches one after the other, took 59 minutes. Either way CI is over its
+30-minute aim.
 
 `make signoff` rebuilds the five builds from the RTL to GDS and their
 hand-off views (`make views`, `make eco-views`, `make mlo-views`, `make
