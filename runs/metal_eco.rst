@@ -80,9 +80,9 @@ Sign-off
 
 The recording sign-off of try 9 (``make signoff-metal
 SIGNOFF_RECORD=--record`` in a clean clone of 1c69bb8, beside the
-checkout), rebuilt the metal layout byte-identical to the checkout's (DEF
-2ffa6749) and passed the build's 82 own checks and 28 sign-off checks, but
-failed its goals::
+checkout) rebuilt the metal layout byte-identical to the checkout's (DEF
+2ffa6749) and passed every own check of the build and 28 sign-off checks,
+but failed its goals::
 
     FAIL  goals        10 of 11 items passed, 0 s
             fail cells_added: 1 (at most 0)
@@ -95,8 +95,9 @@ net, and sign-off leaves such a cell out of its count, as it does fill
 (this is why it counted 1,254 of the spare build's 1,368 cells). Try 9 used
 that tie for the third input of an AND3 of the ``zero`` tree that joins only
 two nets, which gave it its first pin. Such an AND3 now takes its earlier
-net on two inputs. The only change to the layout is that AND3's third pin
-and the tie's net, and the flow's setup went from +0.9 to +1.2 ps. The
+net on two inputs. The spares taken and their places stay the same, the
+router rewired that AND3's third pin and the nets around it, and the flow's
+setup went from +0.9 to +1.2 ps. The
 specification's spare plan now says that a fix should leave the TIEHIx1
 open where one of its own nets can do.
 
