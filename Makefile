@@ -31,7 +31,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .PHONY: spare spare-gds spare-layout check-spare-routed check-spares check-spares-bad spare-check-banned spare-check-frozen
 .PHONY: spare-check-targets spare-scan-sim spare-equiv spare-equiv-check spare-views signoff-spare
 .PHONY: check-release-1-1 check-release-1-1-bad layout-gds-all
-.PHONY: metal-sources metal-check-model metal-four-state metal-bench metal metal-gds metal-layout metal-synth
+.PHONY: metal-layer-changes metal-sources metal-check-model metal-four-state metal-bench metal metal-gds metal-layout metal-synth
 .PHONY: check-metal-routed metal-check-banned metal-check-frozen metal-check-targets metal-scan-sim metal-equiv metal-equiv-check metal-views signoff-metal
 .PHONY: mlo-check-targets mlo-scan-sim mlo-equiv mlo-equiv-check mlo-views mlo-bench spare-bench bench-chain-start mlo-bench-wait spare-bench-wait metal-bench-wait signoff-mlo
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
@@ -753,6 +753,11 @@ $(METAL_LAYOUT_DIR)/final.gds: $(METAL_LAYOUT_DIR)/final.odb flow/gds.py
 metal: $(METAL_LAYOUT_DIR)/final.odb
 metal-gds: $(METAL_LAYOUT_DIR)/final.gds
 metal-layout: metal metal-gds
+
+# Which wiring layers the metal change touched, net by net (a report)
+metal-layer-changes: metal
+	python3 eco/metal/layer_changes.py $(METAL_DIR)/0_start.def $(METAL_LAYOUT_DIR)/final.def --list M5 M6 M7 \
+	  | tee $(METAL_DIR)/reports/layer_changes.rpt
 
 # ---------------------------------------------------------------- metal checks
 # The second channel's checks on the metal build: its chains are the second

@@ -1409,8 +1409,10 @@ Masks
 
 The base layers, every cell and the fill stay as they are. The new nets are
 routed on M2 to M4. This flow's router, however, routes every existing net
-whose pins change again as a whole, on its own layers, and ``keep`` and
-``clear`` run up to M7, so M1 to M7 and the vias V1 to V6 change. M8 and M9,
+whose pins change again as a whole, on its own layers. Of the 46 existing
+nets that the change touches, 29 change on M5, and with them one
+neighbouring net, 21 on M6 and 11 on M7 (``make metal-layer-changes``), so
+M1 to M7 and the vias V1 to V6 change. M8 and M9,
 which carry power alone, and V7 and V8 are held, and the sign-off
 configuration holds them with ``[frozen] layers``. Holding M5 to M7 as well
 would need a router that keeps a changed net's wires and adds only the new

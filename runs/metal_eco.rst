@@ -68,7 +68,12 @@ equivalence check was run on the final patch and passed. All figures below are t
 
 The final patch takes 30 spares from 12 groups and touches 76 nets. Hold is
 6.2 ps at FF, router violations 0. The router routes an existing net whose
-pins change again whole, so ``keep`` and ``clear`` moved on M5 to M7. M8,
+pins change again whole, on its own layers. ``make metal-layer-changes``
+(``eco/metal/layer_changes.py``, which compares the wiring of each net of
+the start and final DEFs layer by layer) counts 83 nets whose wiring
+changed: the 30 new nets, 46 existing nets with a new or changed pin and 7
+neighbours. By layer, 81 nets changed on M1, 83 on M2, 76 on M3, 53 on M4,
+30 on M5 (29 of them nets with a changed pin), 21 on M6 and 11 on M7. M8,
 M9, V7 and V8 did not change.
 
 A partial sign-off of try 6 (frozen and slack) passed: frozen 10 of 10

@@ -137,8 +137,9 @@ Known weaknesses:
   the kit ECO's repair stage, which stays as release 1.0 built it.
 - The metal change holds only M8, M9, V7 and V8 besides the base layers.
   The router in this flow routes each existing net whose pins change again
-  as a whole, on its own layers, and the count's `keep` and `clear` nets run
-  up to M7, so M1 to M7 change. A router that keeps a changed net's wires
+  as a whole, on its own layers: 30 nets change on M5, 21 on M6 and 11 on
+  M7, all but one of them existing nets whose pins the change alters
+  (`make metal-layer-changes`), so M1 to M7 change. A router that keeps a changed net's wires
   and adds only the new branch would hold M5 to M7 as well.
 - The metal change meets setup at SS by 1.2 ps in the flow's own extraction
   and by 17.2 ps at sign-off (run [metal_eco](runs/metal_eco.rst)), both on
