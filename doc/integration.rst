@@ -81,7 +81,10 @@ its first such revision. Every cell and the fill stand as in the spare
 build, and only M1 to M7 and the vias V1 to V6 differ, so a chip taped out
 with the spare build can take it by new masks of those layers alone. Its
 ``ID`` reads 0x0DF5_0003. Both builds have the second-channel build's ports
-and pins.
+and pins. Release 1.2 (run record "Release 1.2") signed off both from one
+clean clone with the release bars, and rebuilt the three earlier builds
+unchanged; the spare and metal builds are ready for integration from that
+release on.
 
 The frozen build is the routed layout of commit 7d0461f. The updated kit came
 after its sign-off. It bans every xp33 cell and every inverting AND-OR and

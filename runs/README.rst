@@ -318,6 +318,18 @@ and the cells without taps and fill.
      - 39,908
      - 96,097
 
+   * - :doc:`release_1_2`
+     - b023b74
+     - release 1.2, clean clone, five builds rebuilt, spare and metal
+       sign-offs with the release bars, SIGNOFF PASS
+     - 20.6; 17.2
+     - 0; 0
+     - 4.4; 4.3
+     - \-; \-
+     - 0; 0
+     - 39,908; 39,908
+     - 96,097; 96,097
+
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
 hold paths of each build at sign-off.
@@ -358,3 +370,4 @@ signal wiring of the routed layout on M2 to M7.
    release_1_1
    spare_build
    metal_eco
+   release_1_2

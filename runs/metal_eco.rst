@@ -74,7 +74,12 @@ the start and final DEFs layer by layer) counts 83 nets whose wiring
 changed: the 30 new nets, 46 existing nets with a new or changed pin and 7
 neighbours. By layer, 81 nets changed on M1, 83 on M2, 76 on M3, 53 on M4,
 30 on M5 (29 of them nets with a changed pin), 21 on M6 and 11 on M7. M8,
-M9, V7 and V8 did not change.
+M9, V7 and V8 did not change. Read against the start DEF, the patch's pin
+moves (``metal_cells.tcl``) give 22 of the 46 existing nets new pins only,
+13 lose pins only and 11 both. A router that kept a changed net's wires
+would so also have to cut the branch to each pin that leaves one of 24
+nets: the twelve groups' tie nets, the ten read-back nets, ``keep`` and
+the ``ID`` read.
 
 A partial sign-off of try 6 (frozen and slack) passed: frozen 10 of 10
 items, the held layers included, and setup +7.3 ps, hold +4.2 ps, against

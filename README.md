@@ -19,11 +19,18 @@ are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 1.1 is commit bcbcb14.** It holds three builds of the block, each
-with its own sign-off configuration. A chip on the original kit takes the
-frozen build, and a chip on the updated kit takes the ECO build, or the
-second-channel build if it runs two links on DFS channels. The hand-off
-views and their use are in [doc/integration.rst](doc/integration.rst).
+**Release 1.2 is commit b023b74.** It holds five builds of the block, each
+with its own sign-off configuration, and the hand-off views of each; their
+use is in [doc/integration.rst](doc/integration.rst). Which build a chip
+takes:
+
+- a chip on the original kit: the frozen build;
+- a chip on the updated kit: the ECO build, or the second-channel build if
+  it runs two links on DFS channels;
+- a new multi-link tape-out on the updated kit: the spare build, and, as
+  its metal revision, the metal build.
+
+The builds:
 
 - **Frozen build, original kit** (`signoff/dfs.toml`): the routed layout of
   commit 7d0461f, rebuilt unchanged.
@@ -41,66 +48,46 @@ views and their use are in [doc/integration.rst](doc/integration.rst).
   was reviewed (findings M1 to M11 in the design review). The ECO adds 495
   cells to the routed kit-ECO layout, moves none, and is proved equal to the
   patched RTL (run [mlo_eco](runs/mlo_eco.rst)).
-
-**Release 1.2 is under way.** It adds two builds for new multi-link
-tape-outs on the updated kit. The release run itself, from one clean clone
-of the release commit, is still to do.
-
 - **Spare build, updated kit** (`signoff/dfs_spare.toml`): the
   second-channel build with 114 groups of ten RVT spare cells and their two
   tie cells in free sites ("Spare cells" in the specification). Every cell
   lies within 20.8 um of a group, and no cell of the second-channel layout
-  moved or changed (run [spare_build](runs/spare_build.rst)). A new
-  multi-link tape-out takes this build.
+  moved or changed (run [spare_build](runs/spare_build.rst)).
 - **Metal build, updated kit** (`signoff/dfs_metal.toml`): the spare
   build's metal revision. Both confirm counts stay at 0 where a fall would
   take them below 0 (review finding M6), and `ID` reads 0x0DF5_0003
   ("Metal-only ECO" in the specification). Thirty spares are rewired and no
   cell is added, removed, moved or resized. The plan was reviewed (findings
   S1 to S6). M1 to M7 and V1 to V6 change, and the base layers, the fill,
-  M8, M9, V7 and V8 are held (run [metal_eco](runs/metal_eco.rst)). A chip
-  taped out with the spare build takes this fix as its metal revision.
+  M8, M9, V7 and V8 are held (run [metal_eco](runs/metal_eco.rst)).
 
-`make signoff-spare SIGNOFF_RECORD=--record`, run in a clean clone of
-1e4f732 beside the checkout, rebuilt the spare build from the RTL, passed
-its own checks and gave SIGNOFF PASS on `signoff/dfs_spare.toml` (29
-passed), recorded in `runs/signoff.csv` (run
-[spare_build](runs/spare_build.rst)). The metal build's recording sign-off
-in a clean clone of 1c69bb8 passed 28 checks and failed its goals, since
-sign-off counted as added a spare TIEHIx1 that the patch had given its
-first pin. The patch of commit 857ad0c leaves every high tie open. Its
-layout passed all the build's own checks in the checkout, and
-`signoff run signoff/dfs_metal.toml --record` on it gave SIGNOFF PASS (29
-passed), recorded in `runs/signoff.csv` (run
-[metal_eco](runs/metal_eco.rst)).
-`make signoff SIGNOFF_BUILDS=`, which runs no sign-off, in a clean clone
-of ef96f52 (whose metal patch was still the earlier one) rebuilt the five
-builds, passed every own check of each and matched the three release 1.1
-builds to that release's hashes. Still to do for release 1.2 is the
-release run from one clean clone of the release commit (`make signoff
-SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_BUILDS="spare metal"`).
+`make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_BUILDS="spare
+metal"`, run in a clean clone of b023b74 beside the checkout with an empty
+home folder, rebuilt the five builds from the RTL to GDS and their views,
+passed every project check on each, rebuilt the frozen, ECO and
+second-channel layouts byte-identical to release 1.1's (final DEF, GDS and
+netlist, by the hashes in `runs/release_1_1.sha256`), and gave SIGNOFF PASS
+with the release bars on `signoff/dfs_spare.toml` and
+`signoff/dfs_metal.toml` (run [release_1_2](runs/release_1_2.rst)). The
+frozen, ECO and second-channel builds were not signed off again in that
+run: their verdict is release 1.1's (commit bcbcb14, run
+[release_1_1](runs/release_1_1.rst)), which signed off the same layouts
+with the release bars. The spare and metal builds' figures are those of
+their recording sign-offs (runs [spare_build](runs/spare_build.rst) and
+[metal_eco](runs/metal_eco.rst)), whose layouts the release run rebuilt
+byte-identical. The commits after b023b74 add a report of the layers that
+the metal change touched (`make metal-layer-changes`) and bring the
+documents up to date. Release 1.1 is commit bcbcb14 and release 1.0 is
+commit fd3e2a4 (run [release](runs/release.rst)).
 
-`make signoff SIGNOFF_RELEASE=1 SIGNOFF_SIDE_BY_SIDE=1`, run in a clean
-clone of bcbcb14 beside the checkout, rebuilt the three builds from the RTL
-to GDS and their views, passed every project check on each, and gave SIGNOFF
-PASS with the release bars on `signoff/dfs.toml` and `signoff/dfs_mlo.toml`.
-That commit ran the three sign-offs side by side, and the machine's
-out-of-memory killer stopped the one of `signoff/dfs_eco.toml` ten minutes
-in. Run again alone in the same clone with the same command, it gave SIGNOFF
-PASS too (run [release_1_1](runs/release_1_1.rst)). Side by side now runs two
-sign-offs at a time. The other commits after bcbcb14 add the four-state
-simulation of the patched RTL to the second channel's checks (it passed),
-start CI's second-channel bench in the background, and bring the documents
-up to date. Release 1.0 is commit fd3e2a4 (run
-[release](runs/release.rst)).
-
-Closed are the three sign-offs with the release bars, the banned-cell scans
-of both updated-kit netlists, the comparison of their outline, macros, pins
-and power grid with the frozen layout, the scan shift and equivalence checks
-of every build, and the hand-off views of the three builds. The spare and
-metal builds of release 1.2 pass their whole sign-offs and every own check,
-but their sign-offs with the release bars from one clean clone are still to
-run. `signoff/pending` is empty.
+Closed are the five builds' sign-offs with the release bars (the spare and
+metal builds' in release 1.2, the other three in release 1.1, rebuilt
+unchanged in release 1.2), the banned-cell scans of the four updated-kit
+netlists, the comparison of their outline, macros, pins and power grid
+with the frozen layout, the spare count and reach, the scan shift and
+equivalence checks of every build, and the hand-off views of the five
+builds. `signoff/pending` is empty. Open is nothing that the release asks
+for; the weaknesses below stand.
 
 Known weaknesses:
 
@@ -123,8 +110,9 @@ Known weaknesses:
   the second-channel RTL's counts wrap.
 - The sign-off allows twelve bench runs, so the second channel's checks run
   inside the matcher run. Its twelve runs took 26 s on a quiet machine and
-  52 s in the release run, where the bench check notes that over 40 s makes
-  gate-level and mutant runs slow.
+  52 s in the release 1.1 run; the metal build's took 47 s in the release
+  1.2 run. Over 40 s, the bench check notes, makes gate-level and mutant
+  runs slow.
 - The sign-off's RTL-to-netlist check rests 3 of its compare points (86,937
   in the frozen and ECO builds, 87,084 in the second channel's) on random
   cycles. The project's own equivalence proof covers them.
@@ -139,8 +127,10 @@ Known weaknesses:
   The router in this flow routes each existing net whose pins change again
   as a whole, on its own layers: 30 nets change on M5, 21 on M6 and 11 on
   M7, all but one of them existing nets whose pins the change alters
-  (`make metal-layer-changes`), so M1 to M7 change. A router that keeps a changed net's wires
-  and adds only the new branch would hold M5 to M7 as well.
+  (`make metal-layer-changes`), so M1 to M7 change. A router that keeps a
+  changed net's wires, adds only the new branch and cuts the branch to a
+  pin that leaves the net (24 of the 46 nets lose one) would hold M5 to M7
+  as well.
 - The metal change meets setup at SS by 1.2 ps in the flow's own extraction
   and by 17.2 ps at sign-off (run [metal_eco](runs/metal_eco.rst)), both on
   the `ID` read through the change's OR3. The second count's adder had 11 ps to
@@ -181,7 +171,10 @@ record check compared (run [release_1_1](runs/release_1_1.rst)). The spare
 build's figures are from its recording sign-off in a clean clone of 1e4f732
 (run [spare_build](runs/spare_build.rst)). The metal build's are from its
 recording sign-off and own checks at commit 857ad0c, in the checkout (run
-[metal_eco](runs/metal_eco.rst)).
+[metal_eco](runs/metal_eco.rst)). The release 1.2 run of commit b023b74
+rebuilt all five layouts, the spare and metal ones byte-identical to those
+recorded, and its record check compared the two new builds' sign-off
+figures with `runs/signoff.csv` (run [release_1_2](runs/release_1_2.rst)).
 
 | Target | Specification | Frozen, original kit | ECO, updated kit | Second channel, updated kit | Spare, updated kit | Metal revision, updated kit |
 |---|---|---|---|---|---|---|
@@ -203,7 +196,7 @@ recording sign-off and own checks at commit 857ad0c, in the checkout (run
 | Scan chains | 16, each clock's within 10% | 15 of 1,869 to 1,870 flops, 1 of 92; all shift (`make scan-sim`) | the same chains, all shift (`make eco-scan-sim`) | the same chains with the 49 new flops in two of them, 1,869 to 1,915 flops each; all shift (`make mlo-scan-sim`) | the second channel's chains, all shift (`make spare-scan-sim`) | the same chains, all shift (`make metal-scan-sim`) |
 | Mutants caught | bar 85% | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 | 28 of 30 |
 | ECO changes | plan's bounds | not applicable | 1 resized, 1 moved, 0 added or removed, 7 nets rerouted | 495 added, 16 resized, 0 moved or removed, 904 nets rerouted (sign-off frozen check) | 1,254 added as sign-off counts them (1,368 spares and ties), 0 removed, moved or resized, 126 nets rerouted | 0 added, removed, moved or resized; 30 spares rewired, 76 nets touched, 83 rerouted |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14) | SIGNOFF PASS, release 1.1 (bcbcb14) | SIGNOFF PASS, recording run of 1e4f732 | SIGNOFF PASS, recording run of 857ad0c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14); rebuilt unchanged in release 1.2 (b023b74) | SIGNOFF PASS, releases 1.0 (fd3e2a4) and 1.1 (bcbcb14); rebuilt unchanged in release 1.2 (b023b74) | SIGNOFF PASS, release 1.1 (bcbcb14); rebuilt unchanged in release 1.2 (b023b74) | SIGNOFF PASS, recording run of 1e4f732 and release 1.2 (b023b74) | SIGNOFF PASS, recording run of 857ad0c and release 1.2 (b023b74) |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
