@@ -6,6 +6,7 @@ import math
 import random
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
@@ -212,6 +213,325 @@ def check_confirmer():
     check(backend.count == 0 and backend.cleared_set_bits == 4, "the clear ahead empties the window after 64 epochs")
 
 
+# Second channel (dfs_mlo)
+
+
+def mlo_settings(**fields):
+    values = dict(tol_time=0, tol_pri=0, min_hops=1, epoch_frames=1, confirm_threshold=100)
+    values.update(fields)
+    return dm.Settings(dm.encode_settings(**values), build=dm.DFS_MLO)
+
+
+def hop_reports(frame, bins):
+    """One hop per bin in the given frame, 10 cycles apart, all in that frame's epoch."""
+    return [(frame * FRAME + 500 + 10 * index, burst(b, 0, 0)) for index, b in enumerate(bins)]
+
+
+def hop_cycle(backend, b):
+    return [cycle for cycle, hop_bin, _ in backend.hops if hop_bin == b]
+
+
+def register_view(settings, backend):
+    return dm.registers(settings, SimpleNamespace(gap_count=0), backend)
+
+
+def check_disjoint_channels():
+    settings = mlo_settings(channel_low=5, channel_high=9, channel_2_low=20, channel_2_high=30, confirm_threshold=5)
+    bins = [4, 5, 7, 9, 10, 19, 20, 30, 31, 1023, 0]
+    backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, bins), 20000)
+    check(backend.count == 3 and backend.count_2 == 2,
+          f"disjoint ranges: counts {backend.count} and {backend.count_2}, expected 3 and 2")
+    view = register_view(settings, backend)
+    check(view[dm.CONFIRM_COUNT] == 3 and view[dm.CONFIRM_COUNT_2] == 2 and view[dm.CHANNEL_2] == 20 | 30 << 16,
+          f"disjoint ranges: CONFIRM_COUNT {view[dm.CONFIRM_COUNT]}, CONFIRM_COUNT_2 {view[dm.CONFIRM_COUNT_2]}, "
+          f"CHANNEL_2 {view[dm.CHANNEL_2]:08X}")
+    check(not backend.counters["confirmations"] and view[dm.STATUS] & 0x11 == 0,
+          "disjoint ranges: counts of 3 and 2 must not confirm at a threshold of 5")
+
+
+def check_overlapping_channels():
+    settings = mlo_settings(channel_low=0, channel_high=10, channel_2_low=8, channel_2_high=20)
+    entries = hop_reports(2, [3, 9, 10, 15, 16, 20, 25, 9]) + hop_reports(3, [9])
+    backend = dm.BackEnd(settings, dm.Timing()).run(entries, 20000)
+    check(backend.count == 4 and backend.count_2 == 6,
+          f"overlapping ranges: counts {backend.count} and {backend.count_2}, expected 4 and 6")
+    settings = mlo_settings(channel_low=100, channel_high=200, channel_2_low=100, channel_2_high=200,
+                            confirm_threshold=3)
+    backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, [99, 100, 150, 201, 200]), 20000)
+    check(backend.count == backend.count_2 == 3 and backend.confirm_cycles == hop_cycle(backend, 200),
+          f"equal ranges: counts {backend.count} and {backend.count_2}, events at {backend.confirm_cycles}")
+
+
+def check_one_count_confirms():
+    for bins, status, last in (([1, 2, 100, 3], 0x01, 3), ([100, 101, 1, 102], 0x10, 102)):
+        settings = mlo_settings(channel_low=0, channel_high=10, channel_2_low=100, channel_2_high=200,
+                                confirm_threshold=3)
+        backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, bins), 20000)
+        view = register_view(settings, backend)
+        check(backend.counters["confirmations"] == 1 and backend.confirm_cycles == hop_cycle(backend, last),
+              f"hops {bins}: events at {backend.confirm_cycles}, expected one at the hop for bin {last}")
+        check(view[dm.STATUS] & 0x11 == status and view[dm.CONFIRMATIONS] == 1,
+              f"hops {bins}: STATUS {view[dm.STATUS]:02X} and CONFIRMATIONS {view[dm.CONFIRMATIONS]}, "
+              f"expected {status:02X} and 1")
+    settings = mlo_settings(channel_low=0, channel_high=10, channel_2_low=100, channel_2_high=200,
+                            confirm_threshold=2)
+    backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, [1, 100, 2, 101, 3, 102]), 20000)
+    view = register_view(settings, backend)
+    events = hop_cycle(backend, 2) + hop_cycle(backend, 101)
+    check(backend.confirm_cycles == events and view[dm.STATUS] & 0x11 == 0x11,
+          f"counts reaching the threshold apart: events at {backend.confirm_cycles}, STATUS {view[dm.STATUS]:02X}")
+
+
+def check_both_counts_confirm():
+    settings = mlo_settings(channel_low=0, channel_high=10, channel_2_low=5, channel_2_high=20,
+                            confirm_threshold=3)
+    backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, [1, 2, 15, 16, 7, 8, 30]), 20000)
+    view = register_view(settings, backend)
+    check(backend.confirm_cycles == hop_cycle(backend, 7) and view[dm.CONFIRMATIONS] == 1,
+          f"both counts at once: events at {backend.confirm_cycles}, expected one at the hop for bin 7")
+    check(view[dm.STATUS] & 0x11 == 0x11 and backend.count == 4 and backend.count_2 == 4,
+          f"both counts at once: STATUS {view[dm.STATUS]:02X}, counts {backend.count} and {backend.count_2}")
+
+
+def check_second_clear():
+    # Epoch 2's column is cleared during epoch 1 of the next round (frame 65), epoch 3's in frame 66.
+    settings = mlo_settings(channel_low=0, channel_high=10, channel_2_low=5, channel_2_high=20)
+    entries = hop_reports(2, [1, 7, 15, 30]) + hop_reports(3, [2, 8, 16])
+    expected = ((65, 4, 4, 0), (66, 2, 2, 4), (68, 0, 0, 7))
+    for frame, count, count_2, cleared in expected:
+        backend = dm.BackEnd(settings, dm.Timing()).run(entries, frame * FRAME - 100)
+        check((backend.count, backend.count_2, backend.cleared_set_bits) == (count, count_2, cleared),
+              f"before frame {frame}: counts {backend.count} and {backend.count_2}, {backend.cleared_set_bits} "
+              f"bits cleared, expected {count}, {count_2} and {cleared}")
+
+
+def check_empty_second_channel():
+    settings = mlo_settings(confirm_threshold=5)
+    reset = (settings.channel_2_low, settings.channel_2_high, settings.registers[dm.CHANNEL_2])
+    check(reset == (1023, 0, 0x3FF), f"CHANNEL_2 resets to {reset}, not low bin 1023 and high bin 0")
+    bins = [0, 1023, 1, 1022, 512]
+    for settings in (settings, mlo_settings(confirm_threshold=5, channel_2_low=1, channel_2_high=0)):
+        backend = dm.BackEnd(settings, dm.Timing()).run(hop_reports(2, bins), 68 * FRAME)
+        view = register_view(settings, backend)
+        check(backend.counters["confirmations"] == 1 and view[dm.STATUS] & 0x11 == 0x01,
+              f"empty second range: {backend.counters['confirmations']} events, STATUS {view[dm.STATUS]:02X}")
+        check(backend.count_2 == 0 and view[dm.CONFIRM_COUNT_2] == 0 and backend.cleared_set_bits == 5,
+              f"empty second range: second count {backend.count_2} with bins {bins}")
+
+
+def tone_words(plan, frames):
+    words = []
+    for frame in range(frames):
+        for n in range(FRAME):
+            value = sum(300 * math.cos(2 * math.pi * b * n / FRAME) for b in plan.get(frame, ()))
+            words.append(dm.word(int(round(value)) & 0xFFFF))
+    return words
+
+
+def backend_outputs(backend):
+    slots = [(slot.valid, slot.bin, slot.last, slot.pri, slot.width, slot.amp, slot.hops, slot.age)
+             for slot in backend.slots]
+    return (backend.counters, backend.confirm_cycles, backend.hops, backend.takes, backend.writes, backend.logged,
+            backend.history, backend.count, backend.cleared_set_bits, backend.epoch_changes, backend.ticks, slots)
+
+
+def reads(view):
+    """Register reads as software sees them, without ID and CHANNEL_2."""
+    addresses = set(view) | {dm.CHANNEL_2, dm.CONFIRM_COUNT_2}
+    return {address: view.get(address, 0) for address in addresses - {dm.ID, dm.CHANNEL_2}}
+
+
+def check_release_behaviour():
+    fields = dict(threshold=0x10, train_frames=1, holdoff_frames=0, close_frames=1, min_pulses=1, tol_time=255,
+                  tol_pri=255, tol_width=15, tol_amp=15, stale_age=255, epoch_frames=2, min_hops=1,
+                  channel_low=0, channel_high=400, confirm_threshold=8)
+    release = dm.Settings(dm.encode_settings(**fields))
+    builds = {"dfs_mlo, CHANNEL_2 not written": dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO),
+              "dfs_mlo, CHANNEL_2 written 0x000003FF": dm.Settings(
+                  dm.encode_settings(channel_2_low=1023, channel_2_high=0, **fields), build=dm.DFS_MLO),
+              "release 1.0, CHANNEL_2 written 0x03FF0000": dm.Settings(
+                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields))}
+    idle = dm.BackEnd(release, dm.Timing())
+    mlo = builds["dfs_mlo, CHANNEL_2 not written"]
+    identities = [register_view(settings, idle)[dm.ID] for settings in (release, mlo)]
+    check(identities == [0x0DF50001, 0x0DF50002],
+          f"ID reads {identities[0]:08X} in release 1.0 and {identities[1]:08X} in dfs_mlo")
+
+    # Whole block on tones that come and go
+    tables = dm.Tables.from_coefficients([0] * 2048 + [16384] * 2048)
+    plan = {3: [0, 5, 300], 4: [7, 1023], 6: [9, 301, 512], 8: [5, 6, 1022], 9: [1, 0]}
+    words = tone_words(plan, 14)
+    timings = dm.TIMING_VARIANTS[:4]
+    reference = dm.Model(release, tables).run(words, timings=timings)
+    check(reference.backends[0].counters["confirmations"] == 1 and len(reference.reports) == 13,
+          f"the tone run gives {len(reference.reports)} reports and {reference.backends[0].counters}")
+    for label, settings in builds.items():
+        result = dm.Model(settings, tables).run(words, timings=timings)
+        same = (result.reports == reference.reports and result.state_words == reference.state_words
+                and result.kinds == reference.kinds and result.gap_count == reference.gap_count)
+        channel_2 = 0x3FF if settings.second_channel else 0
+        for backend, expected in zip(result.backends, reference.backends):
+            view = dm.registers(settings, result, backend)
+            same = same and backend_outputs(backend) == backend_outputs(expected)
+            same = same and reads(view) == reads(dm.registers(release, reference, expected))
+            same = same and view.get(dm.CHANNEL_2, 0) == channel_2
+        check(same, f"{label}: the tone run differs from release 1.0")
+
+    # Back end alone, through clears of set bits, over every timing
+    rng = random.Random(11)
+    entries = []
+    for frame in range(2, 40, 3):
+        bins = [0, 1023] + [rng.randrange(dm.BINS) for _ in range(60)]
+        entries += hop_reports(frame, bins)
+    fields.update(epoch_frames=1, tol_time=0, tol_pri=0, confirm_threshold=300)
+    release = dm.Settings(dm.encode_settings(**fields))
+    builds = {"dfs_mlo, CHANNEL_2 not written": dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO),
+              "release 1.0, CHANNEL_2 written 0x03FF0000": dm.Settings(
+                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields))}
+    for label, settings in builds.items():
+        same = True
+        for timing in dm.TIMING_VARIANTS:
+            expected = dm.BackEnd(release, timing).run(entries, 110 * FRAME)
+            backend = dm.BackEnd(settings, timing).run(entries, 110 * FRAME)
+            same = same and backend_outputs(backend) == backend_outputs(expected)
+            same = same and reads(register_view(settings, backend)) == reads(register_view(release, expected))
+        check(same and expected.cleared_set_bits > 500 and expected.counters["confirmations"] == 1,
+              f"{label}: the back end differs from release 1.0 through the clears")
+
+
+# Metal revision (dfs_metal): the counts hold at 0
+
+
+def metal_settings(**fields):
+    values = dict(tol_time=0, tol_pri=0, min_hops=1, epoch_frames=1, confirm_threshold=100)
+    values.update(fields)
+    return dm.Settings(dm.encode_settings(**values), build=dm.DFS_METAL)
+
+
+def check_metal_identity():
+    settings = metal_settings()
+    view = register_view(settings, dm.BackEnd(settings, dm.Timing()))
+    check(view[dm.ID] == 0x0DF50003, f"ID reads {view[dm.ID]:08X} in dfs_metal, expected 0DF50003")
+    check(settings.second_channel and view[dm.CHANNEL_2] == dm.CHANNEL_2_RESET and view[dm.CONFIRM_COUNT_2] == 0,
+          "dfs_metal keeps the second channel of dfs_mlo")
+    check(settings.count_holds_at_zero and not mlo_settings().count_holds_at_zero
+          and not dm.Settings().count_holds_at_zero, "only dfs_metal holds its counts at 0")
+
+
+def check_count_cycle():
+    """A fall of 1 to 4 at counts 0 to 3, with and without a rise, then counts of 4 and more."""
+    wrong = []
+    for count in range(4):
+        for falls in range(1, 5):
+            for rise in (0, 1):
+                held = dm.count_cycle(count, rise, falls, 100, True)
+                wrapped = dm.count_cycle(count, rise, falls, 100, False)
+                if held != (max(0, count + rise - falls), False):
+                    wrong.append(f"dfs_metal {count} + {rise} - {falls} gives {held}")
+                if wrapped != ((count + rise - falls) & 0x1FFFF, False):
+                    wrong.append(f"dfs_mlo {count} + {rise} - {falls} gives {wrapped}")
+    check(not wrong, "counts 0 to 3: " + "; ".join(wrong[:4]))
+    below = [(count, rise, falls) for count in range(4) for falls in range(1, 5) for rise in (0, 1)
+             if count + rise < falls]
+    check(len(below) == 16 and all(dm.count_cycle(c, r, f, 100, False)[0] >= 0x1FFFC for c, r, f in below),
+          f"{len(below)} of the cycles at counts 0 to 3 go below 0, and dfs_mlo wraps them to 0x1FFFC up")
+
+    # From 4 up no cycle goes below 0, and the hold changes nothing
+    wrong = []
+    for count in (4, 5, 7, 100, 0x10000, 0x1FFFE):
+        for falls in range(5):
+            for rise in (0, 1):
+                held = dm.count_cycle(count, rise, falls, 100, True)
+                if held != dm.count_cycle(count, rise, falls, 100, False) or held[0] != count + rise - falls:
+                    wrong.append(f"{count} + {rise} - {falls} gives {held}")
+    check(not wrong, "counts of 4 and more must move as before: " + "; ".join(wrong[:4]))
+
+    # The threshold looks at the rise alone, before the falls
+    check(dm.count_cycle(2, 1, 4, 3, True) == (0, True) and dm.count_cycle(0, 1, 2, 1, True) == (0, True)
+          and dm.count_cycle(3, 0, 1, 3, True) == (2, False) and dm.count_cycle(4, 1, 1, 5, True) == (4, True),
+          "a rise that meets the threshold reaches it whatever the falls of its cycle")
+    try:
+        dm.count_cycle(0, 0, 5, 100, True)
+        check(False, "a cycle with five falls must be refused")
+    except ValueError:
+        check(True, "")
+
+
+def check_both_counts_hold():
+    """Both counts of a dfs_metal back end through one cycle each, with different rises and falls."""
+    settings = metal_settings(channel_2_low=0, channel_2_high=1023)
+    wrong = []
+    for count in range(6):
+        for falls in range(5):
+            for rise in (0, 1):
+                backend = dm.BackEnd(settings, dm.Timing())
+                backend.count, backend.count_2 = count, 5 - count
+                backend._count_cycle(rise, falls, 1 - rise, 4 - falls)
+                expected = (max(0, count + rise - falls), max(0, 5 - count + 1 - rise - (4 - falls)))
+                if (backend.count, backend.count_2) != expected:
+                    wrong.append(f"counts {count} and {5 - count}: {backend.count} and {backend.count_2}, "
+                                 f"expected {expected}")
+    check(not wrong, "both counts hold at 0: " + "; ".join(wrong[:4]))
+
+
+def check_clear_after_range_write():
+    """A clear that finishes after CHANNEL_2 is written with run cleared, whichever words it has left.
+
+    Bins 20 to 27 hop in frame 2 inside CHANNEL, and bins 100 to 102 in frame 3 inside CHANNEL_2. Frame
+    65 clears epoch 2's column. Here every word of it is cleared after CHANNEL_2 becomes 20 to 27, which
+    the model shows by changing the settings before that frame. Two words of four set bits each fall:
+    the second count goes 3, 0, 0 in dfs_metal and 3, 0x1FFFF, 0x1FFFB in dfs_mlo. A hop for bin 24
+    in frame 67 then raises it from there.
+    """
+    fields = dict(channel_low=20, channel_high=27, channel_2_low=100, channel_2_high=109)
+    entries = hop_reports(2, list(range(20, 28))) + hop_reports(3, [100, 101, 102])
+    expected = {dm.DFS_METAL: (0, 0, 1), dm.DFS_MLO: (0, 0x1FFFB, 0x1FFFC)}
+    for build, (count, count_2, after_hop) in expected.items():
+        settings = dm.Settings(dm.encode_settings(tol_time=0, tol_pri=0, min_hops=1, epoch_frames=1,
+                                                  confirm_threshold=100, **fields), build=build)
+        backend = dm.BackEnd(settings, dm.Timing()).run(entries, 65 * FRAME - 100)
+        before = (backend.count, backend.count_2)
+        fields_2 = dict(fields, channel_2_low=20, channel_2_high=27)
+        backend.settings = dm.Settings(dm.encode_settings(tol_time=0, tol_pri=0, min_hops=1, epoch_frames=1,
+                                                          confirm_threshold=100, **fields_2), build=build)
+        backend.run([], 66 * FRAME - 100)
+        view = register_view(backend.settings, backend)
+        check(before == (8, 3) and (view[dm.CONFIRM_COUNT], view[dm.CONFIRM_COUNT_2]) == (count, count_2),
+              f"{build}: counts {before} before the clear and {view[dm.CONFIRM_COUNT]} and "
+              f"{view[dm.CONFIRM_COUNT_2]:05X} after it, expected (8, 3), {count} and {count_2:05X}")
+        backend.run(hop_reports(67, [24]), 68 * FRAME)
+        view = register_view(backend.settings, backend)
+        check(view[dm.CONFIRM_COUNT_2] == after_hop and view[dm.CONFIRM_COUNT] == 1,
+              f"{build}: a hop after the clear gives counts {view[dm.CONFIRM_COUNT]} and "
+              f"{view[dm.CONFIRM_COUNT_2]:05X}, expected 1 and {after_hop:05X}")
+
+
+def check_metal_behaviour():
+    """With ranges that stay as written no count goes below 0, so dfs_metal is dfs_mlo apart from ID."""
+    rng = random.Random(13)
+    entries = []
+    for frame in range(2, 40, 3):
+        bins = [0, 1023] + [rng.randrange(dm.BINS) for _ in range(60)]
+        entries += hop_reports(frame, bins)
+    fields = dict(threshold=0x10, train_frames=1, holdoff_frames=0, close_frames=1, min_pulses=1, tol_time=0,
+                  tol_pri=0, tol_width=15, tol_amp=15, stale_age=255, epoch_frames=1, min_hops=1,
+                  channel_low=0, channel_high=400, channel_2_low=300, channel_2_high=1023, confirm_threshold=300)
+    mlo = dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO)
+    metal = dm.Settings(dm.encode_settings(**fields), build=dm.DFS_METAL)
+    same = True
+    for timing in dm.TIMING_VARIANTS:
+        expected = dm.BackEnd(mlo, timing).run(entries, 110 * FRAME)
+        backend = dm.BackEnd(metal, timing).run(entries, 110 * FRAME)
+        same = same and backend_outputs(backend) == backend_outputs(expected)
+        same = same and (backend.count_2, backend.confirmed, backend.confirmed_2) == (
+            expected.count_2, expected.confirmed, expected.confirmed_2)
+        view = register_view(metal, backend)
+        same = same and reads(view) == reads(register_view(mlo, expected))
+        same = same and view[dm.CHANNEL_2] == register_view(mlo, expected)[dm.CHANNEL_2]
+    check(same and expected.cleared_set_bits > 500 and expected.counters["confirmations"] == 2,
+          "dfs_metal: the back end differs from dfs_mlo through the clears")
+
+
 def main():
     rng = random.Random(7)
     tables = unit_tables()
@@ -226,6 +546,18 @@ def main():
     check_blanking()
     check_matcher()
     check_confirmer()
+    check_disjoint_channels()
+    check_overlapping_channels()
+    check_one_count_confirms()
+    check_both_counts_confirm()
+    check_second_clear()
+    check_empty_second_channel()
+    check_release_behaviour()
+    check_metal_identity()
+    check_count_cycle()
+    check_both_counts_hold()
+    check_clear_after_range_write()
+    check_metal_behaviour()
     print(f"{passed} passed, {len(failures)} failed")
     return 1 if failures else 0
 

@@ -42,6 +42,7 @@ CONFIRM = 0x0006
 CHANNEL = 0x0007
 CONFIRM_THRESHOLD = 0x0008
 SLOTS_REGISTER = 0x0009
+CHANNEL_2 = 0x000A
 FRAME_REGISTER = 0x0010
 GAP_COUNT = 0x0011
 LOG_POINTERS = 0x0012
@@ -53,6 +54,7 @@ CONFIRMATIONS = 0x0017
 PERF_CAPTURE = 0x0018
 PERF_BUSY = 0x0019
 PERF_TAKEN = 0x001A
+CONFIRM_COUNT_2 = 0x001B
 
 RESET_VALUES = {
     DETECT: 0x0210F4A0,
@@ -62,6 +64,19 @@ RESET_VALUES = {
     CHANNEL: 0x03FF0000,
     CONFIRM_THRESHOLD: 0x00000014,
 }
+
+# Builds: release 1.0 (dfs and dfs_eco), dfs_mlo with the second channel, and
+# dfs_metal, the metal revision of the spare build, whose counts hold at 0
+RELEASE_1_0 = "1.0"
+DFS_MLO = "dfs_mlo"
+DFS_METAL = "dfs_metal"
+BUILD_ID = {RELEASE_1_0: 0x0DF50001, DFS_MLO: 0x0DF50002, DFS_METAL: 0x0DF50003}
+
+# CONFIRM_COUNT and CONFIRM_COUNT_2 are 17-bit registers
+COUNT_MASK = 0x1FFFF
+
+# Low bin 1,023 and high bin 0, an empty range
+CHANNEL_2_RESET = 0x000003FF
 
 
 def bitrev(value, width):
@@ -97,10 +112,19 @@ def amplitude_code(power):
 
 
 class Settings:
-    """The register settings, decoded as the block reads them."""
+    """The register settings of one build, decoded as the block reads them."""
 
-    def __init__(self, registers=None):
+    def __init__(self, registers=None, build=RELEASE_1_0):
+        if build not in BUILD_ID:
+            raise ValueError(f"unknown build {build!r}")
+        self.build = build
+        self.second_channel = build in (DFS_MLO, DFS_METAL)
+        # dfs_metal: a fall that would take a count below 0 leaves it at 0
+        self.count_holds_at_zero = build == DFS_METAL
+        self.addresses = list(RESET_VALUES) + ([CHANNEL_2] if self.second_channel else [])
         values = dict(RESET_VALUES)
+        if self.second_channel:
+            values[CHANNEL_2] = CHANNEL_2_RESET
         values.update(registers or {})
         self.registers = values
         detect = values[DETECT]
@@ -124,6 +148,10 @@ class Settings:
         channel = values[CHANNEL]
         self.channel_low = channel & 0x3FF
         self.channel_high = (channel >> 16) & 0x3FF
+        # Release 1.0 has no register at CHANNEL_2 and ignores writes to it.
+        channel_2 = values[CHANNEL_2] if self.second_channel else CHANNEL_2_RESET
+        self.channel_2_low = channel_2 & 0x3FF
+        self.channel_2_high = (channel_2 >> 16) & 0x3FF
         self.confirm_threshold = values[CONFIRM_THRESHOLD] & 0x1FFFF
 
     @property
@@ -138,8 +166,8 @@ class Settings:
 def encode_settings(threshold=0xA0, alpha=4, max_pulse_width=15, train_frames=16, holdoff_frames=2,
                     close_frames=400, min_pulses=3, tol_time=8, tol_pri=4, tol_width=2, tol_amp=4,
                     stale_age=16, epoch_frames=704, min_hops=3, channel_low=0, channel_high=1023,
-                    confirm_threshold=20):
-    return {
+                    confirm_threshold=20, channel_2_low=None, channel_2_high=None):
+    values = {
         DETECT: threshold | alpha << 8 | max_pulse_width << 12 | train_frames << 16 | holdoff_frames << 24,
         BURST: close_frames | min_pulses << 12,
         MATCH: tol_time | tol_pri << 8 | tol_width << 16 | tol_amp << 20 | stale_age << 24,
@@ -147,6 +175,12 @@ def encode_settings(threshold=0xA0, alpha=4, max_pulse_width=15, train_frames=16
         CHANNEL: channel_low | channel_high << 16,
         CONFIRM_THRESHOLD: confirm_threshold,
     }
+    # CHANNEL_2 is written only when asked for, so release 1.0's configurations stay as they were.
+    if channel_2_low is not None or channel_2_high is not None:
+        low = CHANNEL_2_RESET & 0x3FF if channel_2_low is None else channel_2_low
+        high = CHANNEL_2_RESET >> 16 if channel_2_high is None else channel_2_high
+        values[CHANNEL_2] = low | high << 16
+    return values
 
 
 # Memory contents
@@ -386,6 +420,22 @@ class Detector:
 # Back end: burst log, track matcher, window confirmer
 
 
+def count_cycle(count, rise, falls, threshold, holds_at_zero):
+    """One cycle of a confirmer count: a hop's rise (0 or 1) and the clear's falls (0 to 4).
+
+    The rise is compared with the threshold before the falls, so `reached` looks at the rise
+    alone. The count then moves by the rise up and the falls down. In dfs_metal it becomes
+    max(0, count + rise - falls); the earlier builds keep the 17 bits, so a fall below 0 wraps
+    to 0x1FFFF. Returns (count, reached).
+    """
+    if rise not in (0, 1) or not 0 <= falls <= 4:
+        raise ValueError(f"a cycle holds one rise at most and four falls at most, not {rise} and {falls}")
+    reached = rise == 1 and (count + 1) & COUNT_MASK == threshold
+    count += rise - falls
+    count = max(0, count) if holds_at_zero else count & COUNT_MASK
+    return count, reached
+
+
 class Timing:
     """The cycles that the specification leaves to the implementation.
 
@@ -423,6 +473,9 @@ class BackEnd:
         self.slots = [Slot() for _ in range(SLOTS)]
         self.history = [0] * BINS
         self.count = 0
+        self.count_2 = 0
+        self.confirmed = False
+        self.confirmed_2 = False
         self.epoch = 0
         self.age_frame = 0
         self.epoch_frame = 0
@@ -457,14 +510,30 @@ class BackEnd:
     def _clear_ahead(self):
         # The clear of the next epoch's column runs in free cycles during this epoch.
         # Hops set only the current column, so doing it at the change gives the same bits.
+        # Each word address is one cycle with a fall from each of the four banks at most.
+        settings = self.settings
         bit = 1 << ((self.epoch + 1) % 64)
-        low, high = self.settings.channel_low, self.settings.channel_high
-        for b in range(BINS):
-            if self.history[b] & bit:
-                self.history[b] &= ~bit
-                self.cleared_set_bits += 1
-                if low <= b <= high:
-                    self.count -= 1
+        for address in range(BINS // 4):
+            falls = falls_2 = 0
+            for b in range(4 * address, 4 * address + 4):
+                if self.history[b] & bit:
+                    self.history[b] &= ~bit
+                    self.cleared_set_bits += 1
+                    falls += settings.channel_low <= b <= settings.channel_high
+                    falls_2 += settings.channel_2_low <= b <= settings.channel_2_high
+            if falls or falls_2:
+                self._count_cycle(0, falls, 0, falls_2)
+
+    def _count_cycle(self, rise, falls, rise_2, falls_2):
+        """Both counts through one cycle; True when either reaches the threshold."""
+        settings = self.settings
+        self.count, reached = count_cycle(self.count, rise, falls, settings.confirm_threshold,
+                                          settings.count_holds_at_zero)
+        self.count_2, reached_2 = count_cycle(self.count_2, rise_2, falls_2, settings.confirm_threshold,
+                                              settings.count_holds_at_zero)
+        self.confirmed |= reached
+        self.confirmed_2 |= reached_2
+        return reached or reached_2
 
     # Matcher
 
@@ -514,11 +583,14 @@ class BackEnd:
         if self.history[b] & bit:
             return
         self.history[b] |= bit
-        if self.settings.channel_low <= b <= self.settings.channel_high:
-            self.count += 1
-            if self.count == self.settings.confirm_threshold:
-                self.counters["confirmations"] += 1
-                self.confirm_cycles.append(cycle)
+        settings = self.settings
+        rise = int(settings.channel_low <= b <= settings.channel_high)
+        rise_2 = int(settings.channel_2_low <= b <= settings.channel_2_high)
+
+        # Both counts reaching the threshold on one hop make one event.
+        if self._count_cycle(rise, 0, rise_2, 0):
+            self.counters["confirmations"] += 1
+            self.confirm_cycles.append(cycle)
 
     def run(self, reports, end_cycle):
         """reports: (port cycle, entry) in time order. Processes everything up to end_cycle."""
@@ -709,21 +781,26 @@ class Model:
 def registers(settings, result, backend):
     """Register values once the samples have played and all work in flight is done."""
     counters = backend.counters
-    status = (1 if counters["confirmations"] else 0) | (8 if counters["overflows"] else 0)
-    return {
-        ID: 0x0DF50001,
+    status = (1 if backend.confirmed else 0) | (8 if counters["overflows"] else 0)
+    values = {
+        ID: BUILD_ID[settings.build],
         CONTROL: 1,
         STATUS: status,
-        **{address: settings.registers[address] for address in RESET_VALUES},
+        **{address: settings.registers[address] for address in settings.addresses},
         SLOTS_REGISTER: SLOTS,
         GAP_COUNT: result.gap_count,
         LOG_POINTERS: backend.log_pointers(),
         LOG_OVERFLOWS: counters["overflows"],
         HOPS: counters["hops"],
         DROPPED_BURSTS: counters["dropped"],
-        CONFIRM_COUNT: backend.count & 0x1FFFF,
+        CONFIRM_COUNT: backend.count & COUNT_MASK,
         CONFIRMATIONS: counters["confirmations"],
     }
+    if settings.second_channel:
+        if backend.confirmed_2:
+            values[STATUS] |= 16
+        values[CONFIRM_COUNT_2] = backend.count_2 & COUNT_MASK
+    return values
 
 
 # Memory files

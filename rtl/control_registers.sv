@@ -39,8 +39,10 @@ module control_registers
   input  logic [31:0] hop_total,
   input  logic [31:0] dropped_bursts,
   input  logic [16:0] confirm_count,
+  input  logic [16:0] confirm_count_2,
   input  logic [31:0] confirmations,
   input  logic confirm_event,
+  input  logic confirm_event_2,
 
   // Coefficient window
   output logic coef_window_req,
@@ -105,6 +107,7 @@ module control_registers
   logic match_write;
   logic confirm_write;
   logic channel_write;
+  logic channel_2_write;
   logic threshold_write;
   logic hold_write;
   logic memory_write;
@@ -120,6 +123,7 @@ module control_registers
                         | (access_address == ADDRESS_MATCH)
                         | (access_address == ADDRESS_CONFIRM)
                         | (access_address == ADDRESS_CHANNEL)
+                        | (access_address == ADDRESS_CHANNEL_2)
                         | (access_address == ADDRESS_CONFIRM_THRESHOLD);
 
   assign detect_write = write_access & ~run & (access_address == ADDRESS_DETECT);
@@ -127,6 +131,7 @@ module control_registers
   assign match_write = write_access & ~run & (access_address == ADDRESS_MATCH);
   assign confirm_write = write_access & ~run & (access_address == ADDRESS_CONFIRM);
   assign channel_write = write_access & ~run & (access_address == ADDRESS_CHANNEL);
+  assign channel_2_write = write_access & ~run & (access_address == ADDRESS_CHANNEL_2);
   assign threshold_write = write_access & ~run & (access_address == ADDRESS_CONFIRM_THRESHOLD);
 
   // Half 0 of a 64-bit word is held; half 1 writes the word
@@ -149,6 +154,7 @@ module control_registers
 
   // Status
   logic confirmed;
+  logic confirmed_2;
   logic config_error;
   logic log_overflowed;
   logic [31:0] status_word;
@@ -156,16 +162,18 @@ module control_registers
   always_ff @(posedge clk) begin
     if (reset) begin
       confirmed <= 1'b0;
+      confirmed_2 <= 1'b0;
       config_error <= 1'b0;
       log_overflowed <= 1'b0;
     end else begin
       confirmed <= confirm_event | (confirmed & ~(status_write & access_wdata[0]));
+      confirmed_2 <= confirm_event_2 | (confirmed_2 & ~(status_write & access_wdata[4]));
       config_error <= refused_write | (config_error & ~(status_write & access_wdata[1]));
       log_overflowed <= log_overflow_event | (log_overflowed & ~(status_write & access_wdata[3]));
     end
   end
 
-  assign status_word = {28'd0, log_overflowed, sweep_busy, config_error, confirmed};
+  assign status_word = {27'd0, confirmed_2, log_overflowed, sweep_busy, config_error, confirmed};
 
   // Settings, each clocked only when written
   logic detect_clock;
@@ -173,6 +181,7 @@ module control_registers
   logic match_clock;
   logic confirm_clock;
   logic channel_clock;
+  logic channel_2_clock;
   logic threshold_clock;
   logic [31:0] detect;
   logic [16:0] burst;
@@ -180,6 +189,8 @@ module control_registers
   logic [21:0] confirm;
   logic [9:0] channel_low;
   logic [9:0] channel_high;
+  logic [9:0] channel_low_2;
+  logic [9:0] channel_high_2;
   logic [16:0] confirm_threshold;
 
   clock_gate u_detect_gate (
@@ -220,6 +231,14 @@ module control_registers
     .reset(reset),
     .test_enable(test_enable),
     .gated_clk(channel_clock)
+  );
+
+  clock_gate u_channel_2_gate (
+    .clk(clk),
+    .enable(channel_2_write),
+    .reset(reset),
+    .test_enable(test_enable),
+    .gated_clk(channel_2_clock)
   );
 
   clock_gate u_threshold_gate (
@@ -272,6 +291,16 @@ module control_registers
     end
   end
 
+  always_ff @(posedge channel_2_clock) begin
+    if (reset) begin
+      channel_low_2 <= RESET_CHANNEL_2[9:0];
+      channel_high_2 <= RESET_CHANNEL_2[25:16];
+    end else begin
+      channel_low_2 <= access_wdata[9:0];
+      channel_high_2 <= access_wdata[25:16];
+    end
+  end
+
   always_ff @(posedge threshold_clock) begin
     if (reset) begin
       confirm_threshold <= RESET_CONFIRM_THRESHOLD[16:0];
@@ -296,6 +325,8 @@ module control_registers
   assign settings.epoch_frames = confirm[15:0];
   assign settings.channel_high = channel_high;
   assign settings.channel_low = channel_low;
+  assign settings.channel_high_2 = channel_high_2;
+  assign settings.channel_low_2 = channel_low_2;
   assign settings.confirm_threshold = confirm_threshold;
 
   // Performance copies, both taken at the same edge
@@ -357,6 +388,7 @@ module control_registers
       ADDRESS_CHANNEL[4:0]: register_mux = {6'd0, channel_high, 6'd0, channel_low};
       ADDRESS_CONFIRM_THRESHOLD[4:0]: register_mux = {15'd0, confirm_threshold};
       ADDRESS_SLOTS[4:0]: register_mux = 32'(SLOT_COUNT);
+      ADDRESS_CHANNEL_2[4:0]: register_mux = {6'd0, channel_high_2, 6'd0, channel_low_2};
       ADDRESS_FRAME[4:0]: register_mux = {16'd0, frame_index};
       ADDRESS_GAP_COUNT[4:0]: register_mux = gap_count;
       ADDRESS_LOG_POINTERS[4:0]: register_mux = {5'd0, log_read_pointer, 5'd0, log_write_pointer};
@@ -367,6 +399,7 @@ module control_registers
       ADDRESS_CONFIRMATIONS[4:0]: register_mux = confirmations;
       ADDRESS_PERF_BUSY[4:0]: register_mux = perf_busy;
       ADDRESS_PERF_TAKEN[4:0]: register_mux = perf_taken;
+      ADDRESS_CONFIRM_COUNT_2[4:0]: register_mux = {15'd0, confirm_count_2};
       default: register_mux = 32'd0;
     endcase
   end

@@ -150,8 +150,10 @@ module dfs
   logic [31:0] hop_total;
   logic [31:0] dropped_bursts;
   logic [16:0] confirm_count;
+  logic [16:0] confirm_count_2;
   logic [31:0] confirmations;
   logic confirm_event;
+  logic confirm_event_2;
 
   // Memory windows
   logic coef_window_req;
@@ -206,8 +208,10 @@ module dfs
     .hop_total(hop_total),
     .dropped_bursts(dropped_bursts),
     .confirm_count(confirm_count),
+    .confirm_count_2(confirm_count_2),
     .confirmations(confirmations),
     .confirm_event(confirm_event),
+    .confirm_event_2(confirm_event_2),
     .coef_window_req(coef_window_req),
     .coef_window_write(coef_window_write),
     .coef_window_address(coef_window_address),
@@ -362,7 +366,9 @@ module dfs
     .hop_valid(hop_valid),
     .hop_bin(hop_bin),
     .confirm_event(confirm_event),
+    .confirm_event_2(confirm_event_2),
     .count(confirm_count),
+    .count_2(confirm_count_2),
     .confirmations(confirmations),
     .history_window_req(history_window_req),
     .history_window_bin(history_window_bin),
@@ -380,7 +386,7 @@ module dfs
     .reset(core_reset),
     .burst_valid(burst_valid),
     .burst_report(burst_report),
-    .confirm_event(confirm_event),
+    .confirm_event(confirm_event | confirm_event_2),
     .m_axis_tdata(report_tdata),
     .m_axis_tvalid(report_tvalid),
     .radar_confirmed(report_confirmed)

@@ -25,6 +25,7 @@ package dfs_pkg;
   parameter logic [15:0] ADDRESS_CHANNEL = 16'h0007;
   parameter logic [15:0] ADDRESS_CONFIRM_THRESHOLD = 16'h0008;
   parameter logic [15:0] ADDRESS_SLOTS = 16'h0009;
+  parameter logic [15:0] ADDRESS_CHANNEL_2 = 16'h000A;
   parameter logic [15:0] ADDRESS_FRAME = 16'h0010;
   parameter logic [15:0] ADDRESS_GAP_COUNT = 16'h0011;
   parameter logic [15:0] ADDRESS_LOG_POINTERS = 16'h0012;
@@ -36,8 +37,9 @@ package dfs_pkg;
   parameter logic [15:0] ADDRESS_PERF_CAPTURE = 16'h0018;
   parameter logic [15:0] ADDRESS_PERF_BUSY = 16'h0019;
   parameter logic [15:0] ADDRESS_PERF_TAKEN = 16'h001A;
+  parameter logic [15:0] ADDRESS_CONFIRM_COUNT_2 = 16'h001B;
 
-  parameter logic [31:0] BLOCK_ID = 32'h0DF5_0001;
+  parameter logic [31:0] BLOCK_ID = 32'h0DF5_0003;
 
   // Reset values of the settings
   parameter logic [31:0] RESET_DETECT = 32'h0210_F4A0;
@@ -45,6 +47,7 @@ package dfs_pkg;
   parameter logic [31:0] RESET_MATCH = 32'h1042_0408;
   parameter logic [31:0] RESET_CONFIRM = 32'h0003_02C0;
   parameter logic [31:0] RESET_CHANNEL = 32'h03FF_0000;
+  parameter logic [31:0] RESET_CHANNEL_2 = 32'h0000_03FF;
   parameter logic [31:0] RESET_CONFIRM_THRESHOLD = 32'h0000_0014;
 
   // Settings, as the registers hold them
@@ -65,6 +68,8 @@ package dfs_pkg;
     logic [15:0] epoch_frames;
     logic [9:0] channel_high;
     logic [9:0] channel_low;
+    logic [9:0] channel_high_2;
+    logic [9:0] channel_low_2;
     logic [16:0] confirm_threshold;
   } settings_t;
 

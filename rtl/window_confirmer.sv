@@ -3,8 +3,9 @@
 // channel rises on every 0-to-1 change; an event fires when it reaches the
 // threshold. Ahead of the next epoch, a clear walks all four banks in the
 // cycles that hops leave free and takes the next epoch's bits out, lowering
-// the count as it goes. A register read takes what is left, and wins over
-// the clear after a long wait.
+// the count as it goes, never below 0. A second count does the same for a second channel
+// range, and either count reaching the threshold fires the event. A register
+// read takes what is left, and wins over the clear after a long wait.
 module window_confirmer
   import dfs_pkg::*;
 (
@@ -25,7 +26,9 @@ module window_confirmer
 
   // Count and events
   output logic confirm_event,
+  output logic confirm_event_2,
   output logic [16:0] count,
+  output logic [16:0] count_2,
   output logic [31:0] confirmations,
 
   // Register window
@@ -124,7 +127,9 @@ module window_confirmer
   logic [9:0] hop_target;
   logic [5:0] hop_epoch;
   logic hop_in_channel;
+  logic hop_in_channel_2;
   logic hop_increment;
+  logic hop_increment_2;
   logic [1:0] hop_bank;
   logic [7:0] hop_address;
 
@@ -146,6 +151,7 @@ module window_confirmer
     if (hop_stage[0]) begin
       hop_epoch <= epoch;
       hop_in_channel <= (hop_target >= channel_low) & (hop_target <= channel_high);
+      hop_in_channel_2 <= (hop_target >= settings.channel_low_2) & (hop_target <= settings.channel_high_2);
     end
   end
 
@@ -176,7 +182,9 @@ module window_confirmer
   logic [BANKS-1:0][7:0] clear_pointer;
   logic [BANKS-1:0] clear_pending;
   logic [BANKS-1:0] clear_decrement;
+  logic [BANKS-1:0] clear_decrement_2;
   logic [BANKS-1:0] count_decrement;
+  logic [BANKS-1:0] count_decrement_2;
 
   // Bit masks
   logic [63:0] hop_mask;
@@ -202,6 +210,7 @@ module window_confirmer
   logic [BANKS-1:0] clear_read;
   logic [BANKS-1:0] clear_old_bit;
   logic [BANKS-1:0] clear_in_channel;
+  logic [BANKS-1:0] clear_in_channel_2;
   logic [BANKS-1:0] window_read;
   logic [BANKS-1:0] window_done;
 
@@ -233,6 +242,7 @@ module window_confirmer
       clear_bin = {clear_pointer[b], 2'(b)};
       clear_old_bit[b] = |(read_word[b] & clear_mask);
       clear_in_channel[b] = (clear_bin >= channel_low) & (clear_bin <= channel_high);
+      clear_in_channel_2[b] = (clear_bin >= settings.channel_low_2) & (clear_bin <= settings.channel_high_2);
 
       next_enable[b] = 1'b1;
       next_write[b] = 1'b0;
@@ -422,6 +432,7 @@ module window_confirmer
     for (int b = 0; b < BANKS; b++) begin
       if (clear_modify[b]) begin
         clear_decrement[b] <= clear_old_bit[b] & clear_in_channel[b];
+        clear_decrement_2[b] <= clear_old_bit[b] & clear_in_channel_2[b];
       end
     end
   end
@@ -431,9 +442,12 @@ module window_confirmer
     for (int b = 0; b < BANKS; b++) begin
       if (reset | start) begin
         count_decrement[b] <= 1'b0;
+        count_decrement_2[b] <= 1'b0;
       end else begin
         count_decrement[b] <= clear_write[b]
                             & (clear_modify[b] ? clear_old_bit[b] & clear_in_channel[b] : clear_decrement[b]);
+        count_decrement_2[b] <= clear_write[b]
+                              & (clear_modify[b] ? clear_old_bit[b] & clear_in_channel_2[b] : clear_decrement_2[b]);
       end
     end
   end
@@ -441,8 +455,10 @@ module window_confirmer
   always_ff @(posedge clk) begin
     if (reset | start) begin
       hop_increment <= 1'b0;
+      hop_increment_2 <= 1'b0;
     end else begin
       hop_increment <= hop_stage[3] & hop_in_channel & ~hop_old_bit;
+      hop_increment_2 <= hop_stage[3] & hop_in_channel_2 & ~hop_old_bit;
     end
   end
 
@@ -501,9 +517,14 @@ module window_confirmer
   logic count_clock;
   logic reached;
 
+  logic count_floor;
+
   assign decrements = 3'(count_decrement[0]) + 3'(count_decrement[1])
                     + 3'(count_decrement[2]) + 3'(count_decrement[3]);
   assign count_enable = hop_increment | (|count_decrement) | start;
+
+  // A fall below 0 leaves the count at 0
+  assign count_floor = {1'b0, count} + 18'(hop_increment) < 18'(decrements);
 
   // A hop's rise counts ahead of falls in the same cycle
   assign reached = hop_increment & (count + 17'd1 == threshold);
@@ -517,7 +538,7 @@ module window_confirmer
   );
 
   always_ff @(posedge count_clock) begin
-    if (reset | start) begin
+    if (reset | start | count_floor) begin
       count <= '0;
     end else begin
       count <= count + 17'(hop_increment) - 17'(decrements);
@@ -532,12 +553,50 @@ module window_confirmer
     end
   end
 
-  // Confirmations
+  // Second count, on the second range
+  logic [2:0] decrements_2;
+  logic count_2_enable;
+  logic count_2_clock;
+  logic reached_2;
+
+  logic count_2_floor;
+
+  assign decrements_2 = 3'(count_decrement_2[0]) + 3'(count_decrement_2[1])
+                      + 3'(count_decrement_2[2]) + 3'(count_decrement_2[3]);
+  assign count_2_enable = hop_increment_2 | (|count_decrement_2) | start;
+  assign count_2_floor = {1'b0, count_2} + 18'(hop_increment_2) < 18'(decrements_2);
+  assign reached_2 = hop_increment_2 & (count_2 + 17'd1 == threshold);
+
+  clock_gate u_count_2_gate (
+    .clk(clk),
+    .enable(count_2_enable),
+    .reset(reset),
+    .test_enable(test_enable),
+    .gated_clk(count_2_clock)
+  );
+
+  always_ff @(posedge count_2_clock) begin
+    if (reset | start | count_2_floor) begin
+      count_2 <= '0;
+    end else begin
+      count_2 <= count_2 + 17'(hop_increment_2) - 17'(decrements_2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | start) begin
+      confirm_event_2 <= 1'b0;
+    end else begin
+      confirm_event_2 <= reached_2;
+    end
+  end
+
+  // Confirmations, one for each event of either count
   logic confirmations_clock;
 
   clock_gate u_confirmations_gate (
     .clk(clk),
-    .enable(confirm_event | start),
+    .enable(confirm_event | confirm_event_2 | start),
     .reset(reset),
     .test_enable(test_enable),
     .gated_clk(confirmations_clock)

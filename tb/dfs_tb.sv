@@ -9,6 +9,13 @@ module dfs_tb;
   localparam real RESET_NS = 32.0;
   localparam int ACCESS_TIMEOUT = 20000;
 
+  // The dfs_metal build, the metal revision of release 1.2: identifier
+  // (revision 3) and the second channel of release 1.1
+  localparam logic [31:0] EXPECTED_ID = 32'h0DF5_0003;
+  localparam logic [15:0] ADDRESS_CHANNEL_2 = 16'h000A;
+  localparam logic [15:0] ADDRESS_CONFIRM_COUNT_2 = 16'h001B;
+  localparam logic [31:0] RESET_CHANNEL_2 = 32'h0000_03FF;
+
   localparam logic [15:0] COEFFICIENT_WINDOW = 16'h1000;
   localparam logic [15:0] TWIDDLE_WINDOW = 16'h1800;
   localparam logic [15:0] STATE_WINDOW = 16'h2000;
@@ -19,33 +26,36 @@ module dfs_tb;
   localparam logic [31:0] STATUS_CONFIG_ERROR = 32'h2;
   localparam logic [31:0] STATUS_SWEEP_BUSY = 32'h4;
   localparam logic [31:0] STATUS_LOG_OVERFLOWED = 32'h8;
-  localparam logic [31:0] STATUS_STICKY = 32'hB;
-  localparam logic [31:0] STICKY_BITS [3] = '{STATUS_CONFIRMED, STATUS_CONFIG_ERROR,
-                                              STATUS_LOG_OVERFLOWED};
+  localparam logic [31:0] STATUS_CONFIRMED_2 = 32'h10;
+  localparam logic [31:0] STATUS_STICKY = 32'h1B;
+  localparam logic [31:0] STICKY_BITS [4] = '{STATUS_CONFIRMED, STATUS_CONFIG_ERROR,
+                                              STATUS_LOG_OVERFLOWED, STATUS_CONFIRMED_2};
 
   // Settings registers
-  localparam int SETTING_COUNT = 6;
+  localparam int SETTING_COUNT = 7;
   localparam logic [15:0] SETTING_ADDRESS [SETTING_COUNT] = '{
     ADDRESS_DETECT, ADDRESS_BURST, ADDRESS_MATCH, ADDRESS_CONFIRM, ADDRESS_CHANNEL,
-    ADDRESS_CONFIRM_THRESHOLD
+    ADDRESS_CONFIRM_THRESHOLD, ADDRESS_CHANNEL_2
   };
   localparam logic [31:0] SETTING_RESET [SETTING_COUNT] = '{
     RESET_DETECT, RESET_BURST, RESET_MATCH, RESET_CONFIRM, RESET_CHANNEL,
-    RESET_CONFIRM_THRESHOLD
+    RESET_CONFIRM_THRESHOLD, RESET_CHANNEL_2
   };
   localparam logic [31:0] SETTING_MASK [SETTING_COUNT] = '{
-    32'hFFFF_FFFF, 32'h0001_FFFF, 32'hFFFF_FFFF, 32'h003F_FFFF, 32'h03FF_03FF, 32'h0001_FFFF
+    32'hFFFF_FFFF, 32'h0001_FFFF, 32'hFFFF_FFFF, 32'h003F_FFFF, 32'h03FF_03FF, 32'h0001_FFFF,
+    32'h03FF_03FF
   };
 
   // Read-only registers and their reset values
-  localparam int READ_ONLY_COUNT = 12;
+  localparam int READ_ONLY_COUNT = 13;
   localparam logic [15:0] READ_ONLY_ADDRESS [READ_ONLY_COUNT] = '{
     ADDRESS_ID, ADDRESS_SLOTS, ADDRESS_FRAME, ADDRESS_GAP_COUNT, ADDRESS_LOG_POINTERS,
     ADDRESS_LOG_OVERFLOWS, ADDRESS_HOPS, ADDRESS_DROPPED_BURSTS, ADDRESS_CONFIRM_COUNT,
-    ADDRESS_CONFIRMATIONS, ADDRESS_PERF_BUSY, ADDRESS_PERF_TAKEN
+    ADDRESS_CONFIRMATIONS, ADDRESS_PERF_BUSY, ADDRESS_PERF_TAKEN, ADDRESS_CONFIRM_COUNT_2
   };
   localparam logic [31:0] READ_ONLY_RESET [READ_ONLY_COUNT] = '{
-    BLOCK_ID, 32'(SLOTS), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+    EXPECTED_ID, 32'(SLOTS), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0
   };
 
   // Reset kinds of the reset runs
@@ -824,6 +834,8 @@ module dfs_tb;
           error($sformatf("final.mem: cannot read line '%s'", final_lines[i]));
           continue;
         end
+        // The cases hold release 1.0's identifier
+        if (address == ADDRESS_ID) data = EXPECTED_ID;
         reg_check(address, data, mask, "final");
       end else if (kind == "C") begin
         if ($sscanf(final_lines[i], "C %h", count) != 1) begin
@@ -848,6 +860,13 @@ module dfs_tb;
         error($sformatf("final.mem: unknown line '%s'", final_lines[i]));
       end
     end
+  endtask
+
+  // With CHANNEL_2 at its reset value the second count never moves
+  task automatic check_second_channel_unused();
+    reg_check(ADDRESS_CHANNEL_2, RESET_CHANNEL_2, '1, "CHANNEL_2 never written");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'h0, '1, "CONFIRM_COUNT_2 with CHANNEL_2 at reset");
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_CONFIRMED_2, "confirmed_2 with CHANNEL_2 at reset");
   endtask
 
   // Each sticky STATUS bit holds through a write of 0 and clears alone when
@@ -1024,6 +1043,7 @@ module dfs_tb;
                       expected_reports.size(), expected_reports[0].bits,
                       expected_reports[0].frame, expected_reports[0].position));
     end
+    check_second_channel_unused();
     check_status_clear();
     if (name == "confirmer") check_visit_history();
     check_burst_log();
@@ -1168,7 +1188,7 @@ module dfs_tb;
     end
 
     // Unmapped addresses read 0 and ignore writes
-    unmapped = '{16'h000A, 16'h000F, 16'h001B, 16'h001F, 16'h0020, 16'h0103, 16'h0401,
+    unmapped = '{16'h000B, 16'h000F, 16'h001C, 16'h001F, 16'h0020, 16'h0103, 16'h0401,
                  16'h0FFF, 16'h1C00, 16'h1C02, 16'h1FFF, 16'h3000, 16'h3FFF, 16'h4800,
                  16'h4FFF, 16'h5800, 16'h6000, 16'h8001, 16'h8003, 16'h9000, 16'hC000,
                  16'hFFFF};
@@ -1205,7 +1225,7 @@ module dfs_tb;
         reg_read(window_address(5, 200) + 16'd1, fourth);
         back_to_back = 1'b0;
         if (first !== 32'h0123_0045) error($sformatf("back to back: CHANNEL read %h", first));
-        if (second !== BLOCK_ID) error($sformatf("back to back: ID read %h", second));
+        if (second !== EXPECTED_ID) error($sformatf("back to back: ID read %h", second));
         if (third !== 32'h0321_0054) error($sformatf("back to back: CHANNEL read %h", third));
         if (fourth !== 32'hBEEF_0001) error($sformatf("back to back: twiddle read %h", fourth));
       end
@@ -1242,7 +1262,8 @@ module dfs_tb;
       reg_write(ADDRESS_STATUS, 32'h0);
       reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
                 "config_error after writing 0 to STATUS");
-      reg_write(ADDRESS_STATUS, STATUS_CONFIRMED | STATUS_LOG_OVERFLOWED | STATUS_SWEEP_BUSY);
+      reg_write(ADDRESS_STATUS, STATUS_CONFIRMED | STATUS_LOG_OVERFLOWED | STATUS_SWEEP_BUSY
+                                | STATUS_CONFIRMED_2);
       reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
                 "config_error after clearing the other bits");
       reg_write(ADDRESS_STATUS, STATUS_CONFIG_ERROR);
@@ -1456,7 +1477,7 @@ module dfs_tb;
     end
     if (!run_set) set_run(1'b1);
     run_set = 1'b1;
-    if ((access_count % 2) != int'(parity)) reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID");
+    if ((access_count % 2) != int'(parity)) reg_check(ADDRESS_ID, EXPECTED_ID, '1, "ID");
     context_text = $sformatf("%s %s after %0d accesses, reset %0.3f ns in: ",
                              drop ? string'("dropped") : string'("held"),
                              write ? string'("write") : string'("read"), access_count, offset_ns);
@@ -1550,7 +1571,7 @@ module dfs_tb;
     start_clocks();
     stream_mode = STREAM_NOISE;
     power_on_reset();
-    reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID after power-on reset");
+    reg_check(ADDRESS_ID, EXPECTED_ID, '1, "ID after power-on reset");
 
     // The sweep covers the whole access and a reg_clk cycle past its ack
     measure_access(1'b1, write_ns);
@@ -1623,26 +1644,57 @@ module dfs_tb;
     for (int n = 0; n < frames * FRAME_LENGTH; n++) synth_signal.push_back(noise[n % FRAME_LENGTH]);
   endtask
 
+  // Every bin at the same power, from Schroeder phases, one frame repeated.
+  // Noise leaves some bins with a floor near zero, which the leakage of any
+  // pulse then takes over the threshold.
+  real flat_frame[FRAME_LENGTH];
+  bit flat_ready = 1'b0;
+
+  task automatic synth_flat(input int frames, input real rms);
+    real cosine[FRAME_LENGTH];
+    real power;
+    if (!flat_ready) begin
+      foreach (cosine[i]) cosine[i] = $cos(2.0 * PI * real'(i) / real'(FRAME_LENGTH));
+      power = 0.0;
+      for (int n = 0; n < FRAME_LENGTH; n++) begin
+        flat_frame[n] = 0.5;
+        for (int k = 1; k < BINS; k++) flat_frame[n] += cosine[(k * n + k * k) % FRAME_LENGTH];
+        power += flat_frame[n] * flat_frame[n];
+      end
+      foreach (flat_frame[n]) flat_frame[n] *= rms / $sqrt(power / real'(FRAME_LENGTH));
+      flat_ready = 1'b1;
+    end
+    synth_signal.delete();
+    for (int n = 0; n < frames * FRAME_LENGTH; n++) synth_signal.push_back(flat_frame[n % FRAME_LENGTH]);
+  endtask
+
   function automatic real carrier_phase(input int bin);
     return 2.0 * PI * real'((longint'(bin) * 64'd2654435761) % 4096) / 4096.0;
   endfunction
 
   // Hann-shaped burst of bin-centred carriers, centred on the first sample of
-  // a frame, which the detector sees in the frame after it
-  task automatic synth_pulse(input int centre_frame, input int carriers[$], input real amplitude);
+  // a frame, which the detector sees in the frame after it. With spread, the
+  // i-th of n carriers takes pi i^2 / n more phase (Schroeder), so that many
+  // carriers in a row do not add up to one tall peak.
+  task automatic synth_pulse(input int centre_frame, input int carriers[$], input real amplitude,
+                             input int length = PULSE_LENGTH, input bit spread = 1'b0);
     int first;
     int n;
     real envelope;
     real total;
-    first = centre_frame * FRAME_LENGTH - PULSE_LENGTH / 2;
-    for (int k = 0; k < PULSE_LENGTH; k++) begin
+    real extra[$];
+    foreach (carriers[i]) begin
+      extra.push_back(spread ? PI * real'(i * i) / real'(carriers.size()) : 0.0);
+    end
+    first = centre_frame * FRAME_LENGTH - length / 2;
+    for (int k = 0; k < length; k++) begin
       n = first + k;
       if (n < 0 || n >= synth_signal.size()) continue;
-      envelope = 0.5 - 0.5 * $cos(2.0 * PI * (real'(k) + 0.5) / real'(PULSE_LENGTH));
+      envelope = 0.5 - 0.5 * $cos(2.0 * PI * (real'(k) + 0.5) / real'(length));
       total = 0.0;
       foreach (carriers[i]) begin
         total += amplitude * $cos(2.0 * PI * real'((longint'(carriers[i]) * n) % FRAME_LENGTH)
-                                  / real'(FRAME_LENGTH) + carrier_phase(carriers[i]));
+                                  / real'(FRAME_LENGTH) + carrier_phase(carriers[i]) + extra[i]);
       end
       synth_signal[n] += envelope * total;
     end
@@ -1921,8 +1973,34 @@ module dfs_tb;
   int model_stale_loads;
   bit model_far_slot[SLOTS];
 
+  // Second count, and what both counts went through
+  int model_count_2;
+  int model_reached;
+  int model_reached_2;
+  int model_reached_both;
+  int model_shared_hops;
+  int model_outside_hops;
+  int model_hops_in_clear;
+  int model_cleared_inside;
+  int model_cleared_inside_2;
+  int model_pending;
+  int model_pending_2;
+
   function automatic int magnitude(input int value);
     return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic bit in_range(input int bin, input logic [31:0] range);
+    return bin >= int'(range[9:0]) && bin <= int'(range[25:16]);
+  endfunction
+
+  // The clear runs through the epoch, so a hop can see any number of its
+  // falls. The run fails when that decides whether the count reaches the
+  // threshold.
+  function automatic bit reach_is_open(input int count, input int pending,
+                                       input logic [31:0] threshold);
+    return pending > 0 && int'(threshold[16:0]) - 1 >= count
+           && int'(threshold[16:0]) - 1 <= count + pending;
   endfunction
 
   function automatic void model_matcher(input logic [31:0] match, input logic [31:0] confirm);
@@ -2026,7 +2104,8 @@ module dfs_tb;
 
   // Epoch changes up to a cycle, each with the clear of the next epoch's bit
   function automatic void model_epochs(input logic [31:0] confirm, input logic [31:0] channel,
-                                       input longint horizon, inout int frame, inout int epoch);
+                                       input logic [31:0] channel_2, input longint horizon,
+                                       inout int frame, inout int epoch);
     int length;
     int next_epoch;
     length = (confirm[15:0] == 16'h0) ? 1 : int'(confirm[15:0]);
@@ -2035,13 +2114,24 @@ module dfs_tb;
       next_epoch = (frame / length) % 64;
       if (next_epoch == epoch) continue;
       epoch = next_epoch;
+      model_pending = 0;
+      model_pending_2 = 0;
       for (int bin = 0; bin < BINS; bin++) begin
         if (model_history[bin][(epoch + 1) % 64]) begin
           model_history[bin][(epoch + 1) % 64] = 1'b0;
           model_cleared_bits++;
-          if (bin >= int'(channel[9:0]) && bin <= int'(channel[25:16])) model_count--;
+          if (in_range(bin, channel)) begin
+            model_count--;
+            model_pending++;
+          end
+          if (in_range(bin, channel_2)) begin
+            model_count_2--;
+            model_pending_2++;
+          end
         end
       end
+      model_cleared_inside += model_pending;
+      model_cleared_inside_2 += model_pending_2;
     end
   endfunction
 
@@ -2052,31 +2142,69 @@ module dfs_tb;
   endfunction
 
   function automatic void model_confirmer(input logic [31:0] confirm, input logic [31:0] channel,
+                                          input logic [31:0] channel_2,
                                           input logic [31:0] threshold, input longint horizon);
     int frame;
     int epoch;
+    int bin;
     longint change;
+    bit first;
+    bit second;
+    bit reached;
+    bit reached_2;
     frame = 0;
     epoch = 0;
-    foreach (model_history[bin]) model_history[bin] = 64'h0;
+    foreach (model_history[i]) model_history[i] = 64'h0;
     model_count = 0;
+    model_count_2 = 0;
     model_confirmations = 0;
     model_cleared_bits = 0;
+    model_reached = 0;
+    model_reached_2 = 0;
+    model_reached_both = 0;
+    model_shared_hops = 0;
+    model_outside_hops = 0;
+    model_hops_in_clear = 0;
+    model_cleared_inside = 0;
+    model_cleared_inside_2 = 0;
+    model_pending = 0;
+    model_pending_2 = 0;
     foreach (model_hops[i]) begin
-      model_epochs(confirm, channel, model_hops[i].earliest - TIMING_GUARD, frame, epoch);
+      model_epochs(confirm, channel, channel_2, model_hops[i].earliest - TIMING_GUARD, frame, epoch);
       change = next_epoch_change(confirm, frame);
       if (change <= model_hops[i].latest + TIMING_GUARD) begin
         error($sformatf("the hop for bin %0d (cycles %0d to %0d) is next to the epoch change at %0d",
                         model_hops[i].bin, model_hops[i].earliest, model_hops[i].latest, change));
       end
-      if (model_history[model_hops[i].bin][epoch]) continue;
-      model_history[model_hops[i].bin][epoch] = 1'b1;
-      if (model_hops[i].bin >= int'(channel[9:0]) && model_hops[i].bin <= int'(channel[25:16])) begin
-        model_count++;
-        if (model_count == int'(threshold[16:0])) model_confirmations++;
+      bin = model_hops[i].bin;
+      if (model_history[bin][epoch]) continue;
+      model_history[bin][epoch] = 1'b1;
+      first = in_range(bin, channel);
+      second = in_range(bin, channel_2);
+      if ((first && reach_is_open(model_count, model_pending, threshold))
+          || (second && reach_is_open(model_count_2, model_pending_2, threshold))) begin
+        error($sformatf("the hop for bin %0d may come before or after the clear's falls, %s",
+                        bin, "which decides whether a count reaches the threshold"));
       end
+      if ((first && model_pending > 0) || (second && model_pending_2 > 0)) model_hops_in_clear++;
+      if (first && second) model_shared_hops++;
+      if (!first && !second) model_outside_hops++;
+      reached = 1'b0;
+      reached_2 = 1'b0;
+      if (first) begin
+        model_count++;
+        reached = model_count == int'(threshold[16:0]);
+      end
+      if (second) begin
+        model_count_2++;
+        reached_2 = model_count_2 == int'(threshold[16:0]);
+      end
+      if (reached || reached_2) model_confirmations++;
+      model_reached += reached;
+      model_reached_2 += reached_2;
+      model_reached_both += reached && reached_2;
     end
-    model_epochs(confirm, channel, horizon, frame, epoch);
+    model_epochs(confirm, channel, channel_2, horizon, frame, epoch);
   endfunction
 
   // Matcher: trains through every slot, age ticks and the visit history
@@ -2126,12 +2254,64 @@ module dfs_tb;
         end
       end
     join
-    reg_check(ADDRESS_ID, BLOCK_ID, '1, "ID read after the reset");
+    reg_check(ADDRESS_ID, EXPECTED_ID, '1, "ID read after the reset");
     wait_clk(1000);
     reg_check(HISTORY_WINDOW + 16'(2 * bin + 1), word[63:32], '1, "part 1 after the dropped read");
     reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL after reg_rst_n");
     context_text = "";
     if (acknowledged) $display("note: the history read was served before the reset");
+  endtask
+
+  // Both pins at their minimum length, then the bench as after power-on.
+  // The error count carries over, so the run fails on either part.
+  task automatic restart_run();
+    check_ack_balance();
+    case_running = 1'b0;
+    stream_mode = STREAM_IDLE;
+    wait_reg_clk(4);
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    wait_reg_clk(8);
+    wait_clk(8);
+    outputs_quiet = 1'b1;
+    context_text = "";
+
+    // Stream and output watch
+    stream_line = 0;
+    prelude_done = 1'b0;
+    samples_started = 1'b0;
+    first_sample_edge = 0;
+    seen_reports.delete();
+    report_cycles.delete();
+    foreach (seen_bins[bin]) seen_bins[bin] = 1'b0;
+    confirmations_seen = 0;
+    reports_recorded = 1'b0;
+
+    // Port counts, balanced above
+    acks_seen = 0;
+    acks_taken = 0;
+    acks_dropped = 0;
+
+    // Back-end model
+    foreach (model_slots[s]) model_slots[s] = '{default: 0};
+    foreach (model_far_slot[s]) model_far_slot[s] = 1'b0;
+    foreach (model_history[bin]) model_history[bin] = 64'h0;
+    model_hops.delete();
+    model_count = 0;
+    model_count_2 = 0;
+    model_confirmations = 0;
+    model_dropped = 0;
+    model_cleared_bits = 0;
+    model_stale_loads = 0;
+    model_reached = 0;
+    model_reached_2 = 0;
+    model_reached_both = 0;
+    model_shared_hops = 0;
+    model_outside_hops = 0;
+    model_hops_in_clear = 0;
+    model_cleared_inside = 0;
+    model_cleared_inside_2 = 0;
+    model_pending = 0;
+    model_pending_2 = 0;
   endtask
 
   task automatic run_matcher();
@@ -2182,13 +2362,13 @@ module dfs_tb;
     // Every hop is done by frame 81
     wait_edge(first_sample_edge + longint'(MATCHER_PROBE_FRAME) * FRAME_LENGTH + 2);
     model_matcher(MATCHER_MATCH, MATCHER_CONFIRM);
-    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, MATCHER_THRESHOLD,
+    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, RESET_CHANNEL_2, MATCHER_THRESHOLD,
                     longint'(MATCHER_PROBE_FRAME) * FRAME_LENGTH);
     history_read_across_port_reset(MATCHER_PROBE_BIN, model_history[MATCHER_PROBE_BIN]);
     wait_edge(samples_end_edge());
     end_cycle = clk_edge - first_sample_edge;
     model_matcher(MATCHER_MATCH, MATCHER_CONFIRM);
-    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, MATCHER_THRESHOLD, end_cycle);
+    model_confirmer(MATCHER_CONFIRM, MATCHER_CHANNEL, RESET_CHANNEL_2, MATCHER_THRESHOLD, end_cycle);
     $display("%0d reports, %0d hops, %0d dropped, %0d stale slots loaded, count %0d, %0d %s",
              seen_reports.size(), model_hops.size(), model_dropped, model_stale_loads, model_count,
              model_confirmations, "confirmations");
@@ -2213,6 +2393,7 @@ module dfs_tb;
     reg_check(ADDRESS_HOPS, 32'(model_hops.size()), '1, "HOPS");
     reg_check(ADDRESS_DROPPED_BURSTS, 32'(model_dropped), '1, "DROPPED_BURSTS");
     reg_check(ADDRESS_CONFIRM_COUNT, 32'(model_count), '1, "CONFIRM_COUNT");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'(model_count_2), '1, "CONFIRM_COUNT_2");
     reg_check(ADDRESS_CONFIRMATIONS, 32'(model_confirmations), '1, "CONFIRMATIONS");
     reg_check(ADDRESS_STATUS, (model_confirmations > 0) ? STATUS_CONFIRMED : 32'h0, '1, "STATUS");
     reg_check(ADDRESS_LOG_OVERFLOWS, 32'h0, '1, "LOG_OVERFLOWS");
@@ -2234,6 +2415,672 @@ module dfs_tb;
     end
     $display("visit history of %0d reported bins and every sixteenth other bin checked",
              reported_bins);
+
+    // The dfs_mlo design file has no room for a thirteenth run, so the
+    // channels checks follow here on a freshly reset block
+    restart_run();
+    $display("matcher part done with %0d errors, channels part follows", error_count);
+    channels_checks();
+    finish_run();
+  endtask
+
+  // Channels: the second range of the dfs_mlo build beside the first
+
+  localparam logic [31:0] CHANNELS_DETECT = 32'h0201_F4A0;
+  localparam logic [31:0] CHANNELS_BURST = 32'h0000_1003;
+  localparam logic [31:0] CHANNELS_MATCH = 32'h01FF_FFFF;
+  localparam logic [31:0] CHANNELS_CONFIRM = 32'h0001_0001;
+  localparam real CHANNELS_RMS = 70.0;
+  localparam real CHANNELS_AMPLITUDE = 35.0;
+  localparam int CHANNELS_PULSE_LENGTH = 8192;
+
+  // Counts held at 0 (dfs_metal): see hold_at_zero_checks
+  localparam int HOLD_EPOCH = 18;
+  localparam int HOLD_FRAME = HOLD_EPOCH + 63;
+  localparam int HOLD_LOW = 902;
+  localparam int HOLD_HIGH = 1023;
+  localparam logic [31:0] HOLD_RANGE = {6'd0, 10'(HOLD_HIGH), 6'd0, 10'(HOLD_LOW)};
+
+  logic [31:0] segment_channel;
+  logic [31:0] segment_channel_2;
+  logic [31:0] segment_threshold;
+  int segment_carriers[BINS];
+  int reached_at_clear;
+  int reached_2_at_clear;
+
+  task automatic wait_frame(input int frame);
+    wait_edge(first_sample_edge + longint'(frame) * FRAME_LENGTH);
+  endtask
+
+  task automatic new_segment(input int frames);
+    foreach (segment_carriers[bin]) segment_carriers[bin] = 0;
+    synth_flat(frames, CHANNELS_RMS);
+  endtask
+
+  // A pulse of three frames, detected from its centre frame on, so that its
+  // burst closes three frames later and hops in the frame after that
+  task automatic add_pulse(input int centre_frame, input int carriers[$], input bit spread = 1'b0);
+    synth_pulse(centre_frame, carriers, CHANNELS_AMPLITUDE, CHANNELS_PULSE_LENGTH, spread);
+    foreach (carriers[i]) segment_carriers[carriers[i]]++;
+  endtask
+
+  task automatic start_segment(input logic [31:0] channel, input bit write_second,
+                               input logic [31:0] channel_2, input logic [31:0] threshold);
+    segment_channel = channel;
+    segment_channel_2 = channel_2;
+    segment_threshold = threshold;
+    reg_write(ADDRESS_CHANNEL, channel);
+    reg_write(ADDRESS_CONFIRM_THRESHOLD, threshold);
+    if (write_second) begin
+      reg_write(ADDRESS_CHANNEL_2, channel_2);
+      reg_check(ADDRESS_CHANNEL_2, channel_2, '1, "CHANNEL_2 written while stopped");
+    end
+    synth_words();
+    seen_reports.delete();
+    report_cycles.delete();
+    foreach (seen_bins[bin]) seen_bins[bin] = 1'b0;
+    confirmations_seen = 0;
+    samples_started = 1'b0;
+    reached_at_clear = 0;
+    reached_2_at_clear = 0;
+
+    set_run(1'b1);
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after the start");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'h0, '1, "CONFIRM_COUNT_2 after the start");
+    reg_check(ADDRESS_CHANNEL_2, channel_2, '1, "CHANNEL_2 after the start");
+    wait_clk(20);
+    case_running = 1'b1;
+    stream_line = 0;
+    stream_mode = STREAM_SAMPLES;
+    while (!samples_started) @(posedge clk);
+  endtask
+
+  task automatic stop_segment();
+    set_run(1'b0);
+    case_running = 1'b0;
+    stream_mode = STREAM_IDLE;
+    wait_clk(FRAME_LENGTH);
+  endtask
+
+  // Both counts and the visit history words of every reported bin and every
+  // sixteenth other bin. Nothing may change while they are read.
+  task automatic check_channel_history();
+    logic [31:0] count_before;
+    logic [31:0] count_2_before;
+    logic [31:0] count_after;
+    logic [31:0] count_2_after;
+    logic [63:0] word;
+    int set_bits;
+    int set_bits_2;
+    reg_read(ADDRESS_CONFIRM_COUNT, count_before);
+    reg_read(ADDRESS_CONFIRM_COUNT_2, count_2_before);
+    set_bits = 0;
+    set_bits_2 = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!seen_bins[bin] && bin % 16 != 5) continue;
+      // In the overlapping part the bins of HOLD_RANGE lie outside both
+      // ranges and take too long to read in full; hold_at_zero_checks reads
+      // them all
+      if (history_skips_hold && in_range(bin, HOLD_RANGE) && !in_range(bin, segment_channel)
+          && !in_range(bin, segment_channel_2) && bin % 16 != 5) continue;
+      read_wide(HISTORY_WINDOW + 16'(2 * bin), bin % 2 == 1, word);
+      if (word !== model_history[bin]) begin
+        error($sformatf("visit history of bin %0d reads %h, expected %h", bin, word,
+                        model_history[bin]));
+      end
+      if (in_range(bin, segment_channel)) set_bits += $countones(word);
+      if (in_range(bin, segment_channel_2)) set_bits_2 += $countones(word);
+    end
+    reg_read(ADDRESS_CONFIRM_COUNT, count_after);
+    reg_read(ADDRESS_CONFIRM_COUNT_2, count_2_after);
+    if (count_after != count_before || count_2_after != count_2_before) begin
+      error($sformatf("the counts moved from %0d and %0d to %0d and %0d while the history was read",
+                      count_before, count_2_before, count_after, count_2_after));
+    end
+    if (int'(count_after) != set_bits) begin
+      error($sformatf("%0d visit bits set inside CHANNEL, CONFIRM_COUNT is %0d", set_bits,
+                      count_after));
+    end
+    if (int'(count_2_after) != set_bits_2) begin
+      error($sformatf("%0d visit bits set inside CHANNEL_2, CONFIRM_COUNT_2 is %0d", set_bits_2,
+                      count_2_after));
+    end
+    if (count_after != 32'(model_count)) begin
+      error($sformatf("CONFIRM_COUNT reads %0d, expected %0d", count_after, model_count));
+    end
+    if (count_2_after != 32'(model_count_2)) begin
+      error($sformatf("CONFIRM_COUNT_2 reads %0d, expected %0d", count_2_after, model_count_2));
+    end
+  endtask
+
+  // The model up to now against the registers and radar_confirmed. A STATUS
+  // bit is expected when its count has reached the threshold since the
+  // bench last cleared it.
+  task automatic check_segment(input string what, input bit with_history);
+    longint horizon;
+    logic [31:0] status;
+    horizon = clk_edge - first_sample_edge;
+    model_matcher(CHANNELS_MATCH, CHANNELS_CONFIRM);
+    model_confirmer(CHANNELS_CONFIRM, segment_channel, segment_channel_2, segment_threshold,
+                    horizon);
+    $display("%s at frame %0d: %0d hops, counts %0d and %0d, %0d and %0d reached, %0d %s", what,
+             horizon / FRAME_LENGTH, model_hops.size(), model_count, model_count_2, model_reached,
+             model_reached_2, model_confirmations, "confirmations");
+    foreach (model_hops[i]) begin
+      if (model_hops[i].latest + TIMING_GUARD > horizon) begin
+        error($sformatf("%s: the check at cycle %0d meets the hop for bin %0d (cycles %0d to %0d)",
+                        what, horizon, model_hops[i].bin, model_hops[i].earliest,
+                        model_hops[i].latest));
+      end
+    end
+
+    context_text = {what, ": "};
+    status = 32'h0;
+    if (model_reached > reached_at_clear) status |= STATUS_CONFIRMED;
+    if (model_reached_2 > reached_2_at_clear) status |= STATUS_CONFIRMED_2;
+    reg_check(ADDRESS_STATUS, status, STATUS_STICKY, "STATUS");
+    reg_check(ADDRESS_HOPS, 32'(model_hops.size()), '1, "HOPS");
+    reg_check(ADDRESS_DROPPED_BURSTS, 32'(model_dropped), '1, "DROPPED_BURSTS");
+    reg_check(ADDRESS_CONFIRMATIONS, 32'(model_confirmations), '1, "CONFIRMATIONS");
+    if (confirmations_seen != model_confirmations) begin
+      error($sformatf("radar_confirmed pulsed %0d times, expected %0d", confirmations_seen,
+                      model_confirmations));
+    end
+    if (with_history) begin
+      check_channel_history();
+    end else begin
+      reg_check(ADDRESS_CONFIRM_COUNT, 32'(model_count), '1, "CONFIRM_COUNT");
+      reg_check(ADDRESS_CONFIRM_COUNT_2, 32'(model_count_2), '1, "CONFIRM_COUNT_2");
+    end
+    context_text = "";
+  endtask
+
+  // Every carrier must report once per pulse and no other bin may report,
+  // or the segment no longer makes the hops it was planned for
+  function automatic void check_carriers(input string what);
+    report_t burst;
+    int reports[BINS];
+    foreach (reports[bin]) reports[bin] = 0;
+    foreach (seen_reports[i]) begin
+      burst = report_t'(seen_reports[i]);
+      reports[burst.bin]++;
+    end
+    foreach (reports[bin]) begin
+      if (reports[bin] != segment_carriers[bin]) begin
+        error($sformatf("%s: bin %0d reported %0d times for %0d pulses of its carrier", what, bin,
+                        reports[bin], segment_carriers[bin]));
+      end
+    end
+  endfunction
+
+  // Counts held at 0 (dfs_metal)
+  //
+  // In the overlapping part, the bins of HOLD_RANGE, outside both ranges, set
+  // their bits of epoch HOLD_EPOCH, and the even bins 560 to 590 (the rise
+  // group, inside CHANNEL_2 alone) raise the second count in the epoch after.
+  // Run is cleared just after frame HOLD_FRAME starts, while the clear of
+  // epoch HOLD_EPOCH's column is under way, and both ranges are written to
+  // HOLD_RANGE at once. The clear then lowers each count for every set bit
+  // that it has still to clear in HOLD_RANGE, many more than the count
+  // holds, so each must end at 0. The order of the clear is free, so every
+  // bin of HOLD_RANGE whose hop can be placed in an epoch has a bit to clear,
+  // and the run works out from its own timing how many the clear has left
+  // at the least.
+
+  bit history_skips_hold = 1'b0;
+  int hold_bins[$];
+  int hold_early_bins[$];
+  int hold_skipped_bins[$];
+  int hold_rise_bins[$] = '{560, 562, 564, 566, 568, 570, 572, 574, 576, 578, 580, 582, 584, 586, 588,
+                            590};
+
+  // Cycles from the start of the frame after the one in which a lone burst
+  // closes to the earliest cycle of its hop: the report leaves 2047 + 94 + 2m
+  // cycles after that frame's start and model_matcher places the hop from 0
+  // to 6 cycles after it.
+  function automatic int hop_offset(input int bin);
+    return REPORT_DELAY - 1 + 2 * bit_reverse(bin, 10);
+  endfunction
+
+  // The bins of HOLD_RANGE whose hop comes well inside the frame after the
+  // close are pulsed four frames ahead of HOLD_EPOCH, those whose hop passes
+  // into the frame after that one frame earlier still, and those whose hop
+  // comes within TIMING_GUARD of a frame's start (output positions 955 to
+  // 997), which no epoch can be counted on for, are left without a pulse.
+  function automatic void hold_plan(output int on_time[$], output int early[$], output int skipped[$]);
+    int offset;
+    on_time.delete();
+    early.delete();
+    skipped.delete();
+    for (int bin = HOLD_LOW; bin <= HOLD_HIGH; bin++) begin
+      offset = hop_offset(bin);
+      if (offset + 6 + TIMING_GUARD <= FRAME_LENGTH) on_time.push_back(bin);
+      else if (offset - TIMING_GUARD > FRAME_LENGTH) early.push_back(bin);
+      else skipped.push_back(bin);
+    end
+  endfunction
+
+  // CONFIRM_COUNT_2 read back to back through one frame in which hops raise
+  // it. Each read returns a value that the count held during the access, so
+  // it must count at least the rises that came TIMING_GUARD cycles before
+  // the read was raised (a rise follows its hop by a few cycles) and at most
+  // those whose hop came before its acknowledge, and no read may fall below
+  // the one before it.
+  typedef struct {
+    longint raised;
+    longint acked;
+    int value;
+  } timed_read_t;
+
+  task automatic read_count_2_through_hops(input int frame);
+    timed_read_t reads[$];
+    longint raised;
+    longint start;
+    longint finish;
+    logic [31:0] value;
+    longint rises_earliest[$];
+    longint rises_latest[$];
+    bit set_here[BINS];
+    int final_count;
+    int base;
+    int low;
+    int high;
+    int between;
+    int previous;
+    int errors_before;
+
+    foreach (hold_rise_bins[i]) begin
+      if (hop_offset(hold_rise_bins[i]) + 6 + TIMING_GUARD > FRAME_LENGTH) begin
+        error($sformatf("rise group: the hop of bin %0d comes next to a frame's start",
+                        hold_rise_bins[i]));
+      end
+    end
+    start = longint'(frame) * FRAME_LENGTH;
+    finish = start + FRAME_LENGTH;
+    wait_frame(frame);
+    while (clk_edge - first_sample_edge < finish) begin
+      raised = clk_edge - first_sample_edge;
+      reg_read(ADDRESS_CONFIRM_COUNT_2, value);
+      reads.push_back('{raised: raised, acked: clk_edge - first_sample_edge, value: int'(value)});
+    end
+
+    // The rises of that frame, from the model
+    errors_before = error_count;
+    context_text = "CONFIRM_COUNT_2 read while hops raise it: ";
+    model_matcher(CHANNELS_MATCH, CHANNELS_CONFIRM);
+    model_confirmer(CHANNELS_CONFIRM, segment_channel, segment_channel_2, segment_threshold, finish);
+    foreach (set_here[bin]) set_here[bin] = 1'b0;
+    foreach (model_hops[i]) begin
+      if (model_hops[i].earliest < start || model_hops[i].earliest >= finish) continue;
+      if (model_hops[i].latest + TIMING_GUARD >= finish) begin
+        error($sformatf("the hop for bin %0d comes at the end of frame %0d", model_hops[i].bin, frame));
+      end
+      if (!in_range(model_hops[i].bin, segment_channel_2) || set_here[model_hops[i].bin]) continue;
+      set_here[model_hops[i].bin] = 1'b1;
+      rises_earliest.push_back(model_hops[i].earliest);
+      rises_latest.push_back(model_hops[i].latest);
+    end
+    final_count = model_count_2;
+    base = final_count - rises_earliest.size();
+    if (rises_earliest.size() != hold_rise_bins.size()) begin
+      error($sformatf("%0d rises in frame %0d, planned %0d", rises_earliest.size(), frame,
+                      hold_rise_bins.size()));
+    end
+
+    previous = base;
+    between = 0;
+    foreach (reads[r]) begin
+      low = base;
+      high = base;
+      foreach (rises_earliest[i]) begin
+        if (rises_latest[i] + TIMING_GUARD <= reads[r].raised) low++;
+        if (rises_earliest[i] <= reads[r].acked) high++;
+      end
+      if (reads[r].value < low || reads[r].value > high || reads[r].value < previous) begin
+        error($sformatf("read %0d (cycles %0d to %0d) returns %0d, expected %0d to %0d and at least %0d",
+                        r, reads[r].raised, reads[r].acked, reads[r].value, low, high, previous));
+      end
+      if (reads[r].value > base && reads[r].value < final_count) between++;
+      previous = reads[r].value;
+    end
+    if (between == 0) error("no read came while the hops raised the count");
+    $display("%0d reads of CONFIRM_COUNT_2 through frame %0d: %0d rises from %0d to %0d, %0d reads %s",
+             reads.size(), frame, rises_earliest.size(), base, final_count, between, "in between");
+    $display("%s CONFIRM_COUNT_2 read while hops raise it",
+             (error_count == errors_before) ? "PASS" : "FAIL");
+    context_text = "";
+  endtask
+
+  // A count read while the clear lowers it after run is cleared: at most
+  // its value at the stop, and never above the read before. A read above
+  // the value at the stop can only be a count that went below 0 and wrapped.
+  function automatic void check_held_read(input string name, input logic [31:0] value, input int at_stop,
+                                          inout int previous, inout int between, inout int wrapped,
+                                          inout int rose);
+    if (int'(value) > at_stop) begin
+      if (wrapped == 0) begin
+        error($sformatf("%s reads 0x%05h, above %0d, its value at the stop: the count went below 0 %s",
+                        name, value, at_stop, "and wrapped"));
+      end
+      wrapped++;
+    end else if (int'(value) > previous) begin
+      if (rose == 0) error($sformatf("%s rose from %0d to %0d with no hop", name, previous, value));
+      rose++;
+    end
+    if (int'(value) > 0 && int'(value) < at_stop) between++;
+    previous = int'(value);
+  endfunction
+
+  task automatic hold_at_zero_checks();
+    longint change;
+    longint written_2;
+    longint written;
+    int errors_before;
+    int at_stop;
+    int at_stop_2;
+    int set_in_bank[4];
+    int set_inside;
+    int done;
+    int left;
+    int left_2;
+    int planned;
+    int reads;
+    int reads_2;
+    int previous;
+    int previous_2;
+    int between;
+    int between_2;
+    int wrapped;
+    int wrapped_2;
+    int rose;
+    int rose_2;
+    logic [31:0] value;
+    logic [31:0] value_2;
+    logic [63:0] word;
+    string skipped;
+
+    errors_before = error_count;
+    context_text = "counts held at 0: ";
+    change = first_sample_edge + longint'(HOLD_FRAME) * FRAME_LENGTH;
+    if (clk_edge >= change - 100) error($sformatf("the checks before ran into frame %0d", HOLD_FRAME));
+
+    // The model up to the start of frame HOLD_FRAME, before its clear. No set
+    // bit of the column that it clears lies inside the old ranges, so the
+    // counts cannot fall before the ranges are written.
+    model_matcher(CHANNELS_MATCH, CHANNELS_CONFIRM);
+    model_confirmer(CHANNELS_CONFIRM, segment_channel, segment_channel_2, segment_threshold,
+                    longint'(HOLD_FRAME) * FRAME_LENGTH - 1);
+    at_stop = model_count;
+    at_stop_2 = model_count_2;
+    foreach (set_in_bank[bank]) set_in_bank[bank] = 0;
+    set_inside = 0;
+    planned = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!model_history[bin][HOLD_EPOCH]) continue;
+      if (in_range(bin, segment_channel) || in_range(bin, segment_channel_2)) set_inside++;
+      if (in_range(bin, HOLD_RANGE)) set_in_bank[bin % 4]++;
+    end
+    foreach (set_in_bank[bank]) planned += set_in_bank[bank];
+    if (set_inside != 0 || planned != hold_bins.size() + hold_early_bins.size()) begin
+      error($sformatf("epoch %0d holds %0d set bits inside the old ranges and %0d in bins %0d to %0d%s",
+                      HOLD_EPOCH, set_inside, planned, HOLD_LOW, HOLD_HIGH,
+                      $sformatf(", planned 0 and %0d", hold_bins.size() + hold_early_bins.size())));
+    end
+
+    // Run cleared just after the clear has started, then both ranges
+    wait_edge(change);
+    set_run(1'b0);
+    reg_write(ADDRESS_CHANNEL_2, HOLD_RANGE);
+    written_2 = clk_edge - change;
+    reg_write(ADDRESS_CHANNEL, HOLD_RANGE);
+    written = clk_edge - change;
+    case_running = 1'b0;
+    stream_mode = STREAM_IDLE;
+
+    // Each bank reads and writes a word in two accesses at the least, so by
+    // the acknowledge of a range write, t cycles after the clear could
+    // start, it can have taken at most (t + 1) / 2 words and read one more.
+    done = int'((written_2 + 1) / 2) + 1;
+    left_2 = 0;
+    foreach (set_in_bank[bank]) left_2 += (set_in_bank[bank] > done) ? set_in_bank[bank] - done : 0;
+    done = int'((written + 1) / 2) + 1;
+    left = 0;
+    foreach (set_in_bank[bank]) left += (set_in_bank[bank] > done) ? set_in_bank[bank] - done : 0;
+    skipped = "";
+    foreach (hold_skipped_bins[i]) begin
+      skipped = {skipped, (i == 0) ? "" : ", ", $sformatf("%0d", hold_skipped_bins[i])};
+    end
+    $display("counts held at 0: bins %0d to %0d, %0d set in epoch %0d and %0d without a pulse (%s)",
+             HOLD_LOW, HOLD_HIGH, planned, HOLD_EPOCH, hold_skipped_bins.size(), skipped);
+    $display("counts held at 0: run cleared as frame %0d starts, %s %0d and %0d cycles after its start",
+             HOLD_FRAME, "CHANNEL_2 and CHANNEL written", written_2, written);
+    $display("counts held at 0: the clear has at least %0d and %0d set bits of bins %0d to %0d %s",
+             left_2, left, HOLD_LOW, HOLD_HIGH, "left (CHANNEL_2, CHANNEL)");
+    if (left_2 <= at_stop_2 || left <= at_stop) begin
+      error($sformatf("at least %0d and %0d set bits left against counts of %0d and %0d: %s",
+                      left_2, left, at_stop_2, at_stop,
+                      "the clear cannot be shown to take the counts below 0"));
+    end
+
+    // Both counts while the clear goes on, the second at every read and the
+    // first at every fourth
+    previous = at_stop;
+    previous_2 = at_stop_2;
+    between = 0;
+    between_2 = 0;
+    wrapped = 0;
+    wrapped_2 = 0;
+    rose = 0;
+    rose_2 = 0;
+    reads = 0;
+    reads_2 = 0;
+    while (clk_edge < change + FRAME_LENGTH) begin
+      reg_read(ADDRESS_CONFIRM_COUNT_2, value_2);
+      check_held_read("CONFIRM_COUNT_2", value_2, at_stop_2, previous_2, between_2, wrapped_2, rose_2);
+      reads_2++;
+      if (reads_2 % 4 == 0) begin
+        reg_read(ADDRESS_CONFIRM_COUNT, value);
+        check_held_read("CONFIRM_COUNT", value, at_stop, previous, between, wrapped, rose);
+        reads++;
+      end
+    end
+    if (wrapped > 1 || wrapped_2 > 1) begin
+      error($sformatf("%0d of %0d reads of CONFIRM_COUNT and %0d of %0d of CONFIRM_COUNT_2 were wrapped",
+                      wrapped, reads, wrapped_2, reads_2));
+    end
+    if (rose > 1 || rose_2 > 1) error($sformatf("the counts rose at %0d and %0d reads", rose, rose_2));
+
+    // Once the clear is over: both counts 0, the column clear, the ranges taken
+    reg_read(ADDRESS_CONFIRM_COUNT, value);
+    reg_read(ADDRESS_CONFIRM_COUNT_2, value_2);
+    if (value != 32'h0 || value_2 != 32'h0) begin
+      error($sformatf("CONFIRM_COUNT reads 0x%05h and CONFIRM_COUNT_2 0x%05h once the clear is %s",
+                      value, value_2, "over, expected 0 and 0"));
+    end
+    $display("counts held at 0: CONFIRM_COUNT %0d at the stop, %0d reads (%0d in between), %s",
+             at_stop, reads, between, $sformatf("0x%05h at the end", value));
+    $display("counts held at 0: CONFIRM_COUNT_2 %0d at the stop, %0d reads (%0d in between), %s",
+             at_stop_2, reads_2, between_2, $sformatf("0x%05h at the end", value_2));
+    reg_check(ADDRESS_FRAME, 32'(HOLD_FRAME), '1, "FRAME after the stop");
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after the stop");
+    reg_check(ADDRESS_CHANNEL, HOLD_RANGE, '1, "CHANNEL written after the stop");
+    reg_check(ADDRESS_CHANNEL_2, HOLD_RANGE, '1, "CHANNEL_2 written after the stop");
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_CONFIG_ERROR, "config_error after the range writes");
+    model_confirmer(CHANNELS_CONFIRM, segment_channel, segment_channel_2, segment_threshold,
+                    longint'(HOLD_FRAME) * FRAME_LENGTH);
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (!in_range(bin, HOLD_RANGE) && bin % 16 != 5) continue;
+      read_wide(HISTORY_WINDOW + 16'(2 * bin), bin % 2 == 1, word);
+      if (word !== model_history[bin]) begin
+        error($sformatf("visit history of bin %0d reads %h after the clear, expected %h", bin, word,
+                        model_history[bin]));
+      end
+    end
+
+    // and still 0 when read again
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT read again");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'h0, '1, "CONFIRM_COUNT_2 read again");
+    context_text = "";
+    $display("%s counts held at 0 (%0d cycles, %0d errors)",
+             (error_count == errors_before) ? "PASS" : "FAIL", clk_edge - change,
+             error_count - errors_before);
+  endtask
+
+  task automatic channels_checks();
+    int carriers[$];
+    logic [31:0] refused;
+
+    load_tables("");
+    reg_write(ADDRESS_DETECT, CHANNELS_DETECT);
+    reg_write(ADDRESS_BURST, CHANNELS_BURST);
+    reg_write(ADDRESS_MATCH, CHANNELS_MATCH);
+    reg_write(ADDRESS_CONFIRM, CHANNELS_CONFIRM);
+    reports_recorded = 1'b1;
+
+    // CHANNEL_2 never written: bins 300 to 700 count alone, threshold 4. The
+    // end bins 0 and 1023 hop too, since the empty reset range would hold
+    // them if one of its bounds were dropped.
+    new_segment(26);
+    carriers = '{0, 320, 500, 900, 1023};
+    add_pulse(6, carriers);
+    carriers = '{1, 340, 680, 1022};
+    add_pulse(12, carriers);
+    carriers = '{2, 320, 1021};
+    add_pulse(18, carriers);
+    start_segment(32'h02BC_012C, 1'b0, RESET_CHANNEL_2, 32'd4);
+    wait_frame(24);
+    check_segment("CHANNEL_2 at reset", 1'b1);
+    check_carriers("CHANNEL_2 at reset");
+    if (model_reached != 1) error("CHANNEL_2 at reset: the first count did not reach the threshold once");
+    if (model_outside_hops == 0) error("CHANNEL_2 at reset: no hop outside CHANNEL");
+    check_status_clear();
+    stop_segment();
+
+    // Disjoint ranges, bins 100 to 299 and 610 to 785, threshold 3. The
+    // second count reaches it first, then the first; bins next to each bound
+    // hop on both sides of it.
+    new_segment(32);
+    carriers = '{150, 450, 620, 700};
+    add_pulse(6, carriers);
+    carriers = '{99, 640, 786};
+    add_pulse(12, carriers);
+    carriers = '{100, 299, 609};
+    add_pulse(18, carriers);
+    carriers = '{300, 610, 785, 150};
+    add_pulse(24, carriers);
+    start_segment(32'h012B_0064, 1'b1, 32'h0311_0262, 32'd3);
+    wait_frame(19);
+    check_segment("second count alone", 1'b0);
+    if (model_reached != 0 || model_reached_2 != 1) begin
+      error("second count alone: the counts did not reach the threshold as planned");
+    end
+    reg_write(ADDRESS_STATUS, STATUS_CONFIRMED_2);
+    reached_2_at_clear = model_reached_2;
+    reg_check(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS after clearing confirmed_2");
+    wait_frame(30);
+    check_segment("first count alone", 1'b1);
+    check_carriers("disjoint ranges");
+    if (model_reached != 1 || model_reached_2 != 1 || model_reached_both != 0) begin
+      error("first count alone: the counts did not reach the threshold as planned");
+    end
+    if (model_outside_hops == 0) error("disjoint ranges: no hop outside both ranges");
+
+    // CHANNEL_2 is refused while running, taken while stopped, and the next
+    // start clears the second count
+    refused = 32'h0321_0194;
+    reg_write(ADDRESS_STATUS, STATUS_CONFIG_ERROR);
+    reg_write(ADDRESS_CHANNEL_2, refused);
+    reg_check(ADDRESS_CHANNEL_2, segment_channel_2, '1, "CHANNEL_2 written while running");
+    reg_check(ADDRESS_STATUS, STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR,
+              "config_error after a CHANNEL_2 write while running");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'(model_count_2), '1,
+              "CONFIRM_COUNT_2 after a refused CHANNEL_2 write");
+    check_status_clear();
+    stop_segment();
+
+    // Overlapping ranges, bins 201 to 521 and 404 to 801, threshold 3. Three
+    // hops inside both take both counts to the threshold in one cycle.
+    // With epochs of one frame the clear of frame 73 takes the first hops
+    // back while bins 416 and 250 hop again, and that of frame 77 the
+    // second group. For dfs_metal the bins of HOLD_RANGE, outside both
+    // ranges, hop in frame HOLD_EPOCH and those of the rise group inside
+    // CHANNEL_2 alone in the frame after; see hold_at_zero_checks.
+    new_segment(HOLD_FRAME + 1);
+    carriers = '{416, 464, 512};
+    add_pulse(6, carriers);
+    carriers = '{250, 300, 521, 404, 700, 760, 100, 900, 200, 802};
+    add_pulse(10, carriers);
+    hold_plan(hold_bins, hold_early_bins, hold_skipped_bins);
+    add_pulse(HOLD_EPOCH - 5, hold_early_bins);
+    add_pulse(HOLD_EPOCH - 4, hold_bins, 1'b1);
+    add_pulse(HOLD_EPOCH - 3, hold_rise_bins, 1'b1);
+    carriers = '{201, 801, 522, 403};
+    add_pulse(16, carriers);
+    carriers = '{416, 250};
+    add_pulse(69, carriers);
+    history_skips_hold = 1'b1;
+    start_segment(32'h0209_00C9, 1'b1, refused, 32'd3);
+    wait_frame(11);
+    check_segment("both counts at once", 1'b0);
+    if (model_reached_both != 1 || model_confirmations != 1) begin
+      error("both counts at once: the counts did not reach the threshold together");
+    end
+
+    // reg_rst_n leaves the second range, its count and confirmed_2 alone
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    reg_check(ADDRESS_CONTROL, 32'h1, '1, "CONTROL after reg_rst_n");
+    reg_check(ADDRESS_CHANNEL_2, segment_channel_2, '1, "CHANNEL_2 after reg_rst_n");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'(model_count_2), '1, "CONFIRM_COUNT_2 after reg_rst_n");
+    reg_check(ADDRESS_STATUS, STATUS_CONFIRMED | STATUS_CONFIRMED_2, STATUS_STICKY,
+              "STATUS after reg_rst_n");
+    reg_write(ADDRESS_STATUS, 32'h0);
+    reg_check(ADDRESS_STATUS, STATUS_CONFIRMED | STATUS_CONFIRMED_2, STATUS_STICKY,
+              "STATUS after writing 0");
+    reg_write(ADDRESS_STATUS, STATUS_CONFIRMED);
+    reached_at_clear = model_reached;
+    reg_check(ADDRESS_STATUS, STATUS_CONFIRMED_2, STATUS_STICKY, "STATUS after clearing confirmed");
+
+    // The rise group raises the second count through frame HOLD_EPOCH + 1
+    read_count_2_through_hops(HOLD_EPOCH + 1);
+
+    wait_frame(22);
+    check_segment("overlapping ranges", 1'b1);
+    if (model_shared_hops < 5 || model_outside_hops == 0) begin
+      error("overlapping ranges: too few hops inside both ranges or outside them");
+    end
+    wait_frame(74);
+    check_segment("first hops cleared", 1'b1);
+    if (model_cleared_inside != 3 || model_cleared_inside_2 != 3 || model_hops_in_clear != 2) begin
+      error("first hops cleared: the clear did not meet the hops as planned");
+    end
+    wait_frame(78);
+    check_segment("second hops cleared", 1'b1);
+    check_carriers("overlapping ranges");
+    if (model_cleared_inside != 7 || model_cleared_inside_2 != 7 || model_reached_both != 1) begin
+      error("second hops cleared: the clear did not meet the hops as planned");
+    end
+
+    // Run cleared in frame HOLD_FRAME while its clear is under way, and both
+    // ranges written: the counts must hold at 0
+    hold_at_zero_checks();
+    history_skips_hold = 1'b0;
+
+    // rst_n resets the second range, its count and confirmed_2
+    case_running = 1'b0;
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    reg_check(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after rst_n");
+    reg_check(ADDRESS_STATUS, 32'h0, '1, "STATUS after rst_n");
+    reg_check(ADDRESS_CHANNEL_2, RESET_CHANNEL_2, '1, "CHANNEL_2 after rst_n");
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'h0, '1, "CONFIRM_COUNT after rst_n");
+    reg_check(ADDRESS_CONFIRM_COUNT_2, 32'h0, '1, "CONFIRM_COUNT_2 after rst_n");
+  endtask
+
+  // Kept for debugging. The design file runs these checks inside matcher.
+  task automatic run_channels();
+    start_watchdog(1.0e6);
+    start_clocks();
+    power_on_reset();
+    channels_checks();
     finish_run();
   endtask
 
@@ -2296,6 +3143,7 @@ module dfs_tb;
     reports_recorded = 1'b0;
     random_state = 32'h1;
     reference_stages = 11;
+    flat_ready = 1'b0;
 
     trace_accesses = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2314,6 +3162,7 @@ module dfs_tb;
       "reset_both": run_resets(RESET_BOTH);
       "spectrum": run_spectrum();
       "matcher": run_matcher();
+      "channels": run_channels();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   end
