@@ -10,9 +10,11 @@ updated kit found K1 to K4. The plan of the second operating channel
 alone, before its RTL was written, and gave M1 to M11. The plan of the
 metal-only change on the spare build (release 1.2) was read the same way,
 from the requirements of the change and the plan alone, before its patch was
-written, and gave S1 to S6. Every finding below
-has a failing case that was worked through by hand, the change made, and
-the test or run that shows it covered.
+written, and gave S1 to S6. Both changes were made by ECO in the builds of
+commit b023b74 and are now part of the RTL, so the findings on those ECOs
+were covered at that commit. Every finding below has a failing case that was
+worked through by hand, the change made, and the test or run that shows it
+covered.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +247,9 @@ the test or run that shows it covered.
      - serious
      - The patch covers both revision bits: bit 0 is cleared and bit 1 set
        at address 0.
-     - ``make mlo-equiv`` (routed netlist against the patched RTL), bench
-       run ``registers`` on the patched RTL
+     - bench run ``registers`` (``ID``), ``make equiv`` and ``make
+       eco-equiv``; at commit b023b74, ``make mlo-equiv`` (routed netlist
+       against the patched RTL)
    * - M2
      - The kit-ECO database is filled, so with every other cell locked and
        none removed the new cells had no free site.
@@ -254,8 +257,8 @@ the test or run that shows it covered.
      - Fill near the new cells is taken out before legalization and put back
        after routing, as in the kit ECO. Fill is not logic and is outside
        the cell bounds.
-     - ``dfs_mlo`` sign-off placement and frozen checks (both passed, run
-       ``mlo_signoff``)
+     - at commit b023b74, ``dfs_mlo`` sign-off placement and frozen checks
+       (both passed, run ``mlo_signoff``)
    * - M3
      - With ``CHANNEL_2`` never written, a read of 0x000A gives 0x0000_03FF
        where release 1.0 reads 0, and a write there while ``run`` is 1 sets
@@ -264,8 +267,7 @@ the test or run that shows it covered.
      - moderate
      - None in the design. The specification states the two differences as
        the exceptions to release 1.0's behaviour, beside ``ID``.
-     - bench run ``registers`` on the patched RTL (reset value and refusal
-       of ``CHANNEL_2``)
+     - bench run ``registers`` (reset value and refusal of ``CHANNEL_2``)
    * - M4
      - "Each new flop takes the net that clocks its twin" would put the
        second count on the first count's gated clock. With disjoint ranges
@@ -273,9 +275,9 @@ the test or run that shows it covered.
      - moderate
      - The clock of each new cell is given one by one: the second count has
        its own gate, which takes the net at the first gate's clock pin.
-     - ``make mlo-equiv`` (clock gates proved as enables), the channels part
-       of bench run ``matcher`` on the patched RTL, and on the routed netlist
-       in the release 1.1 sign-off's gate-level runs
+     - the channels part of bench run ``matcher`` (disjoint ranges), on the
+       netlists too in the sign-off's gate-level runs; at commit b023b74,
+       ``make mlo-equiv`` (clock gates proved as enables)
    * - M5
      - If ``register_value`` holds through a multiplexer, a new read term
        ORed into its data input without the access strobe turns a held
@@ -283,7 +285,8 @@ the test or run that shows it covered.
      - moderate
      - ``register_value`` does hold through a multiplexer, so every new read
        term and the new refusal are qualified by the access strobe.
-     - ``make mlo-equiv``
+     - ``make equiv`` and ``make eco-equiv``, since the read terms are now
+       in the RTL; at commit b023b74, ``make mlo-equiv``
    * - M6
      - After ``run`` is cleared, a clear still under way uses the ranges as
        they then stand, so writing a range makes its count fall for bits
@@ -293,9 +296,11 @@ the test or run that shows it covered.
      - None in the design, since release 1.0's ``CHANNEL`` behaves the same
        way. The specification states it, and that each count is exact
        again from the next start.
-     - the metal build's bench case "counts held at 0" writes both ranges
-       while a clear is under way; on the second-channel RTL both counts
-       wrap (0x1FFE7 and 0x1FFEB), which that build's specification allows
+     - case "counts held at 0" in bench run ``matcher``, which writes both
+       ranges while a clear is under way and needs both counts at 0, where
+       the design now holds them (*Window confirmer* in
+       :doc:`specification`). On the second-channel RTL of commit b023b74
+       both counts wrapped (0x1FFE7 and 0x1FFEB)
    * - M7
      - The plan clocked ``CHANNEL_2`` from the register block's leaf net
        but placed it beside the confirmer, 84 to 190 um away, or else ran
@@ -305,8 +310,8 @@ the test or run that shows it covered.
        ``CHANNEL``'s on that gate's net, with a tree buffer beside the new
        flops. The write decode then stays in the register block, and the
        gated clock crosses on a net of its own.
-     - ``dfs_mlo`` sign-off slack and clocks checks (both passed, run
-       ``mlo_signoff``)
+     - sign-off slack and clocks checks of both builds; at commit b023b74,
+       those of ``dfs_mlo`` (both passed, run ``mlo_signoff``)
    * - M8
      - Routing only the touched nets cannot be promised for about 400 new
        cells under existing wiring: the kit ECO already moved neighbours for
@@ -314,8 +319,8 @@ the test or run that shows it covered.
      - moderate
      - The router may move neighbouring wires, and the rerouted nets are
        bounded as a goal from the ECO's own record.
-     - ``dfs_mlo`` sign-off goal ``nets_rerouted`` (904, bound 1,500, run
-       ``mlo_signoff``)
+     - at commit b023b74, ``dfs_mlo`` sign-off goal ``nets_rerouted`` (904,
+       bound 1,500, run ``mlo_signoff``)
    * - M9
      - Clock-pin slew (60 ps at SS) and port-register skew (30 ps) were not
        measured again after new sinks joined the leaf nets, which the
@@ -324,7 +329,9 @@ the test or run that shows it covered.
      - Each new clock gate drives its flops through tree buffers, and both
        figures are measured on the routed ECO (53.8 ps at SS, run
        ``mlo_eco``).
-     - ``make mlo-check-targets``, ``dfs_mlo`` sign-off clocks check
+     - ``make check-targets``, ``make eco-check-targets`` and the sign-off
+       clocks check of both builds; at commit b023b74, ``make
+       mlo-check-targets`` and the ``dfs_mlo`` sign-off clocks check
    * - M10
      - The interface said that ``radar_confirmed`` follows the one count,
        and the rule for a W1C that meets its own set was written nowhere.
@@ -340,7 +347,8 @@ the test or run that shows it covered.
      - minor
      - ``signoff/dfs_mlo.toml`` holds the bounds as goals and the kit-ECO
        layout as its start, and ``make mlo-equiv`` proves the netlist.
-     - ``dfs_mlo`` sign-off (SIGNOFF PASS, run ``mlo_signoff``)
+     - at commit b023b74, ``dfs_mlo`` sign-off (SIGNOFF PASS, run
+       ``mlo_signoff``)
    * - S1
      - The first plan took the sign of the new sum from its bit 7 and put
        an AND3 and a NOR2 driving 21 pins after it. Bit 7 comes late out of
@@ -353,8 +361,10 @@ the test or run that shows it covered.
        measured on the start, and each half of the count's last gates gets
        its own AOI21 and BUFx4f. A first try with the nets nearest the low
        bits lost 49 ps on the second count's adder (run ``metal_eco``).
-     - setup at SS on the routed ``dfs_metal`` layout (``make
-       check-metal-routed``) and the ``dfs_metal`` sign-off slack check
+     - setup at SS on both routed layouts (``make check-routed``, ``make
+       check-eco-routed``) and the sign-off slack checks; at commit b023b74,
+       ``make check-metal-routed`` and the ``dfs_metal`` sign-off slack
+       check
    * - S2
      - Rerouting every existing net that gains a load on M1 to M4 would
        drop any of its wires on M5 and up, which the held layers forbid, or
@@ -363,7 +373,8 @@ the test or run that shows it covered.
      - The existing nets keep their wires, and the router only adds the new
        connections to them, in an incremental global route opened before
        the pins move. The new nets are routed on M2 to M4.
-     - ``[frozen] layers`` in the ``dfs_metal`` sign-off
+     - at commit b023b74, ``[frozen] layers`` in the ``dfs_metal``
+       sign-off
    * - S3
      - Each group holds one AND3x1, and the change needs eight of them, so
        it reaches far: the tenth-nearest group is 25 to 35 um from the
@@ -373,7 +384,7 @@ the test or run that shows it covered.
        depend on this change. The patch takes each spare nearest its
        inputs, and the groups used lie within 13 um of the count registers
        (run ``metal_eco``).
-     - the patch report's distances
+     - at commit b023b74, the metal patch report's distances
    * - S4
      - The interface still named ``dfs_mlo`` alone for ``CHANNEL_2``,
        ``CONFIRM_COUNT_2`` and ``STATUS`` bit 4, gave no ``ID`` for the new
@@ -381,8 +392,8 @@ the test or run that shows it covered.
      - moderate
      - The register table and the specification name the builds of each
        behaviour.
-     - :doc:`interface`, the register table; bench run ``registers`` with
-       the ``ID`` of each build
+     - :doc:`interface`, the register table, where every register now
+       stands in both builds; bench run ``registers`` (``ID``)
    * - S5
      - The case that the requirements give can pass on the second-channel
        RTL: with no hops the clear walks the bins in order, about one a
@@ -392,8 +403,8 @@ the test or run that shows it covered.
      - The case sets bits in every bin of the new range in the epoch being
        cleared, writes the range at once, and reports how many bins the
        clear still owed at the write, failing if none.
-     - the metal build's bench case (seen to fail on the second-channel RTL,
-       run ``metal_bench``)
+     - case "counts held at 0" in bench run ``matcher``, seen to fail on the
+       second-channel RTL of commit b023b74
    * - S6
      - The plan counted about 40 touched nets, against about 51 when the
        ``keep`` nets and one tie net for each group used are counted, so
@@ -402,4 +413,4 @@ the test or run that shows it covered.
      - minor
      - The plan counts the touched nets from the patch and bounds the
        rerouted nets at 150.
-     - ``dfs_metal`` sign-off goal ``nets_rerouted``
+     - at commit b023b74, ``dfs_metal`` sign-off goal ``nets_rerouted``

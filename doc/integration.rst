@@ -2,23 +2,23 @@ DFS radar detector: integration notes
 =====================================
 
 ``dfs`` is the DFS radar detector of the access point's scan radio, delivered
-to the chip as one hard block in the ASAP7 kit. It holds 29 fakeram macros and
-94,234 cells (taps and fill aside), runs on ``clk`` at 694 ps and has a
-register port on ``reg_clk`` at 4 ns. The ports and registers are described
-in :doc:`interface` and the behaviour in :doc:`specification`.
+to the chip as one hard block in the ASAP7 kit. It holds 29 fakeram macros,
+runs on ``clk`` at 694 ps and has a register port on ``reg_clk`` at 4 ns. The
+ports and registers are described in :doc:`interface` and the behaviour in
+:doc:`specification`.
 
 Builds
 ------
 
-The block exists in five builds. The frozen and ECO builds (release 1.0)
-come from the RTL frozen at commit d78381c, one for each release of the kit.
-The second-channel build (release 1.1, ``dfs_mlo``) adds the confirmer's
-second channel range by a functional ECO on the ECO build. The spare build
-(``dfs_spare``) is the second-channel build with spare cells, and the metal
-build (``dfs_metal``) is the spare build's metal revision, which holds both
-confirm counts at 0 where a fall would take them below 0. All five share the
-outline, macros, pins and power grid, so the chip floorplan is the same for
-each.
+The block comes in two builds of one RTL, one for each release of the kit.
+``dfs`` is the RTL laid out by the flow on the original kit, and ``dfs_eco``
+is that layout taken onto the updated kit by the kit ECO. Both keep the
+outline, macro places and pins of :doc:`frozen_floorplan` and the same power
+grid, so the chip floorplan is the same for either. Both have the second
+operating channel, the confirm counts held at 0, the pulse detector's floor
+that follows the noise of a quiet band, and the register bridge's fix for a
+window read cut off by ``reg_rst_n``. Their ``ID`` reads 0x0DF5_0004.
+Neither holds spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -29,99 +29,61 @@ each.
      - Views
      - Make target
      - Sign-off configuration
-   * - frozen
+   * - ``dfs``
      - original (the installed ASAP7 platform)
      - ``build/layout``
      - ``build/views``
      - ``make views``
      - ``signoff/dfs.toml``
-   * - ECO
+   * - ``dfs_eco``
      - updated, written into ``build/kit`` by ``eco/update_kit.py``
      - ``build/eco/layout``
      - ``build/eco_views``
      - ``make eco-views``
      - ``signoff/dfs_eco.toml``
-   * - second channel
-     - updated
-     - ``build/mlo/layout``
-     - ``build/mlo_views``
-     - ``make mlo-views``
-     - ``signoff/dfs_mlo.toml``
-   * - spare
-     - updated
-     - ``build/spare/layout``
-     - ``build/spare_views``
-     - ``make spare-views``
-     - ``signoff/dfs_spare.toml``
-   * - metal
-     - updated
-     - ``build/metal/layout``
-     - ``build/metal_views``
-     - ``make metal-views``
-     - ``signoff/dfs_metal.toml``
 
-A chip built on the original kit takes the frozen build's views. A chip built
-on the updated kit takes the ECO build's views and must not use the frozen
-ones, because their timing models and SPEF were written with the original
-kit's cell libraries and wire capacitance. A chip that runs two links on DFS
-channels (multi-link operation) takes the second-channel build, on the
-updated kit. Its ports are the same, and software tells it apart by the
-revision in ``ID``. Release 1.1 (run record "Release 1.1") signed off all
-three builds from one clean clone, and the second-channel build is ready for
-integration from that release on. A chip that runs a single link may take
-either updated-kit build. The kit ECO build keeps release 1.0's registers
-exactly, and the second-channel build behaves as release 1.0 while
-``CHANNEL_2`` keeps its reset value.
+A chip on the original kit takes ``dfs`` and a chip on the updated kit takes
+``dfs_eco``, whether it runs one link or two (multi-link operation, both on
+DFS channels). A chip on the updated kit must not use the ``dfs`` views,
+because their timing models and SPEF were written with the original kit's
+cell libraries and wire capacitance.
 
-A new multi-link tape-out takes the spare build rather than the
-second-channel build. It behaves exactly as the second-channel build and
-carries 1,140 spare cells in 114 groups, each with its own tie cells, so
-that a fix found later can be made in the metal masks. The metal build is
-its first such revision. Every cell and the fill stand as in the spare
-build, and only M1 to M7 and the vias V1 to V6 differ, so a chip taped out
-with the spare build can take it by new masks of those layers alone. Its
-``ID`` reads 0x0DF5_0003. Both builds have the second-channel build's ports
-and pins. Release 1.2 (run record "Release 1.2") signed off both from one
-clean clone with the release bars, and rebuilt the three earlier builds
-unchanged; the spare and metal builds are ready for integration from that
-release on.
+Chips taped out from release 1.2 (commit b023b74) use the builds of that
+commit, whose layouts are rebuilt only from it. Those builds lack the floor
+and the bridge's fix, and their ``ID`` revisions are 1 to 3, so software can
+tell them from the current builds.
 
-The frozen build is the routed layout of commit 7d0461f. The updated kit came
-after its sign-off. It bans every xp33 cell and every inverting AND-OR and
-OR-AND cell of five or more inputs (140 cells over the four Vt flavors), and
-raises M1 to M7 wire capacitance by 12% in the extraction rules and in the
-flow's layer RC. The ECO build is the frozen routed database taken onto that
-kit by the stages in ``eco/`` (start, replace, repair, route), as described
-in the "Kit update" section of :doc:`specification` and in the run record
-"ECO onto the updated kit". ``make eco-layout`` built it at commit 50346d1,
-and its views were written by ``make eco-views`` in the working tree on top
-of commit dd65d41.
+The updated kit bans every xp33 cell and every inverting AND-OR and OR-AND
+cell of five or more inputs (140 cells over the four Vt flavors), and raises
+M1 to M7 wire capacitance by 12% in the extraction rules and in the flow's
+layer RC. The kit ECO takes the routed ``dfs`` database onto that kit by the
+stages in ``eco/`` (start, replace, repair, route), as described in the "Kit
+update" section of :doc:`specification`.
 
-The frozen netlist held no banned cell, so nothing was replaced and the ECO
-changed a single cell. It resized the clock-tree buffer
+The figures of this paragraph were measured on release 1.2's layouts and will
+be replaced. The netlist held no banned cell, so nothing was replaced and the
+ECO changed a single cell. It resized the clock-tree buffer
 ``clkbuf_leaf_1_clk`` from BUFx12f to BUFx16f, because on the updated kit its
 net gave a clock gate 60.7 ps of clock-pin slew at SS against a 60 ps limit.
 ``make check-frozen`` found the die, core, macros, pins and supply wiring
-equal to the frozen layout's, and the PINS sections of the two
-``final.def`` files are identical.
+equal to the ``dfs`` layout's, and the PINS sections of the two ``final.def``
+files were identical.
 
 Views
 -----
 
-``make views`` writes the frozen views from the routed layout in
-``build/layout`` into ``build/views`` and then runs ``flow/check_views.py``
-on them. ``make eco-views`` does the same for the ECO layout in
+``make views`` writes the ``dfs`` views from the routed layout in
+``build/layout`` into ``build/views`` and then runs ``flow/check_views.py`` on
+them. ``make eco-views`` does the same for the ``dfs_eco`` layout in
 ``build/eco/layout``, with the updated kit's Liberty and extraction rules,
-into ``build/eco_views``, and ``make mlo-views`` for the second channel's
-layout in ``build/mlo/layout`` into ``build/mlo_views``. Every timing model
-is written in a layout session of its own with only its corner loaded. With
-the slow and fast corners loaded together, the fast model once took the slow
-corner's minimum period for ``clk`` (672 ps instead of 379 ps).
+into ``build/eco_views``. Every timing model is written in a layout session of
+its own with only its corner loaded. With the slow and fast corners loaded
+together, the fast model once took the slow corner's minimum period for
+``clk`` (672 ps instead of 379 ps).
 
-The three builds deliver the same files under the same names. Check
+Both builds deliver the same files under the same names. Check
 ``layout.sha256`` in the views folder against the SHA-256 of the layout's
-``final.def`` before handing a set over (the values are given under
-"Timing of the views" below).
+``final.def`` before handing a set over.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +133,12 @@ The three builds deliver the same files under the same names. Check
 The timing models are written from a copy of the mode's constraints without
 ``set_driving_cell``, so that no driver is counted into the arcs. The
 delivered SDCs keep the driver, but without its library name, so that they
-can be read at any corner. The abstract is the same file in the three builds.
+can be read at any corner. The abstract is the same file in both builds.
 
 Corners and modes
 -----------------
 
-The ECO build takes the same cell libraries from ``build/kit``, without the
+``dfs_eco`` takes the same cell libraries from ``build/kit``, without the
 banned cells.
 
 .. list-table::
@@ -282,15 +244,16 @@ in index order. The chip's route to bit 60 must be planned on its own.
 The supply pins are the block's M9 straps. Each net has 33 straps, 1.6 um
 wide at a 10.8 um pitch, running north to south from y 1.071 to 177.129 um.
 The first VSS strap starts at x 2.28 um and the first VDD strap at x 5.48 um.
-The chip joins its supply to these straps from above. The specification
-limits the block's static IR drop to 3% of the supply on each rail. The
-whole sign-off run on the frozen layout (commit 7d0461f) read 1.20% on VDD
-and 1.12% on VSS at the workload's power of 274.5 mW. The macros' power is
-the specification's figure for IR analysis, so these are estimates.
+The chip joins its supply to these straps from above. The grid is the same
+in both builds. The specification limits the block's static IR drop to 3% of
+the supply on each rail.
 
-The whole sign-off run of ``signoff/dfs_eco.toml`` on the ECO layout
-(commit 50346d1) read 1.20% on VDD and 1.13% on VSS at 275.1 mW, also
-estimates. The grid is the same in the three builds.
+The figures of this paragraph were measured on release 1.2's layouts and will
+be replaced. The whole sign-off run of ``signoff/dfs.toml`` read 1.20% on VDD
+and 1.12% on VSS at the workload's power of 274.5 mW, and that of
+``signoff/dfs_eco.toml`` 1.20% on VDD and 1.13% on VSS at 275.1 mW. The
+macros' power is the specification's figure for IR analysis, so these are
+estimates.
 
 Clocks and resets
 -----------------
@@ -304,9 +267,8 @@ The insertion delays below are the clock tree paths of the ``func`` timing
 models (``min_clock_tree_path`` and ``max_clock_tree_path``), from the port
 to the registers, for a rising edge with an ideal transition at the port,
 derates included. A chip clock tree that balances the block against other
-logic should aim at the figures of the build it takes. The frozen figures
-come from the views of the sign-off run at commit 7d0461f and the ECO figures
-from ``build/eco_views``.
+logic should aim at the figures of the build it takes. The figures below were
+measured on release 1.2's layouts and will be replaced.
 
 .. list-table::
    :header-rows: 1
@@ -317,22 +279,22 @@ from ``build/eco_views``.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - frozen
+     - ``dfs``
      - 339 to 389
      - 247 to 286
      - 193 to 227
    * - ``clk``
-     - ECO
+     - ``dfs_eco``
      - 351 to 406
      - 256 to 298
      - 201 to 236
    * - ``reg_clk``
-     - frozen
+     - ``dfs``
      - 128 to 139
      - 99 to 108
      - 83 to 91
    * - ``reg_clk``
-     - ECO
+     - ``dfs_eco``
      - 133 to 145
      - 103 to 113
      - 86 to 95
@@ -352,8 +314,9 @@ asynchronously cleared flops of the reset synchronizers is a scan flop, in 16
 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 is on
 ``reg_clk`` and the other 15 on ``clk``. The kit's scan flop has only QN, so
 the chains invert. In ``test_mode`` the reset synchronizers are bypassed and
-the resets come straight from the pins. The ECO kept the frozen chain list,
-and its scan simulation shifted all 16 chains (28,137 scan flops).
+the resets come straight from the pins. ``dfs_eco`` keeps the chains of
+``dfs``. On release 1.2's layouts the scan simulation of each build shifted
+all 16 chains (28,137 scan flops), a figure that will be replaced.
 
 Port budgets
 ------------
@@ -362,30 +325,26 @@ The budgets are those of :doc:`interface`. They count from the mean clock
 arrival at the block's registers, not from the clock port. The SDCs express
 this with ``-reference_pin`` on a register clock pin near the mean, named as
 in the flat netlist, so in the chip's flat timing that name needs the block
-instance's path in front. The three builds name different pins, so take the
-SDCs of the build that is integrated.
+instance's path in front. The pin is chosen on each layout, so take the SDCs
+of the build that is integrated.
+
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
+the worst slack of the port paths in the mode's constraints session, setup
+at SS and hold at FF. The pins and margins below were measured on release
+1.2's layouts and will be replaced.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Reference pin, frozen
-     - Reference pin, ECO
-     - Reference pin, second channel
+     - Reference pin, ``dfs``
+     - Reference pin, ``dfs_eco``
    * - ``clk``
      - ``u_channelizer.u_fft.u_twiddle10.u_round_re.pair[1][5]$_DFF_P_/CLK``
      - ``u_burst_log.entry[12]$_DFFE_PP_/CLK``
-     - ``u_channelizer.u_fft.u_twiddle6.factor_minus[9]$_DFF_P_/CLK``
    * - ``reg_clk``
      - ``u_bridge_reset_port.stage_4$_DFF_P_/CLK``
      - ``u_port_reset.stage_4$_DFF_P_/CLK``
-     - ``u_register_bridge.u_acknowledge_sync.stage_1$_DFF_P_/CLK``
-
-Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
-the worst slack of the port paths in the mode's constraints session, setup
-at SS and hold at FF. The frozen margins come from the sign-off run at
-commit 7d0461f, the ECO margins from ``build/eco_views/reports`` and the
-second channel's from ``build/mlo_views/reports`` of the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -393,80 +352,63 @@ second channel's from ``build/mlo_views/reports`` of the release 1.1 run.
    * - Ports
      - Clock
      - Budget
-     - Setup at SS, frozen (ps)
-     - Setup at SS, ECO (ps)
-     - Setup at SS, second channel (ps)
-     - Hold at FF, frozen (ps)
-     - Hold at FF, ECO (ps)
-     - Hold at FF, second channel (ps)
+     - Setup at SS, ``dfs`` (ps)
+     - Setup at SS, ``dfs_eco`` (ps)
+     - Hold at FF, ``dfs`` (ps)
+     - Hold at FF, ``dfs_eco`` (ps)
    * - ``s_axis_*``
      - ``clk``
      - 310 ps input delay
      - 34.9
      - 25.4
-     - 27.7
      - 21.9
      - 21.4
-     - 22.6
    * - ``m_axis_*``, ``radar_confirmed``
      - ``clk``
      - 280 ps output delay
      - 165.0
      - 155.6
-     - 147.2
      - 29.1
      - 28.7
-     - 23.7
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.0 ns input delay
      - 1,148.8
      - 1,112.3
-     - 1,108.4
      - 14.2
      - 15.3
-     - 15.1
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2.0 ns output delay
      - 1,516.4
      - 1,488.6
-     - 1,487.7
      - 130.7
      - 136.0
-     - 136.1
    * - ``scan_*``, ``test_mode`` (``shift``)
      - ``clk``, and ``reg_clk`` for chain 15
      - 3.0 ns
      - 6,464.5
      - 6,435.4
-     - 6,449.6
      - 16.5
      - 18.6
-     - 19.7
 
 Timing of the views
 -------------------
 
-The frozen views were written from the routed layout whose ``final.def`` has
-SHA-256
-``c86a1f57328c937f965955c368c6126062e8cbe713de881fb5642da6fdff8283``, routed at
-commit 7d0461f with the M7 to M9 straps at a 10.8 um pitch. ``make signoff``
-built the layout and the views in a clean clone of the repository at that
-commit, and the view check passed all 18 of its items. In earlier runs
-``make views`` took 1 minute 47 seconds and 1 minute 54 seconds with 4
-threads.
+The figures of this section were measured on release 1.2's layouts and will
+be replaced.
 
-The ECO views were written from ``build/eco/layout``, whose ``final.def`` has
+The ``dfs`` views were written from the routed layout whose ``final.def`` has
 SHA-256
+``c86a1f57328c937f965955c368c6126062e8cbe713de881fb5642da6fdff8283``, and
+the view check passed all 18 of its items. ``make views`` took 1 minute 47
+seconds and 1 minute 54 seconds with 4 threads.
+
+The ``dfs_eco`` views were written from ``build/eco/layout``, whose
+``final.def`` has SHA-256
 ``b0f15e82cf6c36ccb59211930b1f887b01e2718db5c964bebfe88ef48ef6a0f9``, as
 recorded in ``build/eco_views/layout.sha256``. The view check passed all 18
 of its items on them as well.
-
-The second channel's views were written from ``build/mlo/layout``, whose
-``final.def`` has SHA-256
-``b4b2302a71977a70b7d939ca2b6aab6feb4a3274dca117234afcdfc57c7e7641``, in
-the release 1.1 run, and the view check passed all 18 of its items on them.
 
 The slacks below come from the view sessions, one corner each, on parasitics
 extracted with each kit's own rules. The reports of these sessions give the
@@ -477,78 +419,61 @@ slack without its path.
 
    * - Mode
      - Corner
-     - Setup WNS, frozen (ps)
-     - Setup WNS, ECO (ps)
-     - Setup WNS, second channel (ps)
-     - Hold WNS, frozen (ps)
-     - Hold WNS, ECO (ps)
-     - Hold WNS, second channel (ps)
+     - Setup WNS, ``dfs`` (ps)
+     - Setup WNS, ``dfs_eco`` (ps)
+     - Hold WNS, ``dfs`` (ps)
+     - Hold WNS, ``dfs_eco`` (ps)
    * - ``func``
      - SS
      - 26.1
      - 20.5
-     - 11.0
      - 32.2
      - 31.3
-     - 13.6
    * - ``func``
      - TT
      - 126.5
      - 120.7
-     - 121.5
      - 18.6
      - 17.9
-     - 9.2
    * - ``func``
      - FF
      - 169.0
      - 163.9
-     - 164.0
      - 7.3
      - 7.7
-     - 6.0
    * - ``shift``
      - SS
      - 6,471.1
      - 6,442.5
-     - 6,436.1
      - 22.2
      - 26.7
-     - 13.6
    * - ``shift``
      - TT
      - 6,616.7
      - 6,599.7
-     - 6,600.5
      - 16.3
      - 17.9
-     - 9.2
    * - ``shift``
      - FF
      - 6,703.4
      - 6,686.1
-     - 6,683.0
      - 7.3
      - 7.7
-     - 6.0
 
-Hold at FF is 7.3 ps in both modes of the frozen build, 7.7 ps in both
-modes of the ECO build and 6.0 ps in both modes of the second-channel
-build. The flow's own final report, which loads both corners
-and the flow constraints, reads the same figures on the same layouts, on a
-register to register path on ``clk`` from ``u_control_registers.write_hold[14]``
-to ``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
-stage. For the ECO layout that report is ``build/eco/reports/final.rpt``,
-which reads setup +20.5 ps at SS and hold +7.7 ps at FF. The chip should not
-count on more hold margin inside the block than 7.3 ps with the frozen build
-or 7.7 ps with the ECO build. With the second-channel build it should count on
-4.4 ps, the sign-off's figure on the scan input of a new flop
-(``u_control_registers.channel_high_2[0]``).
+Hold at FF is 7.3 ps in both modes of ``dfs`` and 7.7 ps in both modes of
+``dfs_eco``. The flow's own final report, which loads both corners and the
+flow constraints, reads the same figures on the same layouts, on a register
+to register path on ``clk`` from ``u_control_registers.write_hold[14]`` to
+``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
+stage. For the ``dfs_eco`` layout that report is
+``build/eco/reports/final.rpt``, which reads setup +20.5 ps at SS and hold
++7.7 ps at FF. The chip should not count on more hold margin inside the
+block than 7.3 ps with ``dfs`` or 7.7 ps with ``dfs_eco``.
 
 The models' minimum period for ``clk`` and their clock-to-output delays
-changed too. The clock-to-output figure is the largest entry of the port's
-rising-edge tables (slowest clock transition, largest load), as
-``flow/check_views.py`` prints it.
+differ between the builds too. The clock-to-output figure is the largest
+entry of the port's rising-edge tables (slowest clock transition, largest
+load), as ``flow/check_views.py`` prints it.
 
 .. list-table::
    :header-rows: 1
@@ -559,47 +484,46 @@ rising-edge tables (slowest clock transition, largest load), as
      - TT (ps)
      - FF (ps)
    * - ``clk`` minimum period (``func``)
-     - frozen
+     - ``dfs``
      - 667.9
      - 474.7
      - 381.5
    * - ``clk`` minimum period (``func``)
-     - ECO
+     - ``dfs_eco``
      - 673.5
      - 480.2
      - 385.7
    * - ``m_axis_tdata[0]`` clock-to-output (``func``)
-     - frozen
+     - ``dfs``
      - 873.7
      - 598.7
      - 443.9
    * - ``m_axis_tdata[0]`` clock-to-output (``func``)
-     - ECO
+     - ``dfs_eco``
      - 894.5
      - 612.7
      - 454.1
    * - ``scan_out[0]`` clock-to-output (``shift``)
-     - frozen
+     - ``dfs``
      - 1,087.7
      - 762.7
      - 574.2
    * - ``scan_out[0]`` clock-to-output (``shift``)
-     - ECO
+     - ``dfs_eco``
      - 1,129.5
      - 791.8
      - 595.6
 
-The SPEF of the frozen and ECO builds holds 101,744 nets. The total net
-capacitance in ``dfs_SS.spef`` is 117.15 pF in the frozen build and 131.21 pF
-in the ECO build, 12% more, as the updated kit's M1 to M7 scaling gives. The
-second channel's SPEF holds 102,235 nets and 133.28 pF.
+The SPEF of both builds holds 101,744 nets. The total net capacitance in
+``dfs_SS.spef`` is 117.15 pF in ``dfs`` and 131.21 pF in ``dfs_eco``, 12%
+more, as the updated kit's M1 to M7 scaling gives.
 
 What the views leave out
 ------------------------
 
 - The fakerams have a typical timing view only. It is used at every corner
   with twice the usual derate (0.90 early, 1.10 late), so every figure at SS
-  and FF that includes a macro arc is an estimate, in every build. This
+  and FF that includes a macro arc is an estimate, in both builds. This
   covers the internal slacks and the ``clk`` minimum period in the SS and FF
   models. The IR figures are estimates too, because the macros' power is the
   specification's figure.

@@ -158,11 +158,9 @@ The report of a burst closed in frame f by the bin at output position m
 that took sample 2048 f + 2047 and D = 94. The latency of a frame's last
 report position (m = 1,023) is therefore 2,140 edges, and it never changes.
 
-``radar_confirmed`` is high for exactly one edge each time the confirmer's
-count reaches ``CONFIRM_THRESHOLD``. In the second-channel builds (``dfs_mlo``,
-``dfs_spare`` and ``dfs_metal``) it is high for one edge each time either
-count reaches it, and for one edge when both reach it at
-the same edge.
+``radar_confirmed`` is high for exactly one edge each time either of the
+confirmer's two counts reaches ``CONFIRM_THRESHOLD``, and for one edge when
+both reach it at the same edge.
 
 Register port
 ~~~~~~~~~~~~~
@@ -179,7 +177,11 @@ An access is acknowledged 4 ``reg_clk`` edges after the edge that takes it
 (about 5 ``clk`` cycles of it on the core side), plus any wait for a free
 memory cycle. While either domain is in reset no access is taken and
 ``reg_ack`` stays 0. A request still held when both resets have ended is
-served then, from the start, and acknowledged once.
+served then, from the start, and acknowledged once. An access that
+``reg_rst_n`` alone cut off still finishes inside the block, and the next
+access waits for it: its ``reg_ack`` can come as much later as the cut-off
+access's own wait for a free memory cycle, at most the start sweep's 256
+``clk`` cycles and the wait of its memory below.
 
 Registers
 ---------
@@ -202,8 +204,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0DF5_0001 in ``dfs`` and ``dfs_eco``, 0x0DF5_0002 in ``dfs_mlo``
-       and ``dfs_spare``, 0x0DF5_0003 in ``dfs_metal``
+     - 0x0DF5_0004
      - [31:16] block identifier, [15:0] revision
    * - 0x0001
      - ``CONTROL``
@@ -215,7 +216,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - RO, W1C
      - 0
      - [0] confirmed (W1C), [1] config_error (W1C), [2] sweep_busy (RO),
-       [3] log_overflowed (W1C), [4] confirmed_2 (W1C, second-channel builds)
+       [3] log_overflowed (W1C), [4] confirmed_2 (W1C)
    * - 0x0003
      - ``DETECT``
      - RW
@@ -255,7 +256,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - number of track slots
    * - 0x000A
      - ``CHANNEL_2``
-     - RW, second-channel builds
+     - RW
      - 0x0000_03FF
      - [9:0] low bin, [25:16] high bin of the second channel
    * - 0x0010
@@ -292,8 +293,7 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - ``CONFIRM_COUNT``
      - RO
      - 0
-     - [16:0] the confirmer's count, held at 0 by a fall below 0 in
-       ``dfs_metal``
+     - [16:0] the confirmer's count of the first channel
    * - 0x0017
      - ``CONFIRMATIONS``
      - RO
@@ -317,10 +317,9 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - copy of ``BURSTS_TAKEN``: entries that the matcher took
    * - 0x001B
      - ``CONFIRM_COUNT_2``
-     - RO, second-channel builds
+     - RO
      - 0
-     - [16:0] the confirmer's second count, held at 0 by a fall below 0
-       in ``dfs_metal``
+     - [16:0] the confirmer's count of the second channel
    * - 0x1000-0x17FF
      - coefficients
      - RW while run = 0
@@ -354,10 +353,8 @@ maximum pulse width of 15, 16 training frames, a hold-off of 2 frames, bursts
 that close after 400 frames without a pulse and need 3 pulses, match
 tolerances of 8, 4, 2 and 4 with slots stale after 1,024 frames, epochs of
 704 frames (about 1 ms), 3 hops per train, the whole band as the channel, an
-empty second channel and a threshold of 20. In the builds of release 1.0,
-``CHANNEL_2`` and ``CONFIRM_COUNT_2`` name no register and read 0, and
-``STATUS`` bit 4 reads 0. The second channel's behaviour is in
-:doc:`specification`, under *Second operating channel*.
+empty second channel and a threshold of 20. How the two channels are counted
+is described in :doc:`specification`, under *Window confirmer*.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -378,30 +375,28 @@ Per-bin state word, 128 bits:
 
    * - Bits
      - Field
-   * - 23:0
-     - floor
-   * - 24
+   * - 35:0
+     - floor, with 4 fractional bits
+   * - 36
      - in_pulse
-   * - 28:25
+   * - 40:37
      - width of the current pulse
-   * - 29
+   * - 41
      - open
-   * - 43:30
+   * - 55:42
      - start
-   * - 57:44
+   * - 69:56
      - last
-   * - 69:58
+   * - 81:70
      - pri
-   * - 74:70
+   * - 86:82
      - count
-   * - 78:75
+   * - 90:87
      - max_width
-   * - 83:79
+   * - 95:91
      - amp
-   * - 107:84
+   * - 127:96
      - power of the latest unblanked frame
-   * - 127:108
-     - 0
 
 A burst log entry is a report as it left on ``m_axis_tdata``. A visit history
 word holds bit k for epoch k.
@@ -439,10 +434,9 @@ Where requests meet
      - the burst is dropped and ``DROPPED_BURSTS`` counts it
    * - a hop while the next epoch's clear is under way in its bank
      - the hop goes first and never waits; a clear of the same word in
-       flight is abandoned and tried again, so no bit is lost and the count
-       stays exact
+       flight is abandoned and tried again, so no bit is lost and the counts
+       stay exact
    * - a hop or a clear for a bin inside both channel ranges
-       (second-channel builds)
      - both counts change in the same cycle; either count reaching the
        threshold pulses ``radar_confirmed`` once, and both in one cycle
        pulse it once
@@ -453,6 +447,10 @@ Where requests meet
    * - ``rst_n`` or ``reg_rst_n`` during an access
      - the access is dropped; if ``reg_req`` is still held after the resets
        it is served from the start and acknowledged once
+   * - an access after ``reg_rst_n`` alone cut off a memory access
+     - the cut-off access finishes inside the block and its word is thrown
+       away; the new access is passed on only then and is served with its
+       own word
    * - setting ``run`` while it is already 1
      - no effect
    * - clearing ``run``

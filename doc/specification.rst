@@ -5,11 +5,11 @@ The block watches the 5 GHz band for radar on behalf of an access point's
 zero-wait scan radio. It takes the scan ADC's real 12-bit samples at
 1.44 GS/s, splits each frame of 2,048 samples into 1,024 bins of 703 kHz,
 finds pulses bin by bin, gathers them into bursts, follows hopping bursts as
-trains, and raises an event when enough hops land in the operating channel.
-Everything runs on the sample clock ``clk`` (694 ps). A slow register port on
-``reg_clk`` (250 MHz) configures the block, loads the memories that need
-contents and reads status. The ports, registers and the burst report are
-specified in :doc:`interface`.
+trains, and raises an event when enough hops land in either of its two
+operating channels. Everything runs on the sample clock ``clk`` (694 ps). A
+slow register port on ``reg_clk`` (250 MHz) configures the block, loads the
+memories that need contents and reads status. The ports, registers and the
+burst report are specified in :doc:`interface`.
 
 The block is one flat level, ``dfs``. Its limits (clocks, port budgets,
 corners, IR drop, layers and the throughput and latency goals) are kept in
@@ -108,9 +108,8 @@ Start sweep
 
 The cycle after ``run`` is set, a sweep writes zero into every word of the
 per-bin state and the visit history, four banks in parallel, 256 cycles. The
-track slots, the log pointers, the confirmer's count (both counts in
-``dfs_mlo``) and epoch, and the
-counters ``GAP_COUNT``, ``LOG_OVERFLOWS``, ``BURSTS_TAKEN``,
+track slots, the log pointers, the confirmer's two counts and its epoch, and
+the counters ``GAP_COUNT``, ``LOG_OVERFLOWS``, ``BURSTS_TAKEN``,
 ``LOG_BUSY_CYCLES``, ``HOPS``, ``DROPPED_BURSTS`` and ``CONFIRMATIONS`` are
 cleared in the same cycle. ``STATUS.sweep_busy`` is 1 while the sweep runs.
 The coefficients and twiddles are kept. The sweep ends long before the first
@@ -234,9 +233,11 @@ For each bin the detector forms the power
 
 .. code-block:: text
 
-   P = min(2^24 - 1, (re^2 + im^2) >> 16)
+   P = min(2^32 - 1, (re^2 + im^2) >> 8)
 
 and its amplitude code A(P), the index of P's highest set bit (0 for P <= 1).
+The floor F of each bin is kept with 4 fractional bits, as 16 times the power
+that it stands for, in 36 bits.
 
 Every frame in which the bins arrive is one of three kinds, for all bins
 alike. Blanked frames are defined above. Unblanked frames are numbered
@@ -257,24 +258,43 @@ with T = max(1, ``DETECT.train_frames``).
      - kept
    * - seed (r = 0)
      - 0
-     - floor = P
+     - F = 16 P
      - P
    * - training (1 <= r < T)
      - 0
      - average
      - P
    * - detecting (r >= T)
-     - 16 P > floor x thr
+     - 256 P > F x thr
      - average, unless in a pulse
      - P
 
-thr is ``DETECT.threshold`` (unsigned, 4 fractional bits). The average is
-floor + ((P - floor) >>> alpha), with alpha = ``DETECT.alpha``, on a signed
-difference. In a detecting frame the floor is averaged when the bin has no
+thr is ``DETECT.threshold`` (unsigned, 4 fractional bits), so a pulse is a
+power above thr / 16 times the floor. The average is
+
+.. code-block:: text
+
+   F + ((16 P - F + 2^(alpha - 1)) >>> alpha)      for alpha >= 1
+   16 P                                            for alpha = 0
+
+with alpha = ``DETECT.alpha``, on a signed difference. It rounds to the
+nearest step of the floor, halves upward, so the floor settles at the mean
+power instead of drifting down by a step, and it never leaves 0 to
+16 (2^32 - 1). In a detecting frame the floor is averaged when the bin has no
 pulse, or when the pulse's width including this frame (width_now, below) has
-reached ``DETECT.max_pulse_width``; a carrier that stays on is thus taken into the
-floor instead of blinding the bin. Because every blanked stretch is followed
-by a new seed and new training, the floors follow a gain change.
+reached ``DETECT.max_pulse_width``; a carrier that stays on is thus taken into
+the floor instead of blinding the bin. Because every blanked stretch is
+followed by a new seed and new training, the floors follow a gain change.
+
+Through a Hamming-windowed prototype of unity gain per phase, whose noise
+gain is about 0.8, noise of s LSB rms at the ADC gives the bins a mean power
+of about 6.4 s^2. The floors then settle within 2% of the mean power from
+0.35 LSB rms at the ADC, the lowest level at which they hold, up to the top
+of the power's range. Below it the power's whole steps leave some floors at
+0. At the reset settings noise alone crosses the threshold of 10 in about
+1.5e-4 of bins and frames from 2 LSB rms up, 2.5e-4 at 1 LSB and 6e-4 at
+0.5 LSB. That is about 3.5 times e^-10, because a floor averaged at alpha 4
+still varies with the last frames' noise.
 
 Burst correlator
 ----------------
@@ -391,22 +411,40 @@ entry.
 Window confirmer
 ----------------
 
+The confirmer watches two operating channels, because an access point that
+runs two links in the 5 GHz band (multi-link operation, both on DFS channels)
+has one scan radio for both. Each channel is a bin range with a count of its
+own, ``CHANNEL`` with ``CONFIRM_COUNT`` and ``CHANNEL_2`` with
+``CONFIRM_COUNT_2``, and both counts are kept over one visit history.
+
 The visit history holds one bit for each bin and epoch: 64 epochs, a 64-bit
 word per bin, four banks on the bin's low two bits. The current epoch
 e = (f div E) mod 64, with E = max(1, ``CONFIRM.epoch_frames``), changes in the
 cycle of the first sample of a frame.
 
-A hop for bin b sets bit e of word b by read-modify-write. When the bit was 0
-and ``CHANNEL.low`` <= b <= ``CHANNEL.high``, the count rises by one; when it
-then equals ``CONFIRM_THRESHOLD`` (a hop's rise counts before a clear's fall
-in the same cycle), ``radar_confirmed`` pulses for one cycle,
-``STATUS.confirmed`` is set and ``CONFIRMATIONS`` counts it.
+A hop for bin b sets bit e of word b by read-modify-write. When the bit was 0,
+each count whose range holds b (``CHANNEL.low`` <= b <= ``CHANNEL.high`` for
+the first count) rises by one, so a bin inside both ranges raises both counts
+in the same cycle. Both counts are compared with the one
+``CONFIRM_THRESHOLD``. A count reaches it when a hop's rise makes it equal,
+before any fall in the same cycle. When either count reaches it,
+``radar_confirmed`` pulses for one cycle and ``CONFIRMATIONS`` counts one,
+also when both counts reach it in the same cycle. ``STATUS.confirmed`` is set
+when the first count reaches it and ``STATUS.confirmed_2`` when the second
+does, so software can tell the channels apart.
+
+``CHANNEL_2`` is a setting, as ``CHANNEL`` is. It resets to an empty range,
+low bin 1,023 and high bin 0, so the second count stays at 0 until software
+writes a range. No value with the fields of ``CHANNEL`` is both an empty range
+and 0, which is why ``CHANNEL_2`` does not reset to 0. Ranges may overlap, and
+equal ranges make both counts move together and reach the threshold in the
+same cycle.
 
 The macros have no write mask, so clearing an epoch's bit is a
 read-modify-write of every word. The clear runs ahead: during epoch e, bit
 (e + 1) mod 64 of all 1,024 words is cleared in the cycles that hop accesses
-leave free, and the count falls by one for each set bit cleared inside the
-channel. The clear needs 512 accesses in each bank and a frame offers 2,048,
+leave free, and each count falls by one for each set bit cleared inside its
+range. The clear needs 512 accesses in each bank and a frame offers 2,048,
 of which hops take at most 820, so it ends within the epoch and no hop waits.
 The window is the current epoch and the 63 before it.
 
@@ -414,7 +452,42 @@ A hop and the clear touch different bits, but each writes the whole word, so
 a word is never under two read-modify-writes at once: a clear does not read a
 word that a hop has read and not yet written, and a clear that has read a word
 is abandoned before its write if a hop reads the same word, and is tried again.
-The count changes only when a write is made.
+The counts change only when a write is made.
+
+Both range tests read their registers as they stand. A clear that is still
+under way when ``run`` is cleared finishes with the ranges of that moment, so
+when a range is written before the clear ends, its count is lowered for bits
+that were set under the old range. A fall that would take a count below 0
+leaves it at 0. In each cycle a count becomes max(0, count + rise - falls),
+with the rise (0 or 1) and up to four falls of that cycle. The threshold test
+looks at the rise alone. Each count is exact again from the next start, which
+clears both.
+
+Where events meet on the counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both counts change at the same edges: a hop's rise in the cycle after its
+write is decided, a clear's fall in the cycle after its write. A count that is
+read between two changes is therefore exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a hop's rise and up to four clears' falls in one cycle
+     - the rise is compared with the threshold first, then the count moves by
+       one up and by the number of falls down, and stays at 0 where it would
+       go below
+   * - both counts reach the threshold in one cycle
+     - one pulse of ``radar_confirmed``, ``CONFIRMATIONS`` counts one, and
+       both ``STATUS.confirmed`` and ``STATUS.confirmed_2`` are set
+   * - a read of ``CONFIRM_COUNT`` or ``CONFIRM_COUNT_2`` while hops and
+       clears change it
+     - the read returns a value that the count held during the access
+   * - a clear that is abandoned because a hop reads its word
+     - neither count falls for it, and the clear's later write lowers each
+       count whose range holds the bin, once
 
 Register port and bridge
 ------------------------
@@ -429,7 +502,13 @@ flops.
 
 Register accesses to the per-bin state, the burst log and the visit history
 take a cycle that the datapath leaves free: the datapath's schedule wins, the
-access waits and its ``reg_ack`` comes later. The coefficient and twiddle
+access waits and its ``reg_ack`` comes later. The ``clk`` half passes one access
+at a time to ``control_registers`` and notes it as outstanding until
+``access_done``. The note is cleared by ``rst_n`` alone, because
+``reg_rst_n`` leaves ``control_registers`` and the memory owners running: a
+memory access that ``reg_rst_n`` cut off still ends with its memory's
+``ack``, and the next access must not be passed on before that, or the late
+``ack`` would answer it with the old word. The coefficient and twiddle
 memories are written and read only while ``run`` is 0.
 
 Unit interfaces
@@ -469,9 +548,10 @@ high for one cycle.
    * - ``hop_valid``, ``hop_bin``
      - ``track_matcher``, ``window_confirmer``
      - one hop
-   * - ``confirm_event``
-     - ``window_confirmer``, ``output_pipeline``
-     - the count reached the threshold
+   * - ``confirm_event``, ``confirm_event_2``
+     - ``window_confirmer``, ``control_registers``, and their OR to
+       ``output_pipeline``
+     - the first or the second count reached the threshold
    * - ``*_window_*``
      - ``control_registers``, the memory owners
      - ``req`` pulses with the address, direction and data, which stay
@@ -764,22 +844,22 @@ J W R L\ :sup:`2` / 8 at its middle, where R is its resistance per um. With
 the upper straps every 43.2 um this gave about 23 mV in M7 and 16 mV in M8,
 and sign-off read 7.45%. At 10.8 um each upper level drops less than 2 mV,
 the M5 and M6 straps about 3 mV together, and the vias and rails a few
-more, and sign-off reads 1.20%. The M7 straps take about 10% of that
-layer's tracks.
+more. Sign-off read 1.20% on the layout of release 1.2 (commit b023b74). The
+M7 straps take about 10% of that layer's tracks.
 
 Kit update
 ----------
 
-After the frozen design was signed off, a late kit release arrived. It
-changes two things. It bans cells: every cell whose name carries xp33, in
-every Vt flavor, and every AOI or OAI cell of five or more inputs. It also
-raises wire capacitance per unit length by 12% on M1 to M7, both in the
-extraction rules and in the layer RC that the flow estimates with
+A late kit release changes two things. It bans cells: every cell whose name
+carries xp33, in every Vt flavor, and every AOI or OAI cell of five or more
+inputs. It also raises wire capacitance per unit length by 12% on M1 to M7,
+both in the extraction rules and in the layer RC that the flow estimates with
 (``set_layer_rc`` of each layer, and the averaged signal and clock wire RC).
 Resistance, vias, M8 and M9 are unchanged. The block takes the release by an
-ECO on the frozen routed database, with the same targets. The RTL, the
-frozen build's scripts and its database stay as they are, so that make still
-rebuilds the frozen closure.
+ECO on the routed database of the ``dfs`` build, with the same targets, and
+the result is the ``dfs_eco`` build. The ECO leaves the RTL, the flow's
+scripts and the ``dfs`` database as they are, so make still rebuilds
+``dfs`` unchanged.
 
 Banned cells
 ~~~~~~~~~~~~
@@ -799,15 +879,16 @@ flavor): 30 xp33 cells and 5 inverting complex cells that are not xp33
 (A2O1A1O1Ixp25, AOI221x1, AOI221xp5, AOI322xp5 and OAI221xp5). The list is
 written with the updated kit, one cell a line with its reason.
 
-The frozen netlist holds none of them. Synthesis and repair already kept off
-every xp cell, and synthesis picked no AOI or OAI of more than four inputs.
-The ECO still has a replacement stage, tested on banned cells planted in a
-copy of the database. A banned cell is swapped for an allowed cell of the
-same function and pins where one exists (AOI21xp33 to AOI21x1), or for its
-non-inverting twin followed by an inverter (AOI221xp5 to AO221x1 and
-INVx1). Eleven functions have neither among the cells that the flow allows
-(A2O1A1Ixp33 and OAI321xp33, for example). An instance of one of them stops
-the stage, because decomposing it onto other cells is not implemented.
+Synthesis and repair keep off every xp cell, so AOI221x1, in any flavor, is
+the only banned cell that the flow can use. The ``dfs`` netlist holds three
+(one of each of the R, L and SL flavors). The replacement stage is also
+tested on banned cells planted in a copy of the database. A banned cell is swapped for
+an allowed cell of the same function and pins where one exists (AOI21xp33 to
+AOI21x1), or for its non-inverting twin followed by an inverter (AOI221xp5 to
+AO221x1 and INVx1). Eleven functions have neither among the cells that the
+flow allows (A2O1A1Ixp33 and OAI321xp33, for example). An instance of one of
+them stops the stage, because decomposing it onto other cells is not
+implemented.
 
 The update script
 ~~~~~~~~~~~~~~~~~
@@ -822,7 +903,10 @@ that the update leaves alone are links to the installed kit. Cell Liberty
 outside the five groups is left out, since it would still hold banned cells.
 The script stops where a file, a table of a scaled layer or a line of the
 layer RC that it expects is missing, or where a flavor has no cell for one
-of the two rules.
+of the two rules. The abstracts of the banned cells are written to a LEF of
+their own, ``banned_cells.lef``. Only the ECO's sign-off reads it, to read the
+``dfs`` layout that the ECO starts from, and the banned-cell scan keeps every
+banned cell out of the ECO's layout.
 
 ECO stages
 ~~~~~~~~~~
@@ -838,8 +922,8 @@ Each stage is one script on the database of the stage before, under
      - What it does
    * - start
      - ``eco/start.tcl``
-     - times the frozen database on the updated kit before any edit, and
-       counts the banned instances by cell
+     - times the routed ``dfs`` database on the updated kit before any edit,
+       and counts the banned instances by cell
    * - replace
      - ``eco/replace.tcl``
      - swaps every banned instance as above, with every other cell locked
@@ -858,596 +942,22 @@ Each stage is one script on the database of the stage before, under
      - timing on the extracted ECO layout, router violations and the trees
 
 The repair stage aims 3 ps under the 60 ps clock-pin target, for the
-detailed router's changes to the resized nets. Its hold margin is 2 ps: the
-frozen layout had 7.7 ps at FF on the updated kit, and sign-off read the
-frozen layout 0.6 ps under the flow.
-
-The ECO's own bounds follow from its start record. There was no banned
-instance, one tree buffer to resize, and no setup or hold miss, so the plan
-removes and adds no cell, resizes one and moves at most that one. The
-resized buffer's two nets are routed again, and the detailed router may
-reroute a few neighbours to clear its first-pass violations, so at most 20
-nets are rerouted. These bounds stand as goals in the ECO's sign-off
-configuration, which also holds ports, pins, pin order, outline, logic,
-placement and clock tree to the frozen layout. The resized buffer is the
-one exception to placement and clock tree.
-
-Second operating channel
-------------------------
-
-An access point that runs two links in the 5 GHz band (multi-link
-operation, both on DFS channels) has one scan radio, so the detector must
-watch both operating channels at once. Release 1.1 adds a second channel
-range to the confirmer, with a count of its own over the same visit
-history. It is taken as a functional ECO on the routed database of the
-kit-ECO build, ``dfs_mlo``, and is present in the builds made from it,
-``dfs_spare`` and ``dfs_metal`` (see *Spare cells*). The frozen and kit-ECO
-builds of release 1.0 do not have it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Build
-     - Kit
-     - Start
-     - Second channel
-   * - ``dfs`` (frozen)
-     - original
-     - RTL
-     - no
-   * - ``dfs_eco``
-     - updated
-     - frozen routed database
-     - no
-   * - ``dfs_mlo``
-     - updated
-     - kit-ECO routed database
-     - yes
-
-Behaviour
-~~~~~~~~~
-
-``CHANNEL_2`` holds a second bin range with the fields of ``CHANNEL``. It is
-a setting, so it is written only while ``run`` is 0, and a write while
-``run`` is 1 is acknowledged without effect and sets ``STATUS.config_error``.
-Its reset value, low bin 1,023 and high bin 0, is an empty range: no bin b
-has 1023 <= b <= 0, so a block whose ``CHANNEL_2`` is never written behaves
-exactly as release 1.0, cycle for cycle, apart from ``ID`` and from accesses
-to the new registers themselves. A read of ``CHANNEL_2`` gives its reset
-value where release 1.0 reads 0 at that address, and a write to it while
-``run`` is 1 sets ``STATUS.config_error`` where release 1.0 ignores it. No
-reset value with the fields of ``CHANNEL`` is both an empty range and 0.
-
-The second count follows the first count's rules with the second range. A
-hop for bin b that sets its bit from 0 to 1 raises it when
-``CHANNEL_2.low`` <= b <= ``CHANNEL_2.high``, and the clear lowers it by one
-for each set bit that it clears in a bin inside that range. A bin inside both
-ranges changes both counts in the same cycle. Both counts are compared with
-the one ``CONFIRM_THRESHOLD``, each as in release 1.0: a count reaches the
-threshold when a hop's rise makes it equal, before any fall in the same
-cycle. When either count reaches it, ``radar_confirmed`` pulses for one cycle
-and ``CONFIRMATIONS`` counts one, also when both reach it in the same cycle.
-``STATUS.confirmed`` is set when the first count reaches it and
-``STATUS.confirmed_2`` when the second does, so software can tell the
-channels apart. ``CONFIRM_COUNT_2`` reads the second count. Setting ``run``
-clears the second count together with the first and the history, and leaves
-``CHANNEL_2`` as written. ``rst_n`` resets ``CHANNEL_2``, the count and
-``STATUS.confirmed_2``, and ``reg_rst_n`` leaves them alone.
-
-``ID`` reads 0x0DF5_0002 in ``dfs_mlo`` and ``dfs_spare``, 0x0DF5_0003 in
-``dfs_metal`` and 0x0DF5_0001 in release 1.0's builds. The low half is the
-revision.
-
-Two ranges that overlap are allowed, and so are equal ranges, which make both
-counts move together and reach the threshold in the same cycle.
-
-Both range tests read their registers as they stand. A clear that is still
-under way when ``run`` is cleared finishes with the ranges of that moment, so
-after a range is written with ``run`` at 0, its count may fall for bits that
-were set under the old range, and may wrap below 0. This holds for
-``CHANNEL`` in release 1.0 as well. Each count is exact again from the next
-start, which clears both. In ``dfs_metal`` such a fall leaves the count at 0
-instead (see *Metal-only ECO*).
-
-Where events meet on the second count
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The second count changes at the same edges as the first: a hop's rise in the
-cycle after its write is decided, a clear's fall in the cycle after its
-write, so a count that is read between two changes is exact.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - a hop's rise and up to four clears' falls in one cycle
-     - the rise is compared with the threshold first, then the count moves by
-       one up and by the number of falls down
-   * - both counts reach the threshold in one cycle
-     - one pulse of ``radar_confirmed``, ``CONFIRMATIONS`` counts one, and
-       both ``STATUS.confirmed`` and ``STATUS.confirmed_2`` are set
-   * - a write of 1 to ``STATUS.confirmed_2`` in the cycle in which the
-       second count reaches the threshold
-     - the bit stays set, as every W1C bit of ``STATUS`` does when its
-       event and its clear meet
-   * - a read of ``CONFIRM_COUNT_2`` while hops and clears change it
-     - the read returns a value that the count held during the access
-   * - a write of ``CHANNEL_2`` while ``run`` is 1
-     - acknowledged without effect, ``STATUS.config_error`` is set
-   * - a clear that is abandoned because a hop reads its word
-     - neither count falls for it; the clear's later write lowers each
-       count whose range holds the bin, once
-
-RTL change
-~~~~~~~~~~
-
-The change touches four files, and is kept as patches in ``eco/mlo/`` that
-make applies to a copy of the RTL in ``build/mlo``. The frozen RTL stays as
-it is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Change
-   * - ``dfs_pkg.sv``
-     - the two addresses, the new identifier, the reset value of
-       ``CHANNEL_2`` and its fields in the settings
-   * - ``control_registers.sv``
-     - the ``CHANNEL_2`` register behind a clock gate of its own, the
-       refusal of its writes while ``run`` is 1, ``STATUS.confirmed_2`` and
-       the two new read values
-   * - ``window_confirmer.sv``
-     - the second range test of a hop and of each bank's clear, the second
-       rise and fall registers, the second count behind its own clock gate,
-       its threshold test and event register, and the OR of both events
-   * - ``dfs.sv``
-     - the second count and event to the register block, and the OR of the
-       events to the output pipeline
-
-Each new register of the confirmer has a twin in release 1.0 whose next
-state is the same function of the twin's inputs, with the first range, the
-first count and its rise and fall registers replaced by the second ones. The
-netlist ECO below rests on that. The confirmer reads the second range
-straight from its register. It keeps no copy of it as it does of
-``CHANNEL``, because the new register can be placed beside the confirmer.
-
-Netlist ECO
-~~~~~~~~~~~
-
-The ECO starts from the routed database of the kit-ECO build on the updated
-kit and adds the cells of the change. It neither places nor routes the block
-again. Synthesis computes no patch, so the patch is built in two parts. For
-each new register of the confirmer, the fan-in cone of its twin is copied
-from the database, with the twin's sources replaced by the new registers and
-buffers passed through, and the new register is a copy of the twin's scan
-flop. This keeps the old-bit selection (a 64-to-1 choice of each bank's read
-word) shared, since only the gates that lie between a replaced source and
-the register are copied. The register block's additions (the new register,
-its write decode and refusal, the status bit and the read values) are written
-as a small glue module, synthesized alone on the updated kit without the
-banned cells, and joined to the database's nets by name. A few existing
-pins change their net. The data input of ``config_error``, and of each
-``register_value`` bit that a new read value or the new ``ID`` reaches,
-takes the output of new logic that also reads its old input.
-``register_value`` loads through a multiplexer on the access strobe, so
-every new read term and the new refusal are qualified by that strobe, and
-``ID`` bit 0 is cleared at address 0 where bit 1 is set. The output
-pipeline's event register and the clock gate of ``CONFIRMATIONS`` take the
-OR of both events, while ``STATUS.confirmed`` keeps the first event.
-
-The expected size of the patch, from the RTL:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Flip-flops
-     - Clock gates
-     - Logic cells, about
-   * - ``CHANNEL_2``, its write and refusal
-     - 20
-     - 1
-     - 30
-   * - second range test of the hop, its rise register
-     - 2
-     -
-     - 30
-   * - second range test of each bank's clear, its fall registers
-     - 8
-     -
-     - 120
-   * - second count, threshold test, event and OR
-     - 18
-     - 1
-     - 110
-   * - ``STATUS.confirmed_2``, the read values and ``ID``
-     - 1
-     -
-     - 75
-   * - total
-     - 49
-     - 2
-     - 365
-
-That is about 415 cells before repair. A synthesis of the whole patched RTL
-on the updated kit gives 320 more cells than the frozen one (49 in the
-register block, 271 in the confirmer). The built patch has 491: 296 copied
-gates and buffers, 105 glue cells, 49 flops, two clock gates, three tree
-buffers and 36 buffers through which the glue reads existing nets. Repair
-adds a few more. Repair adds hold buffers on the new
-short paths at FF and may buffer the longer new nets, so the bound on added
-cells is 600. No existing cell moves or is removed: the new cells are placed
-at the middle of the pins that they connect to, which puts the confirmer's
-copies next to their twins. ``CHANNEL_2`` is placed beside the confirmer,
-so that its range wires to the ten comparators stay short, and its clock
-gate beside ``CHANNEL``'s in the register block, so that the write decode
-stays there. A tree buffer beside the new flops carries the gated clock
-across. The glue stands beside the nets that it reads, and reads every
-existing net through a buffer of its own, so that its wires load no net that
-an existing path times on. For the ``CHANNEL_2`` address it reads the
-register block's own decode of ``access_address[15:4] == 0`` and the four
-low bits, which the patch script finds by evaluating the nets near the
-address flops over every address. Fill cells are not logic:
-those near the new cells are taken out to make room, as in the kit ECO's
-replacement stage, and fill goes back after routing. The new cells are
-legalized with every other cell locked.
-
-The new flops join the scan chains that pass nearest to them, and every
-chain stays within 10% of the clock's mean length. No tree is built again,
-and each new clocked cell hangs on an existing net:
-
-.. list-table::
-   :header-rows: 1
-
-   * - New cells
-     - Clock
-   * - range, rise, fall and event registers of the confirmer
-     - the net at their twin's clock pin
-   * - the second count's clock gate
-     - the net at the clock pin of the first count's gate
-   * - the second count
-     - its gate's output, through two levels of tree buffers as the first
-       count has
-   * - ``CHANNEL_2``'s clock gate
-     - the net at the clock pin of ``CHANNEL``'s gate, beside which it is
-       placed
-   * - ``CHANNEL_2``
-     - its gate's output, through a tree buffer beside the flops
-   * - ``STATUS.confirmed_2``
-     - the net at ``STATUS.confirmed``'s clock pin
-
-The ECO's stages, under ``build/mlo``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - What it does
-   * - start
-     - ``eco/start.tcl``
-     - the kit ECO's start stage, on the kit-ECO layout
-   * - patch
-     - ``eco/mlo/patch_netlist.py``, ``eco/mlo/patch.tcl``
-     - writes and applies the patch, stitches the new flops into the chains
-       and legalizes the new cells with every other cell locked
-   * - first route
-     - ``eco/route.tcl``
-     - the kit ECO's route stage, on the new cells' nets
-   * - repair
-     - ``eco/mlo/repair.tcl``
-     - repairs slew, capacitance, setup and then hold at FF on the routed
-       and extracted patch; the kit ECO's cells keep their size and place
-       and may change only their threshold voltage
-   * - route
-     - ``eco/route.tcl``
-     - the kit ECO's route stage again, on what repair changed, then fill
-   * - report
-     - ``flow/final_report.tcl``
-     - timing on the extracted layout, router violations and the trees
-
-Repair runs on the routed patch, since before routing the new nets have no
-wires and its estimates are far off (a first try padded 283 paths for hold
-across the block). The updated kit's banned cells are not in its libraries,
-and hold is checked at FF after every edit. The new nets and the existing
-nets whose pins change are routed again, and the detailed router may move
-neighbouring wires to clear its violations.
-
-The ECO's sign-off configuration, ``signoff/dfs_mlo.toml``, takes the patched
-RTL and bench, the updated kit, and the synthesis of the whole patched RTL as
-the netlist that ``equiv`` compares the layout with. Its ``[frozen]`` table
-holds ports, pins, pin order, outline, placement and clock tree to the
-kit-ECO layout, with the new clocked cells and any resized tree buffer as
-exceptions, and its goals bound the added, removed, moved and resized cells
-and the rerouted nets by the figures above. The project's own equivalence
-check proves the routed netlist equal to the patched RTL.
-
-Spare cells
------------
-
-A block that goes to tape-out carries spare cells, so that a fix found late
-can be made in the metal masks alone, with the base layers unchanged.
-Release 1.2 adds them to the second-channel build, which is the one that new
-multi-link chips on the updated kit take, as the build ``dfs_spare``. It
-then proves them with a first metal-only change, the build ``dfs_metal``.
-The three earlier builds stay as they are.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Build
-     - Start
-     - Change
-   * - ``dfs`` (frozen)
-     - RTL
-     - none
-   * - ``dfs_eco``
-     - frozen routed database
-     - updated kit
-   * - ``dfs_mlo``
-     - kit-ECO routed database
-     - second channel
-   * - ``dfs_spare``
-     - second-channel routed database
-     - spare groups in free sites
-   * - ``dfs_metal``
-     - spare routed database
-     - counts held at 0, revision 3, in metal only
-
-What a group holds
-~~~~~~~~~~~~~~~~~~
-
-A fix found late is most often a term added to or taken from the next-state
-or decode logic of existing registers: an AND or OR of a few existing nets,
-a choice between two, an inversion, or a compare bit. A spare group holds
-the cells for such terms and two drive strengths for buffering, with its own
-tie cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Use
-   * - INVx2
-     - inversion, and the complement of a select
-   * - BUFx2, BUFx4f
-     - a long or heavily loaded new net, or a new load kept off a critical
-       net
-   * - NAND2xp5, NOR2x1
-     - inverted two-input terms
-   * - AND3x1, OR3x1
-     - three-input terms, or two-input ones with an input on a tie
-   * - XOR2xp5
-     - compares and parity
-   * - AO22x1
-     - a 2:1 select, with the inverter for the select's complement
-   * - AOI21x1
-     - an AND-OR with inversion in one stage
-   * - TIELOx1, TIEHIx1
-     - the group's ties
-
-All are RVT, the flavor of most of the block's logic, and none is banned by
-the updated kit. SLVT is left out because of its leakage. The group holds no
-flip-flop. Every change that we can foresee is to the next-state or decode
-logic of existing registers, and a new state bit would need a clock from the
-tree, which would change the tree's balance, and a place in a scan chain,
-neither of which a metal change can add cleanly.
-
-Every input of a group's ten spares is on one net, driven by the group's
-TIELOx1. The TIEHIx1 output stays open until a fix needs a 1 that none of
-its own nets can give. Note that sign-off counts a tie that gains its first
-pin as an added cell, so an AND3x1 used as an AND of two takes one of its
-nets on two inputs instead. Spares, ties and the
-tie nets are set dont_touch, so that no repair uses or resizes them. A spare
-that a fix takes has its inputs moved from the tie net to its new nets, and
-its output joined to its load, all in metal.
-
-How many, and where
-~~~~~~~~~~~~~~~~~~~
-
-The plan places groups of ten spares and two ties by a fixed rule that does
-not depend on any particular later change:
-
-1. Group points stand on a square grid of 26 um pitch over the core. A
-   point that finds no free stretch within 10 um (it falls on a macro, its
-   halo or a blocked channel) is dropped.
-2. The control units get groups of their own, at the centres of clusters of
-   their registers, one for every 30 registers of the register block, the
-   bridge and the register port, one for every 70 of the confirmer, one for
-   every 40 of the matcher outside its slots, and one for every 200 of the
-   detector and correlator. Gates lose their unit's name in the flat
-   netlist, so a unit is found by its registers.
-3. Where a standard cell is still farther than 21 um from every group's
-   point, a group is added at the farthest one, until none is.
-
-A group stands on the free stretch of a row nearest its point, within 10 um,
-or else as two halves on two neighbouring rows. A free site is one that only
-fill covers, outside every macro's 1 um halo and every placement blockage,
-so no spare goes in a halo or a blocked channel. The plan keeps 4 um under
-the 25 um reach, since a group's centre is not exactly its point.
-
-On the second-channel layout this gives 114 groups: 49 on the grid, 47 in
-the control units and 8 for coverage. That is 1,140 spares (1.2% of the
-94,729 routed cells) and 228 ties, 1,368 cells in all. Every standard cell
-lies within 20.8 um of a group's centre, 8.5 um on average. ``eco/spare/
-check_spares.py`` counts the spares by cell and measures each standard
-cell's distance to the nearest group on the final DEF, independently of the
-plan.
-
-Spare build stages
-~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - What it does
-   * - start
-     - ``eco/start.tcl``
-     - times the second channel's layout on the updated kit
-   * - insert
-     - ``eco/spare/plan_spares.py``, ``eco/spare/insert.tcl``
-     - takes fill out, places the groups where the plan puts them, ties
-       their inputs and checks that no cell of the start moved or changed
-   * - route
-     - ``eco/route.tcl``
-     - routes the tie nets and fills again
-   * - report
-     - ``flow/final_report.tcl``
-     - timing on the extracted layout, router violations and the trees
-
-There is no repair stage, since the spares load no existing net and the
-cells of the start are not touched. The detailed router may move
-neighbouring wires to clear its violations, which is why setup and hold are
-timed again. The sign-off configuration, ``signoff/dfs_spare.toml``, holds
-ports, pins, pin order, outline, logic, placement and clock tree to the
-second channel's layout, and its goals bound the added cells at 1,368 and
-the removed, moved and resized ones at 0. Fill is not counted as a cell.
-
-Metal-only ECO
---------------
-
-The first fix made in metal alone is to the confirmer's counts. It is built
-on the spare build's routed database as ``dfs_metal``, the spare build's
-metal revision.
-
-Behaviour
-~~~~~~~~~
-
-In the second-channel and spare builds, a clear that is still under way when
-``run`` is cleared finishes with the ranges of that moment (see *Second
-operating channel*). A range written then makes its count fall for bits set
-under the old range, down through 0 to 0x1FFFF. In ``dfs_metal``, a fall that
-would take ``CONFIRM_COUNT`` or ``CONFIRM_COUNT_2`` below 0 leaves it at 0:
-in each cycle the count becomes max(0, count + rise - falls), with the rise
-(0 or 1) and up to four falls of that cycle. The threshold test is unchanged,
-since it looks at a hop's rise alone. ``ID`` reads 0x0DF5_0003, so that
-software can tell the metal revision apart. Nothing else changes.
-
-RTL change
-~~~~~~~~~~
-
-The change is a patch in ``eco/metal/``, applied after the second channel's
-patches to a copy under ``build/metal``. In ``window_confirmer.sv`` each count
-loads 0 when ``{1'b0, count} + rise < falls``, as it does at reset and at the
-start, and in ``dfs_pkg.sv`` the identifier's revision becomes 3. The model
-and the bench take patches of their own.
-
-Netlist change
-~~~~~~~~~~~~~~
-
-Synthesis gave each count's next state as the sum of its 17 bits ANDed, in
-the last gate of every bit, with one net that is 0 at reset and at the start
-(``keep`` below, the inverse of ``reset | start``, buffered). The fix
-replaces ``keep`` at those gates with a new net that is also 0 when the count
-would go below 0:
-
-    keep_new = ~(clear | (zero & fewer))
-
-Here ``clear`` is the existing net from which ``keep`` is inverted, ``zero``
-is 1 when the count bits above a low field are all 0, and ``fewer`` is 1 when
-the low field plus the rise is less than the falls. The product is exact for
-every value of the count register, not only for the values that the design
-reaches. A fall below 0 needs the count at 3 or less, since at most four
-falls come in a cycle, so any low field of two or more bits will do. Both
-terms come from registers, so ``keep_new`` does not wait for the count's
-adder. A first plan took the sign from bit 7 of the new sum, which arrives
-late, and would have missed setup by far (review finding S1).
-
-The difficulty is the second count. The second channel's patch copied the
-first count's gates, and each of its register QN nets also runs 30 um west
-to the register block's read-back of ``CONFIRM_COUNT_2``, so its adder had
-11 ps of setup slack at SS in the flow. A new input with its wire on such a
-net costs it 10 to 40 ps. The patch script therefore works from the start's
-timing: a first pass lists the nets that it may load, a timing run gives
-their slack and arrival, and the second pass chooses.
-
-1. A register QN net of either count with less than 60 ps of slack and a
-   load more than 15 um away gives that load to a spare BUFx2 beside the
-   register. That takes the read-back wire off the weak QN driver (ten nets
-   of the second count).
-2. ``zero`` is an AND3 tree over the netlist's own decodes of several count
-   bits, the QN nets, and inverters of the QN nets joined in pairs by a
-   NOR2. Every choice is priced by the slack that its new load would eat,
-   a QN net or a gate of the smallest drive three times over, and the
-   cheapest cover is taken. The tree joins the earliest nets first, and an
-   AND3 that joins two nets takes the earlier one on two inputs.
-3. ``fewer`` is found by evaluating every net near the low bits over the
-   low field's registers. For the first count an AOI21 of three nets gives
-   it for bits 1 and 0. For the second count no spare gives it from nets
-   with 30 ps of slack until the field holds bits 2 to 0, where it is a NOR
-   of two nets. The earlier net's inverse then joins the ``zero`` tree and
-   the later one's inverse goes to the last gate.
-4. Each half of the count's last gates, split by place, gets an AOI21 of
-   ``zero``, the last input and ``clear``, beside the last input's driver,
-   and a BUFx4f that drives the half (10 or 11 gates, 21 pins in all).
-
-The script proves the decode and the low term together equal to
-``{1'b0, count} + rise < falls`` over every value of the count, the rise and
-the falls, and the equivalence check proves the routed netlist equal to the
-patched RTL.
-
-Revision 3 sets ``ID`` bit 0 again at address 0, which the second channel's
-patch cleared there. One OR3x1 joins the net that the patch decodes as an
-``ID`` read (``access_valid`` with the low five address bits 0) into the
-term of bit 0 that carries the new read values, before the gate that loads
-``register_value[0]``. Its third input stays on the tie.
-
-The change takes 30 spares from 12 groups, all within 15 um of the point
-that the script aims each at, and adds, removes, moves, resizes or changes
-the threshold voltage of no cell. It touches 76 nets: 30 new ones, the
-existing nets that gain or lose a pin, ``keep``, which loses 42 pins, and the
-tie nets of the spares used. The routed layout meets setup at SS by 1.2 ps in
-the flow's own extraction. The runs that led here are in ``runs/``
-(``metal_eco``).
-
-Masks
-~~~~~
-
-The base layers, every cell and the fill stay as they are. The new nets are
-routed on M2 to M4. This flow's router, however, routes every existing net
-whose pins change again as a whole, on its own layers. Of the 46 existing
-nets that the change touches, 29 change on M5, and with them one
-neighbouring net, 21 on M6 and 11 on M7 (``make metal-layer-changes``), so
-M1 to M7 and the vias V1 to V6 change. M8 and M9,
-which carry power alone, and V7 and V8 are held, and the sign-off
-configuration holds them with ``[frozen] layers``. Holding M5 to M7 as well
-would need a router that keeps a changed net's wires and adds only the new
-branch.
-
-Stages and sign-off
-~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - What it does
-   * - start
-     - ``eco/start.tcl``
-     - times the spare build's layout on the updated kit
-   * - slacks
-     - ``eco/metal/slacks.tcl``
-     - the setup slack and arrival at SS of every net that the patch may
-       load, on the extracted start
-   * - patch
-     - ``eco/metal/patch_netlist.py``, ``eco/metal/patch.tcl``
-     - finds the nets and the spares, moves their pins inside an
-       incremental global route, routes the changed nets, and checks that
-       no cell was added, removed, moved or resized
-   * - report
-     - ``flow/final_report.tcl``
-     - timing on the extracted layout, router violations and the trees
-
-There is no repair stage. The buffers of the first step above are the
-change's only timing repair, and they are spares rewired like the rest.
-``signoff/dfs_metal.toml`` takes the patched RTL and bench and the synthesis
-of the patched RTL. Its ``[frozen]`` table holds ports, pins, pin order,
-outline, clock tree and base layers to the spare build's layout, and the
-held layers. Its goals hold the added, removed, moved and resized cells at
-0 and bound the rerouted nets at 150, the 76 nets of the change and about
-as many again for the neighbours that the router moves.
+detailed router's changes to the resized nets. Its hold margin is 2 ps, since
+on the updated kit the ``dfs`` layout has 10.2 ps of hold at FF before any
+edit.
+
+The ECO's bounds on removed, added, resized and moved cells and on rerouted
+nets follow from its start record, and stand as goals in the ECO's sign-off
+configuration. That configuration also holds ports, pins, pin order, outline,
+placement and clock tree to the ``dfs`` layout. On the updated kit the start
+record shows the three banned instances, no clock pin over its target and
+setup +13.3 ps at SS, which the swaps take to -1.0 ps on one matcher path.
+The bounds are therefore no cell removed or moved, at most 3 added (the
+inverters) and 6 resized (the three swaps and a few cells that repair may
+resize in place), and at most 40 nets rerouted (the changed cells' nets and
+a few neighbours that the detailed router may reroute to clear its
+first-pass violations).
+
+The folders ``eco/mlo``, ``eco/spare`` and ``eco/metal`` hold the ECO stages
+that made the second-channel, spare and metal builds of release 1.2. They
+are not part of the build and run only at commit b023b74.

@@ -124,44 +124,226 @@ def check_fields(rng):
     check(dm.pack({"bin": 0, "start": 0, "last": 0, "pri": 0, "count": 0, "width": 0, "amp": 31},
                   dm.REPORT_FIELDS) == 31 << 59, "amp sits in bits 63:59")
     state = dm.BinState()
-    state.power = (1 << 24) - 1
+    state.power = dm.POWER_MAX
     state.open = 1
-    check(state.word() == ((1 << 24) - 1) << 84 | 1 << 29, "power sits in bits 107:84 and open in bit 29")
+    state.floor = dm.FLOOR_MAX
+    check(state.word() == dm.POWER_MAX << 96 | 1 << 41 | dm.FLOOR_MAX, "power sits in bits 127:96, open in bit 41 "
+          "and floor in bits 35:0")
+    state.floor = 0
+    state.in_pulse = 1
+    check(state.word() == dm.POWER_MAX << 96 | 1 << 41 | 1 << 36, "in_pulse sits in bit 36")
+    for name, expected in (("start", 42), ("last", 56), ("pri", 70), ("count", 82), ("max_width", 87), ("amp", 91),
+                           ("width", 37)):
+        fields = {field: 0 for field, _, _ in dm.STATE_FIELDS}
+        fields[name] = 1
+        check(dm.pack(fields, dm.STATE_FIELDS) == 1 << expected, f"{name} starts at bit {expected}")
+    state = dm.BinState()
+    state.power = dm.POWER_MAX_1_0
+    state.open = 1
+    check(state.word(dm.STATE_FIELDS_1_0) == dm.POWER_MAX_1_0 << 84 | 1 << 29,
+          "release 1.0 to dfs_metal: power sits in bits 107:84 and open in bit 29")
+    state.power = dm.POWER_MAX_1_0 + 1
+    try:
+        state.word(dm.STATE_FIELDS_1_0)
+        check(False, "a 25-bit power must not fit the 24-bit field")
+    except ValueError:
+        check(True, "")
 
 
 # Detector and correlator
 
 
-def detector_frames(settings, powers):
-    """Feed power levels straight in: bin 10 gets powers[f], every other bin 100."""
+def bin_for_power(settings, power):
+    """A bin (re, im) whose power is exactly `power`."""
+    shift = 8 if settings.fine_floor else 16
+    target = power << shift
+    start = math.isqrt(target)
+    for re in range(start, max(-1, start - 1000), -1):
+        rest = target - re * re
+        im = math.isqrt(rest)
+        im += im * im < rest
+        if (re * re + im * im) >> shift == power:
+            return re, im
+    raise ValueError(f"no bin has a power of exactly {power}")
+
+
+def detector_frames(settings, powers, others=100, alone=False):
+    """Feed power levels straight in: bin 10 gets powers[f], every other bin `others`.
+
+    With `alone` only bin 10 is fed. Returns the detector, the closed bursts and bin
+    10's floor after every frame.
+    """
     detector = dm.Detector(settings)
     reports = []
+    floors = []
+    other = bin_for_power(settings, others)
+    cache = {}
     for frame, level in enumerate(powers):
         detector.flags.append(False)
         kind, _ = detector.frame_kind(frame)
         bins = []
-        for m in range(dm.BINS):
+        for m in [dm.POSITION_OF_BIN[10]] if alone else range(dm.BINS):
             b = dm.BIN_OF_POSITION[m]
-            power = level if b == 10 else 100
-            bins.append((m, b, math.isqrt(power << 16) + 1, 0))
+            if b == 10 and level not in cache:
+                cache[level] = bin_for_power(settings, level)
+            bins.append((m, b) + (cache[level] if b == 10 else other))
         reports += [(frame, m, report) for m, report in detector.process(frame, kind, bins)]
-    return detector, reports
+        floors.append(detector.state[10].floor)
+    return detector, reports, floors
+
+
+NAMES = {dm.RELEASE_1_0: "release 1.0", dm.DFS_MLO: "dfs_mlo", dm.DFS_METAL: "dfs_metal", dm.REVISION_4: "revision 4"}
 
 
 def check_burst():
-    settings = dm.Settings(dm.encode_settings(threshold=0x40, alpha=2, train_frames=2, holdoff_frames=1,
-                                              close_frames=3, min_pulses=3))
-    powers = [100] * 5 + [5000, 100, 5000, 5000, 100, 5000] + [100] * 5
-    detector, reports = detector_frames(settings, powers)
-    check(len(reports) == 1, f"one burst expected, {len(reports)} reported")
-    if reports:
-        frame, m, report = reports[0]
-        fields = dm.unpack(report, dm.REPORT_FIELDS)
-        expected = {"bin": 10, "start": 5, "last": 10, "pri": 2, "count": 3, "width": 2, "amp": 12}
-        check(fields == expected, f"burst fields {fields}, expected {expected}")
-        check(frame == 13 and m == dm.POSITION_OF_BIN[10], f"burst closes in frame {frame}")
-    floor = dm.unpack(detector.state[10].word(), dm.STATE_FIELDS)["floor"]
-    check(floor == 100, f"the floor of bin 10 must stay 100, got {floor}")
+    for build, scale in ((dm.REVISION_4, 16), (dm.RELEASE_1_0, 1)):
+        settings = dm.Settings(dm.encode_settings(threshold=0x40, alpha=2, train_frames=2, holdoff_frames=1,
+                                                  close_frames=3, min_pulses=3), build=build)
+        powers = [100] * 5 + [5000, 100, 5000, 5000, 100, 5000] + [100] * 5
+        detector, reports, _ = detector_frames(settings, powers)
+        check(len(reports) == 1, f"{NAMES[build]}: one burst expected, {len(reports)} reported")
+        if reports:
+            frame, m, report = reports[0]
+            fields = dm.unpack(report, dm.REPORT_FIELDS)
+            expected = {"bin": 10, "start": 5, "last": 10, "pri": 2, "count": 3, "width": 2, "amp": 12}
+            check(fields == expected, f"{NAMES[build]}: burst fields {fields}, expected {expected}")
+            check(frame == 13 and m == dm.POSITION_OF_BIN[10], f"{NAMES[build]}: burst closes in frame {frame}")
+        floor = dm.unpack(detector.state[10].word(settings.state_fields), settings.state_fields)["floor"]
+        check(floor == 100 * scale, f"{NAMES[build]}: the floor of bin 10 must stay {100 * scale}, got {floor}")
+
+
+# Floor arithmetic
+
+
+def floor_settings(build=dm.REVISION_4, **fields):
+    values = dict(threshold=0xA0, alpha=4, max_pulse_width=15, train_frames=2, holdoff_frames=0)
+    values.update(fields)
+    return dm.Settings(dm.encode_settings(**values), build=build)
+
+
+def bin_floors(settings, powers):
+    """Bin 10's floor after every frame, fed on its own."""
+    return detector_frames(settings, powers, alone=True)[2]
+
+
+def check_steady_floor():
+    """A floor settles within half a power step of a steady power, from either side."""
+    # Seeded at 0 or at 200, then 100 for good: rounding stops 7 sixteenths below or 8 above
+    for seed, settled in ((0, 1593), (200, 1608)):
+        floors = bin_floors(floor_settings(), [0] * 3 + [seed] + [100] * 200)
+        check(floors[-1] == floors[-60] == settled,
+              f"seeded at {seed}, a steady power of 100 leaves the floor at {floors[-1]}, expected {settled}")
+    # Release 1.0 truncates every step, so from below it stops 15 steps short
+    floors = bin_floors(floor_settings(dm.RELEASE_1_0), [0] * 3 + [0] + [100] * 200)
+    check(floors[-1] == 85, f"release 1.0: the floor stops at {floors[-1]}, expected 85")
+
+    # Powers of 96 and 104 in turn: the floor settles on their mean
+    powers = [0] * 3 + [100] + [96, 104] * 150
+    for build, scale, low, high in ((dm.REVISION_4, 16, 99.5, 100.5), (dm.RELEASE_1_0, 1, 90, 96.5)):
+        floors = bin_floors(floor_settings(build), powers)
+        mean = sum(floors[-200:]) / 200 / scale
+        check(low <= mean <= high, f"{NAMES[build]}: powers of 96 and 104 give a mean floor of {mean:.2f}, "
+              f"expected {low} to {high}")
+
+    # Exponential powers of mean 40 (noise in one bin): the mean floor is the mean power
+    rng = random.Random(17)
+    powers = [0] * 3 + [40] + [int(rng.expovariate(1 / 40.5)) for _ in range(3000)]
+    mean_power = sum(powers[104:]) / len(powers[104:])
+    for build, scale, low, high in ((dm.REVISION_4, 16, 0.995, 1.005), (dm.RELEASE_1_0, 1, 0.75, 0.85)):
+        floors = bin_floors(floor_settings(build), powers)
+        ratio = sum(floors[104:]) / len(floors[104:]) / scale / mean_power
+        check(low <= ratio <= high, f"{NAMES[build]}: noise of mean power {mean_power:.1f} gives a mean floor "
+              f"{ratio:.3f} of it, expected {low} to {high}")
+
+
+def check_alpha_zero():
+    """With alpha 0 the floor is 16 P of the last frame that was averaged."""
+    powers = [0] * 3 + [50, 70, 30, 90, 2000, 40, 41]
+    floors = bin_floors(floor_settings(alpha=0, threshold=0x40, train_frames=2), powers)
+    expected = [0] * 3 + [800, 1120, 480, 1440, 1440, 640, 656]
+    check(floors == expected, f"alpha 0: floors {floors}, expected {expected}")
+    floors = bin_floors(floor_settings(alpha=0, threshold=0x40, max_pulse_width=1), powers)
+    check(floors[-3] == 32000, f"alpha 0: a pulse of max_pulse_width sets the floor to {floors[-3]}, expected 32000")
+    floors = bin_floors(floor_settings(dm.RELEASE_1_0, alpha=0, threshold=0x40), powers)
+    check(floors == [0] * 3 + [50, 70, 30, 90, 90, 40, 41], f"release 1.0, alpha 0: floors {floors}")
+
+
+def check_floor_bounds():
+    """The floor stays in 0 to 16 (2^32 - 1) and between its old value and 16 P."""
+    detector = dm.Detector(floor_settings())
+    rng = random.Random(19)
+    wrong = []
+    for alpha in range(16):
+        detector.settings = floor_settings(alpha=alpha)
+        for _ in range(400):
+            floor = rng.choice([0, 1, dm.FLOOR_MAX, dm.FLOOR_MAX - 1, rng.randrange(dm.FLOOR_MAX + 1)])
+            power = rng.choice([0, 1, dm.POWER_MAX, rng.randrange(dm.POWER_MAX + 1), rng.randrange(1 << 12)])
+            new = detector.average(floor, power)
+            if not min(floor, 16 * power) <= new <= max(floor, 16 * power):
+                wrong.append(f"alpha {alpha}: {floor} and P = {power} give {new}")
+        # Fixed points of a steady full-scale power and of a power of 0
+        half = (1 << alpha) >> 1
+        top = dm.FLOOR_MAX - max(0, half - 1)
+        if detector.average(top, dm.POWER_MAX) != top or (alpha and detector.average(top - 1, dm.POWER_MAX) == top - 1):
+            wrong.append(f"alpha {alpha}: full-scale power settles elsewhere than {top}")
+        if detector.average(half, 0) != half or detector.average(half + 1, 0) != half:
+            wrong.append(f"alpha {alpha}: a power of 0 settles elsewhere than {half}")
+    check(not wrong, "floor bounds: " + "; ".join(wrong[:4]))
+
+    # Climb from 0 to full scale and back, frame by frame
+    wrong = []
+    for alpha in (1, 2, 4, 7):
+        detector.settings = floor_settings(alpha=alpha)
+        floor = 0
+        for power in [dm.POWER_MAX] * (40 << alpha) + [0] * (40 << alpha):
+            floor = detector.average(floor, power)
+            if not 0 <= floor <= dm.FLOOR_MAX:
+                wrong.append(f"alpha {alpha}: floor {floor}")
+                break
+        if floor != (1 << alpha) >> 1:
+            wrong.append(f"alpha {alpha}: floor {floor} after the climb and fall")
+    check(not wrong, "floor bounds, climb and fall: " + "; ".join(wrong[:4]))
+
+    # Full-scale bins saturate P, and the floor and power fields take their largest values
+    settings = floor_settings(alpha=4)
+    detector = dm.Detector(settings)
+    full = -(1 << 25)
+    for frame in range(8):
+        detector.flags.append(False)
+        kind, _ = detector.frame_kind(frame)
+        detector.process(frame, kind, [(m, dm.BIN_OF_POSITION[m], full, full) for m in range(dm.BINS)])
+    try:
+        fields = dm.unpack(detector.state[500].word(), dm.STATE_FIELDS)
+    except ValueError as error:
+        check(False, f"full-scale bins: {error}")
+        return
+    check(fields["power"] == dm.POWER_MAX and fields["floor"] == dm.FLOOR_MAX == (1 << 36) - 16
+          and dm.amplitude_code(fields["power"]) == 31,
+          f"full-scale bins: power {fields['power']:X}, floor {fields['floor']:X}")
+
+
+def check_quiet_band():
+    """Fresh noise of 1 LSB rms through the quiet table leaves no floor at 0 and no floor far from P."""
+    import make_cases
+    tables = dm.Tables(make_cases.coefficient_words(make_cases.prototype(make_cases.hamming)),
+                       dm.standard_twiddle_words())
+    rng = random.Random(23)
+    words = [dm.word(max(-2048, min(2047, math.floor(rng.gauss(0.0, 1.0) + 0.5))) & 0xFFFF)
+             for _ in range(27 * FRAME)]
+    for build, scale in ((dm.REVISION_4, 16), (dm.RELEASE_1_0, 1)):
+        settings = dm.Settings(build=build)
+        result = dm.Model(settings, tables).run(words)
+        detecting = [f for f, kind in enumerate(result.kinds) if kind == "detecting"]
+        samples = [dm.unpack(result.state_words[f][b], settings.state_fields)
+                   for f in detecting for b in range(64, 960)]
+        zeros = sum(fields["floor"] == 0 for fields in samples)
+        power = sum(fields["power"] for fields in samples) / len(samples)
+        floor = sum(fields["floor"] for fields in samples) / len(samples) / scale
+        if build == dm.REVISION_4:
+            check(len(detecting) == 8 and zeros == 0 and 0.98 <= floor / power <= 1.02 and 6 <= power <= 9,
+                  f"1 LSB rms: {zeros} floors at 0, mean floor {floor:.2f} against a mean power of {power:.2f}")
+        else:
+            check(zeros > 0.9 * len(samples), f"release 1.0 at 1 LSB rms: only {zeros} floors at 0")
 
 
 def check_blanking():
@@ -345,12 +527,12 @@ def check_release_behaviour():
     fields = dict(threshold=0x10, train_frames=1, holdoff_frames=0, close_frames=1, min_pulses=1, tol_time=255,
                   tol_pri=255, tol_width=15, tol_amp=15, stale_age=255, epoch_frames=2, min_hops=1,
                   channel_low=0, channel_high=400, confirm_threshold=8)
-    release = dm.Settings(dm.encode_settings(**fields))
+    release = dm.Settings(dm.encode_settings(**fields), build=dm.RELEASE_1_0)
     builds = {"dfs_mlo, CHANNEL_2 not written": dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO),
               "dfs_mlo, CHANNEL_2 written 0x000003FF": dm.Settings(
                   dm.encode_settings(channel_2_low=1023, channel_2_high=0, **fields), build=dm.DFS_MLO),
               "release 1.0, CHANNEL_2 written 0x03FF0000": dm.Settings(
-                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields))}
+                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields), build=dm.RELEASE_1_0)}
     idle = dm.BackEnd(release, dm.Timing())
     mlo = builds["dfs_mlo, CHANNEL_2 not written"]
     identities = [register_view(settings, idle)[dm.ID] for settings in (release, mlo)]
@@ -384,10 +566,11 @@ def check_release_behaviour():
         bins = [0, 1023] + [rng.randrange(dm.BINS) for _ in range(60)]
         entries += hop_reports(frame, bins)
     fields.update(epoch_frames=1, tol_time=0, tol_pri=0, confirm_threshold=300)
-    release = dm.Settings(dm.encode_settings(**fields))
+    release = dm.Settings(dm.encode_settings(**fields), build=dm.RELEASE_1_0)
     builds = {"dfs_mlo, CHANNEL_2 not written": dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO),
+              "revision 4, CHANNEL_2 not written": dm.Settings(dm.encode_settings(**fields), build=dm.REVISION_4),
               "release 1.0, CHANNEL_2 written 0x03FF0000": dm.Settings(
-                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields))}
+                  dm.encode_settings(channel_2_low=0, channel_2_high=1023, **fields), build=dm.RELEASE_1_0)}
     for label, settings in builds.items():
         same = True
         for timing in dm.TIMING_VARIANTS:
@@ -415,7 +598,20 @@ def check_metal_identity():
     check(settings.second_channel and view[dm.CHANNEL_2] == dm.CHANNEL_2_RESET and view[dm.CONFIRM_COUNT_2] == 0,
           "dfs_metal keeps the second channel of dfs_mlo")
     check(settings.count_holds_at_zero and not mlo_settings().count_holds_at_zero
-          and not dm.Settings().count_holds_at_zero, "only dfs_metal holds its counts at 0")
+          and not dm.Settings(build=dm.RELEASE_1_0).count_holds_at_zero, "dfs_mlo and release 1.0 do not hold "
+          "their counts at 0")
+
+
+def check_revision_4_identity():
+    settings = dm.Settings()
+    view = register_view(settings, dm.BackEnd(settings, dm.Timing()))
+    check(settings.build == dm.REVISION_4 and view[dm.ID] == 0x0DF50004,
+          f"the default build is {settings.build} and reads ID {view[dm.ID]:08X}, expected revision 4 and 0DF50004")
+    check(settings.second_channel and settings.count_holds_at_zero and settings.fine_floor
+          and view[dm.CHANNEL_2] == dm.CHANNEL_2_RESET and settings.state_fields == dm.STATE_FIELDS,
+          "revision 4 keeps dfs_metal's back end and has the sixteenth-step floors")
+    older = [build for build in (dm.RELEASE_1_0, dm.DFS_MLO, dm.DFS_METAL) if dm.Settings(build=build).fine_floor]
+    check(not older, f"{older} must keep the integer floor")
 
 
 def check_count_cycle():
@@ -485,7 +681,7 @@ def check_clear_after_range_write():
     """
     fields = dict(channel_low=20, channel_high=27, channel_2_low=100, channel_2_high=109)
     entries = hop_reports(2, list(range(20, 28))) + hop_reports(3, [100, 101, 102])
-    expected = {dm.DFS_METAL: (0, 0, 1), dm.DFS_MLO: (0, 0x1FFFB, 0x1FFFC)}
+    expected = {dm.DFS_METAL: (0, 0, 1), dm.REVISION_4: (0, 0, 1), dm.DFS_MLO: (0, 0x1FFFB, 0x1FFFC)}
     for build, (count, count_2, after_hop) in expected.items():
         settings = dm.Settings(dm.encode_settings(tol_time=0, tol_pri=0, min_hops=1, epoch_frames=1,
                                                   confirm_threshold=100, **fields), build=build)
@@ -517,19 +713,20 @@ def check_metal_behaviour():
                   tol_pri=0, tol_width=15, tol_amp=15, stale_age=255, epoch_frames=1, min_hops=1,
                   channel_low=0, channel_high=400, channel_2_low=300, channel_2_high=1023, confirm_threshold=300)
     mlo = dm.Settings(dm.encode_settings(**fields), build=dm.DFS_MLO)
-    metal = dm.Settings(dm.encode_settings(**fields), build=dm.DFS_METAL)
-    same = True
-    for timing in dm.TIMING_VARIANTS:
-        expected = dm.BackEnd(mlo, timing).run(entries, 110 * FRAME)
-        backend = dm.BackEnd(metal, timing).run(entries, 110 * FRAME)
-        same = same and backend_outputs(backend) == backend_outputs(expected)
-        same = same and (backend.count_2, backend.confirmed, backend.confirmed_2) == (
-            expected.count_2, expected.confirmed, expected.confirmed_2)
-        view = register_view(metal, backend)
-        same = same and reads(view) == reads(register_view(mlo, expected))
-        same = same and view[dm.CHANNEL_2] == register_view(mlo, expected)[dm.CHANNEL_2]
-    check(same and expected.cleared_set_bits > 500 and expected.counters["confirmations"] == 2,
-          "dfs_metal: the back end differs from dfs_mlo through the clears")
+    for build in (dm.DFS_METAL, dm.REVISION_4):
+        metal = dm.Settings(dm.encode_settings(**fields), build=build)
+        same = True
+        for timing in dm.TIMING_VARIANTS:
+            expected = dm.BackEnd(mlo, timing).run(entries, 110 * FRAME)
+            backend = dm.BackEnd(metal, timing).run(entries, 110 * FRAME)
+            same = same and backend_outputs(backend) == backend_outputs(expected)
+            same = same and (backend.count_2, backend.confirmed, backend.confirmed_2) == (
+                expected.count_2, expected.confirmed, expected.confirmed_2)
+            view = register_view(metal, backend)
+            same = same and reads(view) == reads(register_view(mlo, expected))
+            same = same and view[dm.CHANNEL_2] == register_view(mlo, expected)[dm.CHANNEL_2]
+        check(same and expected.cleared_set_bits > 500 and expected.counters["confirmations"] == 2,
+              f"{build}: the back end differs from dfs_mlo through the clears")
 
 
 def main():
@@ -543,6 +740,10 @@ def main():
     check_filter()
     check_fields(rng)
     check_burst()
+    check_steady_floor()
+    check_alpha_zero()
+    check_floor_bounds()
+    check_quiet_band()
     check_blanking()
     check_matcher()
     check_confirmer()
@@ -554,6 +755,7 @@ def main():
     check_empty_second_channel()
     check_release_behaviour()
     check_metal_identity()
+    check_revision_4_identity()
     check_count_cycle()
     check_both_counts_hold()
     check_clear_after_range_write()

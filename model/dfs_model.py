@@ -24,7 +24,9 @@ BINS = 1024
 SLOTS = package_slots()
 LOG_ENTRIES = 1024
 TIME_MASK = (1 << 14) - 1
-POWER_MAX = (1 << 24) - 1
+POWER_MAX = (1 << 32) - 1
+FLOOR_MAX = 16 * POWER_MAX
+POWER_MAX_1_0 = (1 << 24) - 1
 
 # Report timing, in clk cycles after the frame's last sample. burst_valid is 8
 # cycles ahead of the port, and the log decides on the entry in the cycle after it.
@@ -65,12 +67,14 @@ RESET_VALUES = {
     CONFIRM_THRESHOLD: 0x00000014,
 }
 
-# Builds: release 1.0 (dfs and dfs_eco), dfs_mlo with the second channel, and
-# dfs_metal, the metal revision of the spare build, whose counts hold at 0
+# Builds: release 1.0 (dfs and dfs_eco), dfs_mlo with the second channel,
+# dfs_metal, the metal revision of the spare build, whose counts hold at 0, and
+# revision 4, dfs_metal's back end with the floors in sixteenths of a power step
 RELEASE_1_0 = "1.0"
 DFS_MLO = "dfs_mlo"
 DFS_METAL = "dfs_metal"
-BUILD_ID = {RELEASE_1_0: 0x0DF50001, DFS_MLO: 0x0DF50002, DFS_METAL: 0x0DF50003}
+REVISION_4 = "revision 4"
+BUILD_ID = {RELEASE_1_0: 0x0DF50001, DFS_MLO: 0x0DF50002, DFS_METAL: 0x0DF50003, REVISION_4: 0x0DF50004}
 
 # CONFIRM_COUNT and CONFIRM_COUNT_2 are 17-bit registers
 COUNT_MASK = 0x1FFFF
@@ -114,13 +118,15 @@ def amplitude_code(power):
 class Settings:
     """The register settings of one build, decoded as the block reads them."""
 
-    def __init__(self, registers=None, build=RELEASE_1_0):
+    def __init__(self, registers=None, build=REVISION_4):
         if build not in BUILD_ID:
             raise ValueError(f"unknown build {build!r}")
         self.build = build
-        self.second_channel = build in (DFS_MLO, DFS_METAL)
-        # dfs_metal: a fall that would take a count below 0 leaves it at 0
-        self.count_holds_at_zero = build == DFS_METAL
+        self.second_channel = build in (DFS_MLO, DFS_METAL, REVISION_4)
+        # dfs_metal on: a fall that would take a count below 0 leaves it at 0
+        self.count_holds_at_zero = build in (DFS_METAL, REVISION_4)
+        self.fine_floor = build == REVISION_4
+        self.state_fields = STATE_FIELDS if self.fine_floor else STATE_FIELDS_1_0
         self.addresses = list(RESET_VALUES) + ([CHANNEL_2] if self.second_channel else [])
         values = dict(RESET_VALUES)
         if self.second_channel:
@@ -309,6 +315,13 @@ def bins_of(re, im):
 
 
 STATE_FIELDS = (
+    ("floor", 0, 36), ("in_pulse", 36, 1), ("width", 37, 4), ("open", 41, 1), ("start", 42, 14),
+    ("last", 56, 14), ("pri", 70, 12), ("count", 82, 5), ("max_width", 87, 4), ("amp", 91, 5),
+    ("power", 96, 32),
+)
+
+# Releases 1.0 to dfs_metal: a 24-bit power and an integer floor, bits 127:108 at 0
+STATE_FIELDS_1_0 = (
     ("floor", 0, 24), ("in_pulse", 24, 1), ("width", 25, 4), ("open", 29, 1), ("start", 30, 14),
     ("last", 44, 14), ("pri", 58, 12), ("count", 70, 5), ("max_width", 75, 4), ("amp", 79, 5),
     ("power", 84, 24),
@@ -341,8 +354,8 @@ class BinState:
         for name in self.__slots__:
             setattr(self, name, 0)
 
-    def word(self):
-        return pack({name: getattr(self, name) for name in self.__slots__}, STATE_FIELDS)
+    def word(self, layout=STATE_FIELDS):
+        return pack({name: getattr(self, name) for name in self.__slots__}, layout)
 
 
 # Detector and burst correlator
@@ -356,6 +369,29 @@ class Detector:
         self.state = [BinState() for _ in range(BINS)]
         self.flags = []
         self.rank = None
+
+    # Power and floor arithmetic
+
+    def power(self, re, im):
+        if self.settings.fine_floor:
+            return min(POWER_MAX, (re * re + im * im) >> 8)
+        return min(POWER_MAX_1_0, (re * re + im * im) >> 16)
+
+    def seed(self, power):
+        return 16 * power if self.settings.fine_floor else power
+
+    def average(self, floor, power):
+        alpha = self.settings.alpha
+        if not self.settings.fine_floor:
+            return floor + ((power - floor) >> alpha)
+        if alpha == 0:
+            return 16 * power
+        return floor + ((16 * power - floor + (1 << (alpha - 1))) >> alpha)
+
+    def above(self, power, floor):
+        if self.settings.fine_floor:
+            return 256 * power > floor * self.settings.threshold
+        return 16 * power > floor * self.settings.threshold
 
     def frame_kind(self, frame):
         holdoff = self.settings.holdoff_frames
@@ -380,17 +416,17 @@ class Detector:
             pulse = False
             power = 0
             if kind != "blanked":
-                power = min(POWER_MAX, (re * re + im * im) >> 16)
+                power = self.power(re, im)
                 state.power = power
                 if kind == "seed":
-                    state.floor = power
+                    state.floor = self.seed(power)
                 elif kind == "training":
-                    state.floor += (power - state.floor) >> settings.alpha
+                    state.floor = self.average(state.floor, power)
                 else:
-                    pulse = 16 * power > state.floor * settings.threshold
+                    pulse = self.above(power, state.floor)
             width_now = (min(15, state.width + 1) if state.in_pulse else 1) if pulse else 0
             if kind == "detecting" and (not pulse or width_now >= settings.max_pulse_width):
-                state.floor += (power - state.floor) >> settings.alpha
+                state.floor = self.average(state.floor, power)
             if frame < 3:
                 continue
             if pulse and not state.in_pulse:
@@ -767,7 +803,7 @@ class Model:
                     result.reports.append(item)
                 else:
                     result.replay_reports.append(item)
-            result.state_words.append([state.word() for state in detector.state])
+            result.state_words.append([state.word(settings.state_fields) for state in detector.state])
         result.gap_count = gaps
         result.detector = detector
         result.backends = []

@@ -36,17 +36,24 @@ def require(condition, message):
 # Prototype filter
 
 
-def prototype():
-    """Blackman-windowed sinc, zeros every 2,048 taps, mean per-phase gain 1."""
+def blackman(i, taps):
+    return (0.42 - 0.5 * math.cos(2 * math.pi * i / (taps - 1))
+            + 0.08 * math.cos(4 * math.pi * i / (taps - 1)))
+
+
+def hamming(i, taps):
+    return 0.54 - 0.46 * math.cos(2 * math.pi * i / (taps - 1))
+
+
+def prototype(window=blackman):
+    """Windowed sinc of 8,192 taps, zeros every 2,048 taps, mean per-phase gain 1."""
     taps = 8192
     centre = (taps - 1) / 2
     values = []
     for i in range(taps // 2):
         x = (i - centre) / FRAME
         sinc = math.sin(math.pi * x) / (math.pi * x)
-        window = (0.42 - 0.5 * math.cos(2 * math.pi * i / (taps - 1))
-                  + 0.08 * math.cos(4 * math.pi * i / (taps - 1)))
-        values.append(sinc * window)
+        values.append(sinc * window(i, taps))
     gain = 2 * sum(values) / FRAME
     return [int(round(16384 * value / gain)) for value in values]
 
@@ -118,9 +125,17 @@ class Stimulus:
         for n in range(start, end):
             self.gap[n] = True
 
-    def tail(self, frames):
-        """Repeat one frame of input at the end, so that the replay extends it."""
-        self.tail_from = self.frames - frames
+    def reseed(self, frame):
+        """Flag the start of a frame and repeat the next one to the end, so that the replay extends it.
+
+        After the pulses the rounded average would take about 30 frames to bring the
+        floors back to rest. The flag blanks this frame and the next four instead, and
+        the floors then seed on the repeated frame and hold still.
+        """
+        if self.frames < frame + 7:
+            raise ValueError(f"a reseed in frame {frame} needs {frame + 7} frames")
+        self.flag(boundary(frame), boundary(frame) + 5)
+        self.tail_from = frame + 1
 
     def words(self):
         words = []
@@ -275,8 +290,10 @@ def case_files(case, result, perf):
 
 
 def table_files(tables):
+    quiet = coefficient_words(prototype(hamming))
     return {"tables/coefficients.mem": text(hex_lines(tables.coefficient_words, 16)),
-            "tables/twiddles.mem": text(hex_lines(tables.twiddle_words, 16))}
+            "tables/twiddles.mem": text(hex_lines(tables.twiddle_words, 16)),
+            "quiet/coefficients.mem": text(hex_lines(quiet, 16))}
 
 
 def store(files, verify):
@@ -346,7 +363,7 @@ def startup_case(variant):
     settings = dm.encode_settings(threshold=0xFF, alpha=2, max_pulse_width=2, train_frames=2, holdoff_frames=1,
                                   close_frames=2, min_pulses=2, tol_time=2, tol_pri=2, epoch_frames=64,
                                   min_hops=2)
-    stimulus = Stimulus(16, seed=200 + variant)
+    stimulus = Stimulus(17, seed=200 + variant)
     rng = random.Random(210 + variant)
     stimulus.noise(NOISE)
     for frame in (5, 7, 9):
@@ -356,7 +373,7 @@ def startup_case(variant):
     # Bits 15 to 12 are not read: fill them with junk for a stretch.
     for n in range(3 * FRAME, 3 * FRAME + 4000):
         stimulus.upper[n] = rng.getrandbits(4)
-    stimulus.tail(5)
+    stimulus.reseed(10)
     prelude = []
     for n in range(3000):
         value = rng.randint(-2048, 2047)
@@ -370,7 +387,7 @@ def blanking_case(variant):
     settings = dm.encode_settings(threshold=0xFF, alpha=2, max_pulse_width=2, train_frames=2, holdoff_frames=1,
                                   close_frames=2, min_pulses=2, tol_time=2, tol_pri=2, epoch_frames=64,
                                   min_hops=2)
-    stimulus = Stimulus(23, seed=300 + variant)
+    stimulus = Stimulus(26, seed=300 + variant)
     rng = random.Random(310 + variant)
     stimulus.noise(NOISE)
     # Radar A is cut by the blanking after its second pulse; its burst closes in a blanked frame.
@@ -384,7 +401,7 @@ def blanking_case(variant):
     # Radar B after the reseed, at the new gain.
     for frame in (16, 18):
         radar_pulse(stimulus, frame, [600], 120.0, rng)
-    stimulus.tail(5)
+    stimulus.reseed(19)
     candidates = [299, 300, 301, 599, 600, 601] + list(range(0, 1024, 37))
     case = Case("blanking", settings, stimulus)
     case.state_candidates = candidates
@@ -401,11 +418,11 @@ def overflow_case(variant):
                                   close_frames=1, min_pulses=1, tol_time=255, tol_pri=255, tol_width=15,
                                   tol_amp=15, stale_age=255, epoch_frames=0xFFFF, min_hops=1,
                                   channel_low=1, channel_high=0, confirm_threshold=1)
-    stimulus = Stimulus(21, seed=400 + variant)
+    stimulus = Stimulus(23, seed=400 + variant)
     stimulus.noise(NOISE)
     for frame in (5, 7, 9, 11, 13, 15):
         mass_pulse(stimulus, frame)
-    stimulus.tail(5)
+    stimulus.reseed(16)
     case = Case("overflow", settings, stimulus)
     case.state_candidates = list(range(0, 1024, 31))
     return case
@@ -423,7 +440,7 @@ def confirmer_case(variant):
                                   close_frames=1, min_pulses=1, tol_time=0, tol_pri=0, tol_width=15, tol_amp=15,
                                   stale_age=255, epoch_frames=3, min_hops=1, channel_low=100, channel_high=700,
                                   confirm_threshold=1)
-    stimulus = Stimulus(18, seed=500 + variant)
+    stimulus = Stimulus(20, seed=500 + variant)
     rng = random.Random(510 + variant)
     stimulus.noise(NOISE)
     # Each frame from 5 to 12 carries one generation of single-pulse bursts. Generations
@@ -441,7 +458,7 @@ def confirmer_case(variant):
             bins = pool(residue, 32, rng)
         generations[frame] = bins
         radar_pulse(stimulus, frame, bins, 50.0, rng)
-    stimulus.tail(5)
+    stimulus.reseed(13)
     case = Case("confirmer", settings, stimulus)
     case.generations = generations
     case.state_candidates = sorted({b for bins in generations.values() for b in bins})[:40]
@@ -453,7 +470,7 @@ def workload_case(variant):
                                   close_frames=2, min_pulses=2, tol_time=0, tol_pri=0, tol_width=3, tol_amp=6,
                                   stale_age=255, epoch_frames=6, min_hops=2, channel_low=64, channel_high=959,
                                   confirm_threshold=6)
-    stimulus = Stimulus(24, seed=600 + variant)
+    stimulus = Stimulus(25, seed=600 + variant)
     rng = random.Random(610 + variant)
     stimulus.noise(NOISE)
     # Six hopping radars: two pulses two frames apart in one bin, then the same again in
@@ -471,7 +488,7 @@ def workload_case(variant):
     # Then nearly every bin closes a two-pulse burst in frame 19, which keeps the log busy.
     for frame in (15, 17):
         mass_pulse(stimulus, frame)
-    stimulus.tail(5)
+    stimulus.reseed(18)
     case = Case("workload", settings, stimulus, perf=True)
     case.state_candidates = sorted(used)
     return case
@@ -486,7 +503,8 @@ def check_tones(case, result):
     y = run.y[3]
     require(max(y) == 16383, "the filter output does not reach positive full scale")
     require(min(y) <= -16000, "the filter output does not reach negative full scale")
-    powers = {b: min(dm.POWER_MAX, (re * re + im * im) >> 16) for _, b, re, im in run.bins[3]}
+    detector = dm.Detector(case.settings)
+    powers = {b: detector.power(re, im) for _, b, re, im in run.bins[3]}
     require(powers[1] == dm.POWER_MAX and powers[1023] == dm.POWER_MAX, "the full-scale tones do not saturate P")
     require(len(case.state_bins) == len(stable_bins(result, case.state_bins)), "tones are not steady")
 
@@ -504,8 +522,8 @@ def check_blanking(case, result):
     closed = {dm.unpack(report, dm.REPORT_FIELDS)["bin"]: frame for frame, _, report, _ in result.reports}
     require(closed.get(300) in range(8, 14), "radar A must close in a blanked frame")
     require(closed.get(600, 0) >= 16, "radar B must be reported after the reseed")
-    before = sorted(dm.unpack(word, dm.STATE_FIELDS)["floor"] for word in result.state_words[7])
-    after = sorted(dm.unpack(word, dm.STATE_FIELDS)["floor"] for word in result.state_words[16])
+    before = sorted(dm.unpack(word, case.settings.state_fields)["floor"] for word in result.state_words[7])
+    after = sorted(dm.unpack(word, case.settings.state_fields)["floor"] for word in result.state_words[16])
     require(after[512] >= 8 * before[512], "the floors do not follow the 12 dB step")
 
 

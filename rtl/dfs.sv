@@ -123,6 +123,7 @@ module dfs
     .response_valid(port_response_valid),
     .response_rdata(port_response_rdata),
     .clk(clk),
+    .core_reset(core_reset),
     .bridge_reset_core(bridge_reset_core),
     .access_valid(access_valid),
     .access_write(access_write),

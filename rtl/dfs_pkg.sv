@@ -11,7 +11,8 @@ package dfs_pkg;
   parameter int SAMPLE_WIDTH = 12;
   parameter int FILTER_WIDTH = 15;
   parameter int BIN_WIDTH = 26;
-  parameter int POWER_WIDTH = 24;
+  parameter int POWER_WIDTH = 32;
+  parameter int FLOOR_WIDTH = POWER_WIDTH + 4;
   parameter int TIME_WIDTH = 14;
 
   // Register map
@@ -39,7 +40,7 @@ package dfs_pkg;
   parameter logic [15:0] ADDRESS_PERF_TAKEN = 16'h001A;
   parameter logic [15:0] ADDRESS_CONFIRM_COUNT_2 = 16'h001B;
 
-  parameter logic [31:0] BLOCK_ID = 32'h0DF5_0003;
+  parameter logic [31:0] BLOCK_ID = 32'h0DF5_0004;
 
   // Reset values of the settings
   parameter logic [31:0] RESET_DETECT = 32'h0210_F4A0;

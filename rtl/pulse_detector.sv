@@ -51,7 +51,7 @@ module pulse_detector
     logic open;
     logic [3:0] width;
     logic in_pulse;
-    logic [POWER_WIDTH-1:0] floor;
+    logic [FLOOR_WIDTH-1:0] floor;
   } state_word_t;
 
   typedef struct packed {
@@ -271,39 +271,39 @@ module pulse_detector
   // Stage 3: sums of like terms; the frame kind is final for this bin now
   logic [20:0] high_sum_4;
   logic [20:0] cross_sum_4;
-  logic [9:0] low_sum_4;
+  logic [12:0] low_sum_4;
 
   always_ff @(posedge clk) begin
     tag[4] <= '{active: tag[3].active, kind: frame_kind, frame: tag[3].frame, position: tag[3].position};
     saturated[4] <= saturated[3];
     high_sum_4 <= 21'({re_high_square_3[1], 5'd0}) + 21'(re_high_square_3[0]) + 21'({im_high_square_3[1], 5'd0}) + 21'(im_high_square_3[0]);
     cross_sum_4 <= 21'({re_cross_3[1], 5'd0}) + 21'(re_cross_3[0]) + 21'({im_cross_3[1], 5'd0}) + 21'(im_cross_3[0]);
-    low_sum_4 <= 10'((21'({re_low_square_3[1], 5'd0}) + 21'(re_low_square_3[0]) + 21'({im_low_square_3[1], 5'd0}) + 21'(im_low_square_3[0])) >> 11);
+    low_sum_4 <= 13'((21'({re_low_square_3[1], 5'd0}) + 21'(re_low_square_3[0]) + 21'({im_low_square_3[1], 5'd0}) + 21'(im_low_square_3[0])) >> 8);
   end
 
-  // Stage 4: bits 32 to 11 of the sum of squares
-  logic [16:0] middle_sum_5;
+  // Stage 4: bits 32 to 8 of the sum of squares
+  logic [24:0] middle_sum_5;
   logic [20:0] high_sum_5;
 
   always_ff @(posedge clk) begin
     tag[5] <= tag[4];
     saturated[5] <= saturated[4];
-    middle_sum_5 <= 17'(({1'b0, cross_sum_4} + {12'd0, low_sum_4}) >> 5);
+    middle_sum_5 <= {1'b0, cross_sum_4, 3'd0} + {12'd0, low_sum_4};
     high_sum_5 <= high_sum_4;
   end
 
-  // Stage 5: power, bits 39 to 16 of the sum, saturated
+  // Stage 5: power, bits 39 to 8 of the sum, saturated
   logic [21:0] upper_sum;
   logic [POWER_WIDTH-1:0] power_6;
 
-  assign upper_sum = {1'b0, high_sum_5} + {9'd0, middle_sum_5[16:4]};
+  assign upper_sum = {1'b0, high_sum_5} + {9'd0, middle_sum_5[24:12]};
 
   always_ff @(posedge clk) begin
     tag[6] <= tag[5];
     if (saturated[5] || upper_sum[21:20] != 2'b00) begin
       power_6 <= '1;
     end else begin
-      power_6 <= {upper_sum[19:0], middle_sum_5[3:0]};
+      power_6 <= {upper_sum[19:0], middle_sum_5[11:0]};
     end
   end
 
@@ -388,22 +388,24 @@ module pulse_detector
   end
 
   // Stage 5: floor times threshold, in two halves
-  logic [23:0] threshold_low_product_6;
-  logic [27:0] threshold_high_product_6;
+  logic [FLOOR_WIDTH-1:0] threshold_low_product_6;
+  logic [FLOOR_WIDTH+3:0] threshold_high_product_6;
   state_word_t state_6;
 
   always_ff @(posedge clk) begin
-    threshold_low_product_6 <= 24'(({4'd0, state_5.floor} * threshold[3:0]) >> 4);
+    threshold_low_product_6 <= FLOOR_WIDTH'(({4'd0, state_5.floor} * threshold[3:0]) >> 4);
     threshold_high_product_6 <= state_5.floor * threshold[7:4];
     state_6 <= state_5;
   end
 
   // Stage 6: pulse decision, amplitude code, floor difference.
-  // 16 P > floor x thr is P > (floor x thr) >> 4, because 16 P has no low bits.
+  // 256 P > F x thr is P > (F x thr) >> 8, because 256 P has no low bits.
+  logic [FLOOR_WIDTH+4:0] threshold_product;
   logic pulse_above;
   logic [4:0] amp_code;
 
-  assign pulse_above = {5'd0, power_6} > ({5'd0, threshold_low_product_6} + {1'b0, threshold_high_product_6});
+  assign threshold_product = {5'd0, threshold_low_product_6} + {1'b0, threshold_high_product_6};
+  assign pulse_above = {5'd0, power_6} > threshold_product[FLOOR_WIDTH+4:4];
 
   always_comb begin
     amp_code = '0;
@@ -416,7 +418,7 @@ module pulse_detector
 
   logic pulse_7;
   logic [4:0] amp_code_7;
-  logic signed [POWER_WIDTH:0] floor_difference_7;
+  logic signed [FLOOR_WIDTH:0] floor_difference_7;
   logic [POWER_WIDTH-1:0] power_7;
   state_word_t state_7;
 
@@ -424,25 +426,30 @@ module pulse_detector
     tag[7] <= tag[6];
     pulse_7 <= pulse_above & (tag[6].kind == KIND_DETECTING);
     amp_code_7 <= amp_code;
-    floor_difference_7 <= $signed({1'b0, power_6}) - $signed({1'b0, state_6.floor});
+    floor_difference_7 <= $signed({1'b0, power_6, 4'd0}) - $signed({1'b0, state_6.floor});
     power_7 <= power_6;
     state_7 <= state_6;
   end
 
-  // Stage 7: floor step; a pulse narrower than max_pulse_width holds the floor
+  // Stage 7: floor step; a pulse narrower than max_pulse_width holds the floor.
+  // The step is rounded to nearest by adding the last bit shifted out.
   logic [3:0] pulse_width;
+  logic [15:0] floor_difference_low;
   logic floor_hold_8;
-  logic signed [POWER_WIDTH:0] floor_step_8;
-  logic [POWER_WIDTH-1:0] floor_8;
+  logic signed [FLOOR_WIDTH:0] floor_step_8;
+  logic floor_round_8;
+  logic [FLOOR_WIDTH-1:0] floor_8;
   logic [POWER_WIDTH-1:0] old_power_8;
   logic [POWER_WIDTH-1:0] power_8;
 
   assign pulse_width = !state_7.in_pulse ? 4'd1 : (state_7.width == 4'd15) ? 4'd15 : state_7.width + 4'd1;
+  assign floor_difference_low = {floor_difference_7[14:0], 1'b0};
 
   always_ff @(posedge clk) begin
     tag[8] <= tag[7];
     floor_hold_8 <= pulse_7 & (pulse_width < max_pulse_width);
     floor_step_8 <= floor_difference_7 >>> alpha;
+    floor_round_8 <= floor_difference_low[alpha];
     floor_8 <= state_7.floor;
     old_power_8 <= state_7.power;
     power_8 <= power_7;
@@ -495,11 +502,11 @@ module pulse_detector
   );
 
   // Stage 8: new floor and power field
-  logic [POWER_WIDTH-1:0] floor_average;
-  logic [POWER_WIDTH-1:0] next_floor;
+  logic [FLOOR_WIDTH-1:0] floor_average;
+  logic [FLOOR_WIDTH-1:0] next_floor;
   logic [POWER_WIDTH-1:0] next_power;
 
-  assign floor_average = POWER_WIDTH'($signed({1'b0, floor_8}) + floor_step_8);
+  assign floor_average = FLOOR_WIDTH'($signed({1'b0, floor_8}) + floor_step_8 + $signed({{FLOOR_WIDTH{1'b0}}, floor_round_8}));
 
   always_ff @(posedge clk) begin
     if (sweep_active) begin
@@ -508,7 +515,7 @@ module pulse_detector
     end else begin
       case (tag[8].kind)
         KIND_BLANKED: next_floor <= floor_8;
-        KIND_SEED: next_floor <= power_8;
+        KIND_SEED: next_floor <= {power_8, 4'd0};
         KIND_TRAINING: next_floor <= floor_average;
         default: next_floor <= floor_hold_8 ? floor_8 : floor_average;
       endcase
@@ -517,7 +524,6 @@ module pulse_detector
   end
 
   assign bank_write_data = {
-    {(128 - $bits(state_word_t)){1'b0}},
     next_power,
     next_amp,
     next_max_width,

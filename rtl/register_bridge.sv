@@ -3,7 +3,9 @@
 // qualifies stay in flops of the sending domain until the other side has
 // answered, so the receiving side samples them only once they are stable.
 // Both halves are reset while either reset pin is low, so both toggles
-// restart at 0 together and an access in flight is dropped.
+// restart at 0 together and an access in flight is dropped. The register
+// block behind the clk half keeps running through reg_rst_n, so the clk half
+// hands over no new access until the last one it handed over is done.
 module register_bridge (
   // reg_clk half
   input  logic reg_clk,
@@ -18,6 +20,7 @@ module register_bridge (
 
   // clk half
   input  logic clk,
+  input  logic core_reset,
   input  logic bridge_reset_core,
   output logic access_valid,
   output logic access_write,
@@ -60,6 +63,7 @@ module register_bridge (
   logic request_handled;
   logic new_request;
   logic waiting;
+  logic access_outstanding;
   logic [31:0] response_word;
 
   synchronizer u_request_sync (
@@ -68,7 +72,19 @@ module register_bridge (
     .data_out(request_seen)
   );
 
-  assign new_request = (request_seen != request_handled) & ~bridge_reset_core;
+  assign new_request = (request_seen != request_handled) & ~bridge_reset_core & ~access_outstanding;
+
+  // An access cut off by reg_rst_n still ends with access_done, and only
+  // then may the next one start, or that late access_done would answer it.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      access_outstanding <= 1'b0;
+    end else if (access_valid) begin
+      access_outstanding <= 1'b1;
+    end else if (access_done) begin
+      access_outstanding <= 1'b0;
+    end
+  end
 
   // A late access_done from an access that a reset cut off finds waiting
   // low and is dropped.

@@ -9,9 +9,8 @@ module dfs_tb;
   localparam real RESET_NS = 32.0;
   localparam int ACCESS_TIMEOUT = 20000;
 
-  // The dfs_metal build, the metal revision of release 1.2: identifier
-  // (revision 3) and the second channel of release 1.1
-  localparam logic [31:0] EXPECTED_ID = 32'h0DF5_0003;
+  // Revision 4, with the second channel and the counts held at 0
+  localparam logic [31:0] EXPECTED_ID = 32'h0DF5_0004;
   localparam logic [15:0] ADDRESS_CHANNEL_2 = 16'h000A;
   localparam logic [15:0] ADDRESS_CONFIRM_COUNT_2 = 16'h001B;
   localparam logic [31:0] RESET_CHANNEL_2 = 32'h0000_03FF;
@@ -189,7 +188,8 @@ module dfs_tb;
     STREAM_IDLE,
     STREAM_PRELUDE,
     STREAM_SAMPLES,
-    STREAM_NOISE
+    STREAM_NOISE,
+    STREAM_GAUSSIAN
   } stream_mode_t;
 
   typedef struct {
@@ -209,6 +209,17 @@ module dfs_tb;
   longint first_sample_edge;
   int noise_gap_cycles;
 
+  // Gaussian stream: fresh noise on every sample, and tones in chosen frames
+  typedef struct {
+    int frame;
+    int bin;
+  } tone_t;
+
+  real gaussian_rms;
+  real tone_amplitude;
+  tone_t planned_tones[$];
+  int frame_tones[$];
+
   bit outputs_watched = 1'b0;
   bit outputs_quiet;
   bit case_running;
@@ -219,6 +230,7 @@ module dfs_tb;
   bit seen_bins[BINS];
   int confirmations_seen;
   int reports_matched;
+  int reports_total;
   longint latency_min;
   longint latency_max;
   real bin_interval_max;
@@ -226,6 +238,7 @@ module dfs_tb;
   longint previous_report_bin;
   bit reports_recorded;
   longint report_cycles[$];
+  longint confirmation_cycles[$];
 
   task automatic drive_word(input logic [17:0] word);
     s_axis_tvalid <= word[17];
@@ -275,6 +288,14 @@ module dfs_tb;
           drive_word(noise_word());
         end
       end
+      STREAM_GAUSSIAN: begin
+        if (stream_line == 0) begin
+          first_sample_edge = clk_edge + 1;
+          samples_started = 1'b1;
+        end
+        drive_word(gaussian_word(stream_line));
+        stream_line++;
+      end
       default: drive_word(18'h0);
     endcase
   endtask
@@ -284,7 +305,9 @@ module dfs_tb;
            + REPORT_DELAY + 2 * report.position;
   endfunction
 
+  // The Gaussian stream has no end
   function automatic longint samples_end_edge();
+    if (stream_mode == STREAM_GAUSSIAN) return 64'sh7FFF_FFFF_FFFF_FFFF;
     return first_sample_edge + longint'(sample_words.size());
   endfunction
 
@@ -294,6 +317,7 @@ module dfs_tb;
     longint due;
     longint latency;
     longint bin_index;
+    reports_total++;
     if (outputs_quiet) begin
       error($sformatf("report %h before run was set", m_axis_tdata));
       return;
@@ -385,6 +409,7 @@ module dfs_tb;
       error("radar_confirmed during the replay");
     end else begin
       confirmations_seen++;
+      confirmation_cycles.push_back(watch_edge - first_sample_edge);
     end
   endfunction
 
@@ -476,6 +501,10 @@ module dfs_tb;
   bit release_request = 1'b0;
   realtime release_time;
 
+  // reg_clk edges from the one that took the last access to its acknowledge,
+  // when the port was idle as it was raised
+  int access_edges;
+
   always @(negedge reg_clk) begin
     if (release_request && $realtime > release_time) begin
       reg_req = 1'b0;
@@ -512,6 +541,7 @@ module dfs_tb;
       end
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
+    access_edges = waited;
     release_after_ack();
     acks_taken++;
     access_count++;
@@ -674,19 +704,23 @@ module dfs_tb;
   logic [63:0] coefficient_table[$];
   logic [63:0] twiddle_table[$];
 
+  task automatic load_coefficients(input string path);
+    coefficient_table.delete();
+    read_table(path, 1024, coefficient_table);
+    foreach (coefficient_table[i]) write_wide(COEFFICIENT_WINDOW + 16'(2 * i), coefficient_table[i]);
+  endtask
+
   // A case may bring its own coefficients in place of the common table
   task automatic load_tables(input string case_folder);
     string folder;
     folder = {case_root, "/tables"};
-    coefficient_table.delete();
-    twiddle_table.delete();
     if (case_folder != "" && file_exists({case_folder, "/coefficients.mem"})) begin
-      read_table({case_folder, "/coefficients.mem"}, 1024, coefficient_table);
+      load_coefficients({case_folder, "/coefficients.mem"});
     end else begin
-      read_table({folder, "/coefficients.mem"}, 1024, coefficient_table);
+      load_coefficients({folder, "/coefficients.mem"});
     end
+    twiddle_table.delete();
     read_table({folder, "/twiddles.mem"}, 512, twiddle_table);
-    foreach (coefficient_table[i]) write_wide(COEFFICIENT_WINDOW + 16'(2 * i), coefficient_table[i]);
     foreach (twiddle_table[i]) write_wide(TWIDDLE_WINDOW + 16'(2 * i), twiddle_table[i]);
   endtask
 
@@ -1298,7 +1332,6 @@ module dfs_tb;
         end
       end
       read_state(bin, state_again);
-      if (state_again[127:108] !== 20'h0) error($sformatf("bin %0d state has unused bits set: %h", bin, state_again));
       if (state_again !== state) changed_bins++;
     end
     if (changed_bins == 0) begin
@@ -1593,7 +1626,131 @@ module dfs_tb;
       end
     end
     $display("%0d resets applied", trials);
+    if (kind == RESET_PORT) cut_off_reads();
     finish_run();
+  endtask
+
+  // A window read cut off by reg_rst_n while it waits for the start sweep.
+  // The block finishes it and throws its word away, and must not let it
+  // answer a later access. Coefficient memory 2 holds 0x2000 in every
+  // coefficient, so each coefficient read after the reset must return
+  // 0x2000_2000 and never the swept history word, 0.
+
+  localparam logic [15:0] CUT_OFF_ADDRESS = HISTORY_WINDOW + 16'(2 * 9);
+  localparam logic [15:0] PROBE_ADDRESS = COEFFICIENT_WINDOW + 16'(2 * (256 * 2 + 17));
+  localparam logic [31:0] PROBE_WORD = 32'h2000_2000;
+  localparam int PROBE_READS = 10;
+  localparam int READ_DELAYS = 6;
+  localparam int IDLE_CYCLES = 8;
+
+  // With no samples there are no hops, so after the sweep the history bank
+  // is busy at most with the epoch clear's read and write of its 256 words
+  localparam int SWEEP_CYCLES = 256;
+  localparam int CLEAR_CYCLES = 512;
+
+  task automatic cut_off_trial(input int read_delay, input int idle_cycles, input int normal_edges,
+                               input int bound_edges, inout int slowest, inout int first_wrong);
+    logic [31:0] data;
+    int acks_before;
+    int errors_before;
+
+    errors_before = error_count;
+    context_text = $sformatf("cut-off read, %0d clk and %0d idle cycles: ", read_delay, idle_cycles);
+
+    // The write that starts the sweep, then the history read from the edge
+    // that shows its acknowledge
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    @(posedge reg_clk);
+    repeat (read_delay) @(posedge clk);
+    #0.1ns;
+    acks_before = acks_seen;
+    raise_request(1'b0, CUT_OFF_ADDRESS, 32'h0);
+
+    // Taken at the next edge; reg_rst_n falls at the falling edge after the
+    // second edge after that, and reg_req is lowered once the port is in
+    // reset. The read waits for the sweep all that time, so no acknowledge
+    // may come for it.
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    fork
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      begin
+        repeat (4) @(negedge reg_clk);
+        reg_req = 1'b0;
+      end
+    join
+    while (reg_edge <= reset_rise_edge + 5) @(posedge reg_clk);
+    if (acks_seen != acks_before) error("reg_ack came for the history read cut off by the reset");
+
+    // The first access after the reset waits at most for the cut-off one
+    reg_write(ADDRESS_CONTROL, 32'h0);
+    if (access_edges > slowest) slowest = access_edges;
+    if (access_edges > bound_edges) begin
+      error($sformatf("the write after the reset was acknowledged %0d edges after it was taken, %s",
+                      access_edges, $sformatf("the bound is %0d", bound_edges)));
+    end
+
+    repeat (idle_cycles) @(negedge reg_clk);
+    for (int i = 0; i < PROBE_READS; i++) begin
+      reg_read(PROBE_ADDRESS, data);
+      if (data !== PROBE_WORD) begin
+        error($sformatf("coefficient read %0d returns %h, expected %h", i, data, PROBE_WORD));
+      end
+      if (access_edges > normal_edges) begin
+        error($sformatf("coefficient read %0d acknowledged %0d edges after it was taken, %s", i,
+                        access_edges, $sformatf("%0d at most without a reset", normal_edges)));
+      end
+    end
+    if (error_count != errors_before && first_wrong < 0) begin
+      first_wrong = read_delay * IDLE_CYCLES + idle_cycles + 1;
+    end
+    context_text = "";
+  endtask
+
+  task automatic cut_off_reads();
+    logic [31:0] data;
+    int normal_edges;
+    int bound_edges;
+    int slowest;
+    int first_wrong;
+    int errors_before;
+
+    errors_before = error_count;
+    stream_mode = STREAM_IDLE;
+    reg_write(ADDRESS_CONTROL, 32'h0);
+    for (int word = 0; word < 256; word++) begin
+      write_wide(COEFFICIENT_WINDOW + 16'(2 * (256 * 2 + word)), {2{PROBE_WORD}});
+    end
+
+    // Acknowledge edges without a reset, at several phases of the two clocks
+    normal_edges = 0;
+    for (int i = 0; i < 16; i++) begin
+      repeat (i % 3) @(negedge reg_clk);
+      if (i % 2 == 0) begin
+        reg_write(ADDRESS_CONTROL, 32'h0);
+      end else begin
+        reg_read(PROBE_ADDRESS, data);
+        if (data !== PROBE_WORD) error($sformatf("coefficient word 17 of memory 2 reads %h", data));
+      end
+      if (access_edges > normal_edges) normal_edges = access_edges;
+    end
+    bound_edges = normal_edges
+                  + int'($ceil(real'(SWEEP_CYCLES + CLEAR_CYCLES) * clk_period_ns / reg_period_ns));
+    $display("cut-off reads: accesses take up to %0d edges, %0d after a port reset", normal_edges,
+             bound_edges);
+
+    slowest = 0;
+    first_wrong = -1;
+    for (int read_delay = 0; read_delay < READ_DELAYS; read_delay++) begin
+      for (int idle_cycles = 0; idle_cycles < IDLE_CYCLES; idle_cycles++) begin
+        cut_off_trial(read_delay, idle_cycles, normal_edges, bound_edges, slowest, first_wrong);
+      end
+    end
+    check_ack_balance();
+    $display("cut-off reads: %0d trials, the first access after the reset took up to %0d edges%s",
+             READ_DELAYS * IDLE_CYCLES, slowest,
+             (first_wrong < 0) ? "" : $sformatf(", first failing trial %0d", first_wrong));
+    $display("%s cut-off history read", (error_count == errors_before) ? "PASS" : "FAIL");
   endtask
 
   // Synthesized stimulus
@@ -1670,6 +1827,40 @@ module dfs_tb;
 
   function automatic real carrier_phase(input int bin);
     return 2.0 * PI * real'((longint'(bin) * 64'd2654435761) % 4096) / 4096.0;
+  endfunction
+
+  // Sample of the Gaussian stream at a line from the start beat: its own
+  // xorshift draws fresh noise, and the frame's tones are added from the
+  // first sample of that frame on
+  int unsigned stream_state;
+
+  function automatic real stream_uniform();
+    stream_state ^= stream_state << 13;
+    stream_state ^= stream_state >> 17;
+    stream_state ^= stream_state << 5;
+    return (real'(stream_state >> 8) + 0.5) / 16777216.0;
+  endfunction
+
+  function automatic logic [17:0] gaussian_word(input int line);
+    int position;
+    real value;
+    longint rounded;
+    position = line % FRAME_LENGTH;
+    if (position == 0) begin
+      frame_tones.delete();
+      foreach (planned_tones[i]) begin
+        if (planned_tones[i].frame == line / FRAME_LENGTH) frame_tones.push_back(planned_tones[i].bin);
+      end
+    end
+    value = gaussian_rms * $sqrt(-2.0 * $ln(stream_uniform())) * $cos(2.0 * PI * stream_uniform());
+    foreach (frame_tones[i]) begin
+      value += tone_amplitude * $cos(2.0 * PI * real'((frame_tones[i] * position) % FRAME_LENGTH)
+                                     / real'(FRAME_LENGTH) + carrier_phase(frame_tones[i]));
+    end
+    rounded = round_real(value);
+    if (rounded > 2047) rounded = 2047;
+    if (rounded < -2048) rounded = -2048;
+    return {2'b10, 16'(rounded)};
   endfunction
 
   // Hann-shaped burst of bin-centred carriers, centred on the first sample of
@@ -1863,14 +2054,14 @@ module dfs_tb;
   endfunction
 
   // Power of the bin at output position m
-  function automatic logic [23:0] reference_power(input int position);
+  function automatic logic [31:0] reference_power(input int position);
     longint re;
     longint im;
     longint power;
     re = reference_re[2 * position];
     im = reference_im[2 * position];
-    power = (re * re + im * im) >>> 16;
-    return (power > 64'sh00FF_FFFF) ? 24'hFF_FFFF : 24'(power);
+    power = (re * re + im * im) >>> 8;
+    return (power > 64'sh0000_0000_FFFF_FFFF) ? 32'hFFFF_FFFF : 32'(power);
   endfunction
 
   // Spectrum: every bin of a loud broadband frame
@@ -1878,7 +2069,7 @@ module dfs_tb;
   task automatic run_spectrum();
     int unsigned seed;
     int samples[FRAME_LENGTH];
-    logic [23:0] power[BINS];
+    logic [31:0] power[BINS];
     logic [127:0] state;
     logic [127:0] expected;
     int wrong_bins;
@@ -1921,15 +2112,16 @@ module dfs_tb;
     stream_mode = STREAM_SAMPLES;
     while (!samples_started) @(posedge clk);
 
-    // Frame 3 seeds every floor with P and the frames after it keep it, so
-    // once frame 3's bins are written each word holds P as floor and power
+    // Frame 3 seeds every floor with 16 P and the frames after it keep it,
+    // so once frame 3's bins are written each word holds 16 P as floor and
+    // P as power
     wait_edge(first_sample_edge + 6 * FRAME_LENGTH);
     wrong_bins = 0;
     for (int bin = 0; bin < BINS; bin++) begin
       read_state(bin, state);
       expected = '0;
-      expected[23:0] = power[bin];
-      expected[107:84] = power[bin];
+      expected[35:0] = {power[bin], 4'h0};
+      expected[127:96] = power[bin];
       if (state !== expected) begin
         wrong_bins++;
         error($sformatf("per-bin state of bin %0d reads %h, expected %h", bin, state, expected));
@@ -1937,7 +2129,275 @@ module dfs_tb;
     end
     $display("%0d of %0d bins differ from the reference", wrong_bins, BINS);
     reg_check(ADDRESS_LOG_POINTERS, 32'h0, '1, "LOG_POINTERS after a steady frame");
+
+    // The quiet band follows on the same block, run cleared in between. The
+    // twiddles stay loaded.
+    stop_stream();
+    load_coefficients({case_root, "/quiet/coefficients.mem"});
+    check_tables();
+    quiet_pass(4.0, 32'h1B87_3593);
+    quiet_pass(7.0, 32'h7F4A_7C15);
+    hopping_radars();
     finish_run();
+  endtask
+
+  // Quiet band: the floors must follow noise of a few LSB rms, so that noise
+  // alone seldom crosses the threshold
+
+  localparam int QUIET_FRAMES = 40;
+  localparam int QUIET_BINS = 96;
+  localparam real QUIET_PULSE_RATE = 0.005;
+
+  // With the reset settings frames 0 to 2 are blanked, frame 3 seeds, 16
+  // frames train and frame 19 is the first to detect
+  localparam int FIRST_DETECTING_FRAME = 19;
+
+  task automatic start_gaussian_stream(input real rms, input int unsigned seed);
+    gaussian_rms = rms;
+    stream_state = seed;
+    samples_started = 1'b0;
+    seen_reports.delete();
+    report_cycles.delete();
+    foreach (seen_bins[bin]) seen_bins[bin] = 1'b0;
+    confirmations_seen = 0;
+    confirmation_cycles.delete();
+    reports_recorded = 1'b1;
+    set_run(1'b1);
+    wait_clk(20);
+    case_running = 1'b1;
+    stream_line = 0;
+    stream_mode = STREAM_GAUSSIAN;
+    while (!samples_started) @(posedge clk);
+  endtask
+
+  // Bins and reports in flight finish within a frame after run is cleared
+  task automatic stop_stream();
+    set_run(1'b0);
+    case_running = 1'b0;
+    stream_mode = STREAM_IDLE;
+    wait_clk(FRAME_LENGTH + REPORT_DELAY);
+  endtask
+
+  task automatic quiet_pass(input real rms, input int unsigned seed);
+    logic [31:0] part[3];
+    logic [35:0] floor;
+    logic [35:0] lowest;
+    logic [35:0] highest;
+    longint floor_sum;
+    int bin;
+    int zero_floors;
+    int pulses;
+    int open_bursts;
+    int frames;
+    int reports_before;
+    int errors_before;
+    real rate;
+    real mean_power;
+
+    errors_before = error_count;
+    context_text = $sformatf("quiet band at %0.1f LSB rms: ", rms);
+    foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], SETTING_RESET[i]);
+    tone_amplitude = 0.0;
+    planned_tones.delete();
+    reports_before = reports_total;
+    start_gaussian_stream(rms, seed);
+
+    // Every bin up to frame QUIET_FRAMES - 1 written
+    wait_edge(first_sample_edge + longint'(QUIET_FRAMES) * FRAME_LENGTH + REPORT_DELAY + 2 * BINS);
+
+    // Floor from parts 0 and 1, open from part 1 and the open burst's count
+    // of leading edges from part 2, all of one snapshot
+    zero_floors = 0;
+    pulses = 0;
+    open_bursts = 0;
+    floor_sum = 0;
+    lowest = '1;
+    highest = '0;
+    for (int i = 0; i < QUIET_BINS; i++) begin
+      bin = 1 + (i * (BINS - 2)) / (QUIET_BINS - 1);
+      for (int k = 0; k < 3; k++) reg_read(STATE_WINDOW + 16'(4 * bin + k), part[k]);
+      floor = {part[1][3:0], part[0]};
+      if (floor == 36'h0) zero_floors++;
+      if (floor < lowest) lowest = floor;
+      if (floor > highest) highest = floor;
+      floor_sum += longint'(floor);
+      open_bursts += part[1][9];
+      pulses += part[2][22:18];
+    end
+
+    // Frames past QUIET_FRAMES - 1 that the reads overlap are not counted,
+    // which can only raise the rate
+    frames = QUIET_FRAMES - FIRST_DETECTING_FRAME;
+    rate = real'(pulses) / real'(QUIET_BINS * frames);
+    mean_power = real'(floor_sum) / 16.0 / real'(QUIET_BINS);
+    $display("quiet band at %0.1f LSB rms: floors %0d to %0d, mean power %0.1f (%0.2f s^2), %s",
+             rms, lowest, highest, mean_power, mean_power / (rms * rms),
+             $sformatf("%0d pulses in %0d open bursts, %0.5f per bin and frame", pulses, open_bursts,
+                       rate));
+    if (zero_floors > 0) error($sformatf("%0d of %0d floors read 0", zero_floors, QUIET_BINS));
+    if (rate >= QUIET_PULSE_RATE) begin
+      error($sformatf("%0d pulses in %0d bins over %0d detecting frames, %0.4f per bin and frame",
+                      pulses, QUIET_BINS, frames, rate));
+    end
+
+    // A mean power of about 8 s^2: half to twice that
+    if (mean_power < 4.0 * rms * rms || mean_power > 16.0 * rms * rms) begin
+      error($sformatf("mean floor %0.1f is not near 16 x 8 s^2 = %0.1f", mean_power * 16.0,
+                      128.0 * rms * rms));
+    end
+    if (reports_total != reports_before) begin
+      error($sformatf("%0d reports, but no burst can close in %0d frames", reports_total - reports_before,
+                      QUIET_FRAMES));
+    end
+    stop_stream();
+    context_text = "";
+    $display("%s quiet band at %0.1f LSB rms", (error_count == errors_before) ? "PASS" : "FAIL", rms);
+  endtask
+
+  // Hopping radars in a quiet band
+  //
+  // Two radars of eight bursts, three pulses a burst, each burst in a new
+  // bin, one radar inside CHANNEL and one outside it. A pulse is a
+  // bin-centred tone over one whole input frame, which the filter below
+  // passes into the two frames after it, so every pulse is two frames wide.
+  // A burst closes 16 frames after its last pulse. The next burst of a
+  // radar starts in the frame of the last pulse of the one before, which
+  // the time window still accepts (|0 - 4| <= 8) and which is the shortest
+  // train that the matcher follows. The radars are HOPPING_LAG frames apart,
+  // so each burst of one radar starts before the last pulse of the other's
+  // latest burst in the slots, and can only match its own radar's slot.
+
+  localparam logic [31:0] HOPPING_DETECT = 32'h0010_F3C0;
+  localparam logic [31:0] HOPPING_BURST = 32'h0000_3010;
+  localparam logic [31:0] HOPPING_CONFIRM = 32'h0003_0040;
+  localparam logic [31:0] HOPPING_THRESHOLD = 32'h0000_0005;
+  localparam logic [31:0] HOPPING_CHANNEL = 32'h01F4_00C8;
+  localparam real HOPPING_RMS = 5.0;
+  localparam real HOPPING_AMPLITUDE = 120.0;
+  localparam int HOPPING_PRI = 4;
+  localparam int HOPPING_FIRST_FRAME = FIRST_DETECTING_FRAME - 1;
+  localparam int HOPPING_LAG = 1;
+  localparam int HOPPING_BURSTS = 8;
+  localparam int HOPPING_PULSES = 3;
+
+  // Each bound of the channel, bins 200 and 500, and a bin just outside each
+  // hops
+  localparam int HOPPING_INSIDE[HOPPING_BURSTS] = '{260, 420, 200, 330, 470, 230, 380, 500};
+  localparam int HOPPING_OUTSIDE[HOPPING_BURSTS] = '{880, 100, 199, 501, 640, 30, 760, 960};
+
+  // The filter passes the two frames before the newest, at a gain of 1/2 each
+  task automatic load_delay_filter();
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int word = 0; word < 256; word++) begin
+        write_wide(COEFFICIENT_WINDOW + 16'(2 * (256 * memory + word)),
+                   (memory < 2) ? 64'h0 : 64'h2000_2000_2000_2000);
+      end
+    end
+  endtask
+
+  function automatic int hopping_report(input int bin);
+    foreach (seen_reports[i]) begin
+      if (int'(seen_reports[i][9:0]) == bin) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic hopping_radars();
+    int reports[BINS];
+    int planned[BINS];
+    int hops;
+    int reaching;
+    int last_frame;
+    int errors_before;
+    int reaching_report;
+    int next_report;
+    report_t burst;
+
+    errors_before = error_count;
+    context_text = "hopping radars: ";
+    load_delay_filter();
+    foreach (SETTING_ADDRESS[i]) reg_write(SETTING_ADDRESS[i], SETTING_RESET[i]);
+    reg_write(ADDRESS_DETECT, HOPPING_DETECT);
+    reg_write(ADDRESS_BURST, HOPPING_BURST);
+    reg_write(ADDRESS_CONFIRM, HOPPING_CONFIRM);
+    reg_write(ADDRESS_CONFIRM_THRESHOLD, HOPPING_THRESHOLD);
+    reg_write(ADDRESS_CHANNEL, HOPPING_CHANNEL);
+
+    planned_tones.delete();
+    foreach (planned[bin]) planned[bin] = 0;
+    for (int radar = 0; radar < 2; radar++) begin
+      for (int k = 0; k < HOPPING_BURSTS; k++) begin
+        for (int j = 0; j < HOPPING_PULSES; j++) begin
+          planned_tones.push_back('{frame: HOPPING_FIRST_FRAME + radar * HOPPING_LAG
+                                           + k * (HOPPING_PULSES - 1) * HOPPING_PRI + j * HOPPING_PRI,
+                                    bin: (radar == 0) ? HOPPING_INSIDE[k] : HOPPING_OUTSIDE[k]});
+        end
+        planned[(radar == 0) ? HOPPING_INSIDE[k] : HOPPING_OUTSIDE[k]]++;
+      end
+    end
+    tone_amplitude = HOPPING_AMPLITUDE;
+    start_gaussian_stream(HOPPING_RMS, 32'h3C6E_F372);
+
+    // A tone in input frame F starts a pulse in frame F + 1, so the last
+    // burst closes in frame F + 17 and is reported in the frame after
+    last_frame = 0;
+    foreach (planned_tones[i]) begin
+      if (planned_tones[i].frame > last_frame) last_frame = planned_tones[i].frame;
+    end
+    wait_edge(first_sample_edge + longint'(last_frame + 1 + 16 + 1) * FRAME_LENGTH
+              + REPORT_DELAY + 2 * BINS + 100);
+
+    // Every planned burst reported once, and no other
+    foreach (reports[bin]) reports[bin] = 0;
+    foreach (seen_reports[i]) reports[seen_reports[i][9:0]]++;
+    foreach (reports[bin]) begin
+      if (reports[bin] != planned[bin]) begin
+        error($sformatf("bin %0d reported %0d times for %0d planned bursts", bin, reports[bin],
+                        planned[bin]));
+      end
+    end
+    if (seen_reports.size() > 0) begin
+      burst = report_t'(seen_reports[0]);
+      $display("hopping radars: %0d reports, the first of bin %0d from frame %0d to %0d, %s",
+               seen_reports.size(), burst.bin, burst.start, burst.last,
+               $sformatf("pri %0d, %0d pulses, width %0d, amplitude %0d", burst.pri, burst.count,
+                         burst.width, burst.amp));
+    end
+
+    // A radar's first burst loads a slot and its second matches it. Each
+    // later one hops (min_hops 3), six a radar. The inside radar's hops set
+    // six bits in six bins, and its fifth, from its seventh burst, reaches
+    // the threshold of 5.
+    hops = HOPPING_BURSTS - int'(HOPPING_CONFIRM[21:16]) + 1;
+    reaching = int'(HOPPING_CONFIRM[21:16]) - 1 + int'(HOPPING_THRESHOLD);
+    reg_check(ADDRESS_HOPS, 32'(2 * hops), '1, "HOPS");
+    reg_check(ADDRESS_CONFIRM_COUNT, 32'(hops), '1, "CONFIRM_COUNT");
+    reg_check(ADDRESS_CONFIRMATIONS, 32'h1, '1, "CONFIRMATIONS");
+    reg_check(ADDRESS_DROPPED_BURSTS, 32'h0, '1, "DROPPED_BURSTS");
+    reg_check(ADDRESS_STATUS, STATUS_CONFIRMED, STATUS_STICKY, "STATUS");
+    if (confirmations_seen != 1) begin
+      error($sformatf("radar_confirmed pulsed %0d times, expected once", confirmations_seen));
+    end
+    reaching_report = hopping_report(HOPPING_INSIDE[reaching - 1]);
+    next_report = hopping_report(HOPPING_INSIDE[reaching]);
+    if (confirmation_cycles.size() > 0 && reaching_report >= 0 && next_report >= 0) begin
+      $display("hopping radars: radar_confirmed at cycle %0d, burst %0d inside reported at %0d, %s",
+               confirmation_cycles[0], reaching, report_cycles[reaching_report],
+               $sformatf("burst %0d at %0d", reaching + 1, report_cycles[next_report]));
+      if (confirmation_cycles[0] <= report_cycles[reaching_report]
+          || confirmation_cycles[0] >= report_cycles[next_report]) begin
+        error($sformatf("radar_confirmed at cycle %0d, outside the reports of bursts %0d and %0d %s",
+                        confirmation_cycles[0], reaching, reaching + 1,
+                        $sformatf("inside (cycles %0d and %0d)", report_cycles[reaching_report],
+                                  report_cycles[next_report])));
+      end
+    end else if (confirmations_seen > 0) begin
+      error($sformatf("radar_confirmed at cycle %0d, but bursts %0d and %0d inside were not both %s",
+                      confirmation_cycles[0], reaching, reaching + 1, "reported"));
+    end
+    stop_stream();
+    context_text = "";
+    $display("%s hopping radars in a quiet band", (error_count == errors_before) ? "PASS" : "FAIL");
   endtask
 
   // Back-end model: burst log, track matcher and window confirmer, fed with
@@ -3122,6 +3582,7 @@ module dfs_tb;
     previous_confirmed = 1'b0;
     confirmations_seen = 0;
     reports_matched = 0;
+    reports_total = 0;
     latency_min = 0;
     latency_max = 0;
     bin_interval_max = 0.0;
