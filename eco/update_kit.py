@@ -7,7 +7,9 @@ capacitance per unit length of M1 to M7 by 12%. The output is a platform
 folder laid out as the installed one, so that the flow and the checks take
 it through PLATFORM_DIR: Liberty and cell LEF without the banned cells,
 scaled extraction rules and layer RC, the ban list, and links to every
-file that the update leaves alone. Nothing that it expects may be missing.
+file that the update leaves alone. The banned cells' abstracts go into a
+LEF of their own, so that a layout made before the ban can still be read on
+the updated kit. Nothing that it expects may be missing.
 """
 
 import argparse
@@ -30,6 +32,7 @@ LIBERTY_GROUPS = {
     "SIMPLE": "211120.lib.gz",
 }
 CELL_LEF = "asap7sc7p5t_28_{flavor}_1x_220121a.lef"
+BANNED_LEF = "banned_cells.lef"
 BAN_RULES = ["xp33 in the name", "inverting AND-OR or OR-AND of five or more inputs"]
 
 
@@ -156,6 +159,7 @@ def update_liberty(source, target):
 def update_lef(source, target, banned):
     text = read_text(source)
     removed = []
+    abstracts = []
     pieces = []
     position = 0
     for match in re.finditer(r"(?m)^MACRO\s+(\S+)\s*$", text):
@@ -166,11 +170,12 @@ def update_lef(source, target, banned):
         if end is None:
             raise KitError(f"{source}: MACRO {name} has no END")
         pieces.append(text[position:match.start()])
+        abstracts.append(text[match.start():end.end()] + "\n")
         position = end.end() + 1
         removed.append(name)
     pieces.append(text[position:])
     target.write_text("# Updated kit: written by eco/update_kit.py, banned cells removed\n" + "".join(pieces))
-    return removed
+    return removed, abstracts
 
 
 def update_rules(source, target):
@@ -263,14 +268,23 @@ def main():
                 raise KitError(f"{flavor}: no cell matched the rule '{rule}'")
 
     # Cell LEF
+    banned_abstracts = []
     for flavor, suffix in FLAVORS.items():
         source = platform / "lef" / CELL_LEF.format(flavor=suffix)
-        removed = update_lef(source, out / "lef" / source.name, banned)
+        removed, abstracts = update_lef(source, out / "lef" / source.name, banned)
+        banned_abstracts += abstracts
         expected = sorted(name for name in banned if name.endswith(f"_ASAP7_75t_{suffix}"))
         if sorted(removed) != expected:
             missing = sorted(set(expected) - set(removed))
             raise KitError(f"{source.name}: banned cells without a MACRO: {' '.join(missing)}")
         print(f"lef {source.name}: {len(removed)} cells removed")
+
+    # Abstracts of the banned cells, for reading layouts made before the ban;
+    # the cell LEF that it follows defines the site
+    header = "# Updated kit: written by eco/update_kit.py, the banned cells' abstracts\n"
+    header += 'VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n'
+    (out / "lef" / BANNED_LEF).write_text(header + "\n".join(banned_abstracts) + "\nEND LIBRARY\n")
+    print(f"lef {BANNED_LEF}: {len(banned_abstracts)} banned cells' abstracts")
 
     # Extraction rules and the flow's layer RC
     tables, layer_count = update_rules(platform / "rcx_patterns.rules", out / "rcx_patterns.rules")

@@ -7,21 +7,33 @@ set start [clock milliseconds]
 
 open_stage 2_scan
 
-# Capture fence
-lassign $capture_fence pattern box
+# Fences
 set block [ord::get_db_block]
-set region [odb::dbRegion_create $block capture_fence]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
-set group [odb::dbGroup_create $region capture_fence]
-set fenced 0
-foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
-        $group addInst $inst
-        incr fenced
+foreach fence $fences {
+    lassign $fence name patterns box
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr fenced
+                break
+            }
+        }
     }
+    if {$fenced == 0} {
+        puts "ERROR: fence $name holds no register"
+        exit 1
+    }
+    puts "$name: $fenced registers"
 }
-puts "capture fence: $fenced registers"
 
 # Rough placement for the stitch
 global_placement -density $place_density -random_seed $place_seed

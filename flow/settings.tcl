@@ -142,7 +142,18 @@ set place_seed 1
 #   alone and global routing overflowed there. A fence keeps them at the
 #   channels' mouths, above the banks, from where their nets rise over the
 #   banks on M5 and M7.
-set capture_fence {u_pulse_detector.g_capture* {148.0 88.0 231.0 124.0}}
+#   The start beat comes from s_axis_tvalid with only 310 ps of budget left
+#   after the port's input delay, and it resets the frame index and the
+#   sample position. The frame index also feeds the matcher and confirmer,
+#   which pulled its registers 280 um east of the pin, so the input side's
+#   registers are fenced beside the sample pins (y 74 to 104).
+set fences {
+    {capture_fence {u_pulse_detector.g_capture*} {148.0 88.0 231.0 124.0}}
+    {input_fence {u_channelizer.capture_* u_channelizer.started* u_channelizer.frame_index* u_channelizer.frame_tick*
+                  u_channelizer.warm_count* u_channelizer.output_running* u_channelizer.fft_input_position*
+                  u_channelizer.frames_done* u_channelizer.previous_flags* u_channelizer.frame_flag*}
+     {1.0 64.0 41.0 114.0}}
+}
 set setup_target -35
 
 # Clock tree
@@ -173,8 +184,10 @@ set tree_hold_margin 10
 #   pins and carry the nets that cross the fakerams, so they keep more.
 set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 #   Detailed routing took about 7 ps of hold from the fast corner at global
-#   route, so hold is repaired there with twice that in hand.
-set route_setup_margin 5
+#   route, so hold is repaired there with twice that in hand. Setup keeps
+#   15 ps in hand for the kit update, whose 12% more wire capacitance took
+#   9 ps from the start-beat port path (s_axis_tvalid to frame_index).
+set route_setup_margin 15
 set route_hold_margin 15
 
 # Detailed route and fill

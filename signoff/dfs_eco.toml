@@ -11,33 +11,35 @@ gds = "build/eco/layout/final.gds"
 # The frozen routed layout is the start
 [frozen]
 start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = ["clkbuf_leaf_1_clk"]
-reason = """The ECO keeps the frozen layout and changes only what the updated kit asks for. The one leaf buffer
-whose net gave a capture gate 60.7 ps of clock-pin slew at SS on the updated kit is resized from BUFx12f to
-BUFx16f and legalized next to its old place, so it is a changed clock-tree cell and a moved cell. The netlist
-and the base layers are not kept, because of that resize."""
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = """The ECO keeps the frozen layout and changes only what the updated kit asks for. The three instances of
+the banned AOI221x1 (one of each Vt flavor) become the AO221x1 of their flavor, each with a new inverter behind
+it, and one inverter on the path that those swaps slowed takes a faster flavor in place. No cell of the start
+moves and the clock tree is unchanged. The netlist, the logic and the base layers are not kept, because the
+swaps change cells."""
 
-# The ECO's own bounds, from its start record on the updated kit: no banned
-# instance to replace, one tree buffer to resize, no setup or hold repair.
-# The resized buffer's two nets are routed again, and the detailed router
-# may reroute neighbours to clear its first-pass violations.
+# The ECO's own bounds, from its start record on the updated kit: three
+# banned instances, each replaced by its non-inverting twin and an inverter,
+# and a setup miss of 1.0 ps after the swaps, which repair may mend by
+# resizing a few cells in place. The nets of the changed cells are routed
+# again, and the detailed router may reroute neighbours to clear its
+# first-pass violations.
 [[goal]]
 figure = "cells_removed"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 3
 
 [[goal]]
 figure = "cells_resized"
-max = 1
+max = 6
 
 [[goal]]
 figure = "cells_moved"
-max = 1
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 40

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Bad inputs for the kit update (eco/update_kit.py) and the banned-cell scan
 # (eco/check_banned.py): each must exit 1 with its own FAIL line, and the
-# frozen layout must pass the scan. The kit cases are copies of the installed
+# ECO layout must pass the scan. The kit cases are copies of the installed
 # platform (links, with one file replaced) and run in parallel.
 # Usage: sh tests/cases/eco/kit_bad_inputs.sh [SCRATCH]   (default build/kit_cases)
 set -u
@@ -10,8 +10,8 @@ set -u
 scratch=${1:-build/kit_cases}
 platform=$FLOW_HOME/platforms/asap7
 ban_list=${BAN_LIST:-build/kit/banned_cells.txt}
-netlist=${LAYOUT_NETLIST:-build/layout/final.v}
-layout_def=${LAYOUT_DEF:-build/layout/final.def}
+netlist=${LAYOUT_NETLIST:-build/eco/layout/final.v}
+layout_def=${LAYOUT_DEF:-build/eco/layout/final.def}
 here=tests/cases/eco
 mkdir -p "$scratch"
 
@@ -69,10 +69,10 @@ scan() {
   kit rvt_no_xp33 4 ) &
 
 # (e) the scan on a copy of the netlist with three banned cells planted; and
-# (f) on the frozen netlist and DEF, which must pass
+# (f) on the ECO's netlist and DEF, which must pass
 ( sh $here/make_banned_netlist.sh "$netlist" "$scratch/planted.v" 2> "$scratch/planted.make.log" \
       && scan planted --ban-list "$ban_list" "$scratch/planted.v" ) &
-( scan frozen --ban-list "$ban_list" "$netlist" "$layout_def" ) &
+( scan eco --ban-list "$ban_list" "$netlist" "$layout_def" ) &
 
 # The scan's unreadable inputs
 printf '# no cell\n' > "$scratch/ban_list_empty.txt"
@@ -105,7 +105,7 @@ verdict rules_no_m5 "FAIL update_kit: .*rcx_patterns.rules: no capacitance table
 verdict rc_no_clock "FAIL update_kit: .*setRC.tcl: expected one line each for -clock$"
 verdict rvt_no_xp33 "FAIL update_kit: RVT: no cell matched the rule 'xp33 in the name'"
 verdict planted "FAIL banned cells: 3 instances of 3 banned cells$"
-verdict frozen "PASS banned cells: none of [0-9]+ banned cells"
+verdict eco "PASS banned cells: none of [0-9]+ banned cells"
 verdict ban_list_missing "FAIL banned cells: ban list .* is missing"
 verdict ban_list_empty "FAIL banned cells: ban list .* names no cell"
 verdict ban_list_unparsed "FAIL banned cells: ban list .* line 2 not understood"

@@ -1,0 +1,187 @@
+New layout with the quiet-band floors and the bridge fix
+========================================================
+
+Runs ``new_layout`` 1 to 9, on the working tree above commit 63e30f9, each
+a ``make kit route`` and ``make eco`` into the checkout's build folder at 8
+threads. They lay out, for the first time, one RTL that holds the second
+operating channel, the confirm counts held at 0 and two mends of functional
+faults that every earlier build had. Each run repeats exactly from its
+inputs (runs 4 and 8 gave the same layout).
+
+The faults and their mends
+--------------------------
+
+In a quiet band every noise floor settled at 0. The power kept bits 39 to
+16 of re^2 + im^2, so noise of a few LSB rms at the ADC gave powers of 0 and
+1, and the average floor + ((P - floor) >>> alpha) rounded toward minus
+infinity with no fraction: any power below the floor lowered it by one step,
+while raising it took a power 2^alpha above it. With a floor of 0 every
+power of 1 or more was a pulse, and at 4 LSB rms noise alone gave 0.08
+pulses per bin and frame, bursts in most bins and early confirmations. The
+power now keeps bits 39 to 8 (32 bits), and the floor keeps 4 fractional bits
+with an average rounded to nearest (36 bits), which fills the per-bin state
+word exactly. ``model/quiet_band.py`` (1,000 frames, bins 64 to 959, the
+reset settings and a Hamming-windowed sinc of unity gain per phase) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Noise (LSB rms)
+     - Mean power
+     - Mean floor
+     - Floors at 0
+     - Pulses per bin and frame
+   * - 0.3
+     - 0.57
+     - 0.58
+     - 400 (one bin)
+     - 3.0e-3
+   * - 0.5
+     - 2.37
+     - 2.41
+     - 0
+     - 6.1e-4
+   * - 1
+     - 7.49
+     - 7.51
+     - 0
+     - 2.5e-4
+   * - 4
+     - 103.6
+     - 103.6
+     - 0
+     - 1.3e-4
+   * - 8
+     - 411.6
+     - 411.0
+     - 0
+     - 1.7e-4
+   * - 50
+     - 16,002
+     - 15,984
+     - 0
+     - 1.5e-4
+   * - 4, arithmetic before the mend
+     - 0.09
+     - 0
+     - 896,000 (all)
+     - 7.7e-2
+
+A window read that ``reg_rst_n`` cut off answered a later read with its own
+word. ``reg_rst_n`` resets both halves of the bridge, so the ``clk`` half
+forgot an access that it had handed to the register block, while the block
+and the memory owners, which only ``rst_n`` resets, kept waiting for the
+memory's answer. A new window access then started, the old memory's late
+acknowledge completed it with the old word, and the new memory's own
+acknowledge found nothing waiting. The ``clk`` half now notes every access
+that it hands over until ``access_done``, with a flag that only ``rst_n``
+clears, and passes on no new access while the flag is set.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the run before
+     - Placed WNS (ps)
+     - Routed WNS / hold (ps)
+     - ECO on the updated kit (ps)
+   * - 1
+     - the new RTL, flow as in release 1.2
+     - -14.2
+     - -60.9 / 9.5
+     - \-
+   * - 2
+     - flow constraints: the shift enable's arrival on the other clock is
+       not a bridge crossing
+     - -14.3
+     - +5.4 / 10.2
+     - -3.5 (3 banned cells replaced)
+   * - 3
+     - setup repaired with 15 ps in hand at global route
+     - -14.3
+     - +15.0 / 10.5
+     - +1.0
+   * - 4, 8
+     - the input side's registers fenced beside the sample pins, and
+       AOI221x1 barred
+     - -0.3
+     - +29.4 / 7.9
+     - +25.3, no change at all
+   * - 5, 9
+     - AOI221x1 allowed again, the banned cells' abstracts written with the
+       updated kit
+     - -192.0
+     - +21.4 / 10.4
+     - +2.4 (3 replaced, 1 resized)
+   * - 6
+     - the shift enable's paths bounded by the shift period
+     - -28.8
+     - +13.2 / 1.4 (-8.3 at SS)
+     - \-
+   * - 7
+     - ``frame_tick`` out of the fence
+     - -46.7
+     - -18.7 / 2.0
+     - \-
+
+Run 1 missed setup by 60.9 ps on the paths from ``scan_en`` to the register
+port's flops. ``scan_en`` has an input delay on each clock, and its arrival
+on ``clk`` met the bridge's crossing bound of one ``clk`` period towards
+``reg_clk``. The enable's tree of about 2,000 buffers takes most of that
+period, and the repair spent itself on those paths. That arrival is no
+crossing, so the flow's constraints take it out of the crossing bounds, and
+the enable stays timed on each clock against its own input delay.
+
+With that, the worst paths were the start beat's, from ``s_axis_tvalid``
+through the beat to ``frame_index`` and ``capture_position``, which have
+310 ps less than a cycle, and the kit update took 9 ps more from them (run
+2's ECO missed by 3.5 ps). Run 3 kept 15 ps in hand at global route for the
+kit update, which left that path 24.4 ps to spare once routed. At placement
+it still missed by 14.3 ps: the frame index also feeds the matcher and the
+confirmer, and the placer had put its registers 280 um east of the pin. Run
+4 fenced the input side's registers beside the sample pins.
+
+Run 4 barred AOI221x1, the one cell outside the xp group that the updated
+kit bans, and its layout then met every target on both kits without any
+ECO: the ECO's DEF was the frozen one byte for byte. Sign-off's frozen
+comparison refuses a start that is the final layout itself, and its goals
+on the ECO's changes then have no figures, so that layout could not be
+signed off as an ECO. Runs 5 and 9 allow the cell again, as the original kit
+does. The frozen netlist then holds three AOI221x1, and the updated kit's
+cell LEF has none, so sign-off could not read the start. The update script
+now writes the banned cells' abstracts into a LEF of their own, which only
+the ECO's sign-off reads, and the frozen comparison passed 6 of 6 items on
+run 9.
+
+Runs 6 and 7 tried two further changes on run 5 and were dropped. Bounding
+every path of ``scan_en`` by the shift period kept the placement's repair
+from giving up (below), but the new layout had 1.4 ps of hold at FF, -8.3 ps
+at SS on ``scan_in[7]`` into chain 7's first flop, and a fenced
+``frame_tick`` 29 ps short into the confirmer's epoch logic. Taking
+``frame_tick`` out of the fence lost 18.7 ps in the pulse detector and the
+correlator.
+
+Run 9 is the layout of both builds. Its placement stage stops early: the
+repair at placement met the shift enable's paths to the scan flops first,
+took the whole target to be out of reach and left 153 ends, down to
+-192.0 ps in the pulse detector's partial squares and threshold products.
+The tree's and the routes' repair close them all. This stands in
+``signoff/pending`` under ``placed_setup_slack``.
+
+.. code-block:: text
+
+   dfs (original kit), routed, extracted
+     setup WNS 21.4 ps, TNS 0.0 ps (slow)
+     hold WNS 10.4 ps, TNS 0.0 ps (fast)
+     cells 96219 (taps and fill aside), macros 29, router violations 0
+   dfs_eco (updated kit): 3 added, 0 removed, 4 resized, 0 moved
+     setup WNS 2.4 ps, TNS 0.0 ps (slow)
+     hold WNS 10.2 ps, TNS 0.0 ps (fast)
+     cells 96222 (taps and fill aside), router violations 0
+
+The ECO's worst path runs from the matcher's ``target_member`` to
+``hop_valid`` through one of the swapped AO221x1 cells and its new
+inverter.
