@@ -107,12 +107,32 @@ $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/global_route.sum
 	  || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/global_route.rpt
 
-# The routed and filled database is the layout's: final.odb and final.def
+# Detailed routing and fill, into $(ROUTED_DIR)
+ROUTED_DIR := $(FLOW_DIR)/routed
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/6_global_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/6_global_route.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl flow/route.tcl flow/final_report.tcl,$(LAYOUT_DIR))
-$(LAYOUT_DIR)/final.odb: $(FLOW_DIR)/route.sum
-	$(LAYOUT_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null \
+	$(call stamp,$(FLOW_DIR)/6_global_route.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl flow/route.tcl,$(ROUTED_DIR))
+$(ROUTED_DIR)/final.odb: $(FLOW_DIR)/route.sum
+	LAYOUT_DIR=$(ROUTED_DIR) $(LAYOUT_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+
+# Routed repair: the ECO's repair and route stages on the routed database,
+# on the original kit, mend the last setup and hold misses that detailed
+# routing left. Its database is the layout's: final.odb and final.def.
+FIX_DIR := $(FLOW_DIR)/fix
+FIX_RUN = FLOW_DIR=$(FIX_DIR) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN)
+$(FIX_DIR)/fix.sum: $(ROUTED_DIR)/final.odb FORCE
+	$(call stamp,$(ROUTED_DIR)/final.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl eco/common.tcl eco/settings.tcl \
+	  eco/repair.tcl eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(LAYOUT_DIR))
+$(LAYOUT_DIR)/final.odb: $(FIX_DIR)/fix.sum
+	@mkdir -p $(FIX_DIR)/reports
+	cp $(ROUTED_DIR)/final.odb $(FIX_DIR)/1_replace.odb
+	cp $(ROUTED_DIR)/final.def $(FIX_DIR)/0_start.def
+	$(FIX_RUN) -log $(FIX_DIR)/repair.log eco/repair.tcl > /dev/null \
+	  || { tail -20 $(FIX_DIR)/repair.log; exit 1; }
+	@cat $(FIX_DIR)/reports/repair.rpt | head -12
+	python3 eco/changed_cells.py $(FIX_DIR)/0_start.def $(FIX_DIR)/2_repair.def --output $(FIX_DIR)/reports/changed_cells.txt
+	$(FIX_RUN) -log $(FIX_DIR)/route.log eco/route.tcl > /dev/null \
+	  || { tail -20 $(FIX_DIR)/route.log; exit 1; }
 	$(LAYOUT_RUN) -log $(FLOW_DIR)/final_report.log flow/final_report.tcl > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/final_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/final.rpt

@@ -880,8 +880,8 @@ flavor): 30 xp33 cells and 5 inverting complex cells that are not xp33
 written with the updated kit, one cell a line with its reason.
 
 Synthesis and repair keep off every xp cell, so AOI221x1, in any flavor, is
-the only banned cell that the flow can use. The ``dfs`` netlist holds three
-(one of each of the R, L and SL flavors). The replacement stage is also
+the only banned cell that the flow can use. The ``dfs`` netlist holds four
+(three SL and one L). The replacement stage is also
 tested on banned cells planted in a copy of the database. A banned cell is swapped for
 an allowed cell of the same function and pins where one exists (AOI21xp33 to
 AOI21x1), or for its non-inverting twin followed by an inverter (AOI221xp5 to
@@ -943,18 +943,18 @@ Each stage is one script on the database of the stage before, under
 
 The repair stage aims 3 ps under the 60 ps clock-pin target, for the
 detailed router's changes to the resized nets. Its hold margin is 2 ps, since
-on the updated kit the ``dfs`` layout has 10.2 ps of hold at FF before any
+on the updated kit the ``dfs`` layout has 11.5 ps of hold at FF before any
 edit.
 
 The ECO's bounds on removed, added, resized and moved cells and on rerouted
 nets follow from its start record, and stand as goals in the ECO's sign-off
 configuration. That configuration also holds ports, pins, pin order, outline,
 placement and clock tree to the ``dfs`` layout. On the updated kit the start
-record shows the three banned instances, no clock pin over its target and
-setup +13.3 ps at SS, which the swaps take to -1.0 ps on one matcher path.
-The bounds are therefore no cell removed or moved, at most 3 added (the
-inverters) and 6 resized (the three swaps and a few cells that repair may
-resize in place), and at most 40 nets rerouted (the changed cells' nets and
+record shows the four banned instances, no clock pin over its target and
+setup -4.0 ps at SS on one burst-log path. The bounds are therefore no cell
+removed or moved, at most 4 added (the inverters) and 8 resized (the four
+swaps and a few cells that repair may resize in place), and at most 40 nets
+rerouted (the changed cells' nets and
 a few neighbours that the detailed router may reroute to clear its
 first-pass violations).
 

@@ -227,9 +227,10 @@ proc placed_area {inst} {
     return [master_area $master]
 }
 
-# Core size from the synthesized cells, their scan swap and the macros
+# Core size from the synthesized cells, their scan swap and the macros,
+# unless the outline is frozen
 proc measure_core {} {
-    global utilization aspect row_height site_width
+    global utilization aspect row_height site_width frozen_core
     set cells 0.0
     set swap 0.0
     set macros 0.0
@@ -248,9 +249,13 @@ proc measure_core {} {
             incr flops
         }
     }
-    set core_area [expr {($cells + $swap + $macros) / $utilization}]
-    set height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    if {[info exists frozen_core]} {
+        lassign $frozen_core width height
+    } else {
+        set core_area [expr {($cells + $swap + $macros) / $utilization}]
+        set height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+        set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    }
     dict create cells $cells swap $swap macros $macros flops $flops width $width height $height
 }
 

@@ -100,18 +100,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -row_min_width 2.0
 
 # Pins
-set die_height [expr {$core_uy + $core_margin}]
-set die_width [expr {$core_ux + $core_margin}]
-set middle [expr {$die_height / 2.0}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle - 15}]-[expr {$middle + 15}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$middle - 30}]-[expr {$middle + 30}]
-lassign $register_gap gap_start gap_end
-set_io_pin_constraint -pin_names $register_pins \
-    -region bottom:[expr {$core_lx + $gap_start + 1}]-[expr {$core_lx + $gap_end - 1}]
-set_io_pin_constraint -pin_names $scan_pins \
-    -region bottom:[expr {$core_lx + $scan_pin_start}]-[expr {$die_width - 2}]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+#   Every signal pin stands where the frozen floorplan put it, so that the
+#   chip's routes to the block stay as they are. The frozen floorplan placed
+#   them from the data flow, by the regions that check_placed.tcl holds them
+#   to: samples and clk at the middle of the west edge, reports and the event
+#   on the east edge, the register port in the south gap and the scan pins on
+#   the south edge east of the visit history.
+source [file join [file dirname [info script]] frozen_pins.tcl]
 
 # Layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

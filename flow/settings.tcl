@@ -39,6 +39,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 #   The core holds the synthesized cells, with the scan flops' extra area, and
 #   the macros at 62% utilization, twice as wide as it is tall.
 set utilization 0.62
+#   The outline was frozen with the RTL of commit d78381c, at 62% of that
+#   netlist's cells and macros. Later RTL keeps it, so that the block's
+#   footprint, macro places and pins stay as the chip has them.
+set frozen_core {351.324 176.040}
 set aspect 2.0
 set core_margin 1.08
 
@@ -184,7 +188,8 @@ set tree_hold_margin 10
 #   pins and carry the nets that cross the fakerams, so they keep more.
 set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 #   Detailed routing took about 7 ps of hold from the fast corner at global
-#   route, so hold is repaired there with twice that in hand. Setup keeps
+#   route, so hold is repaired there with twice that in hand; the routed
+#   repair mends what detailed routing takes beyond it. Setup keeps
 #   15 ps in hand for the kit update, whose 12% more wire capacitance took
 #   9 ps from the start-beat port path (s_axis_tvalid to frame_index).
 set route_setup_margin 15

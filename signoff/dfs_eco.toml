@@ -12,15 +12,15 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = """The ECO keeps the frozen layout and changes only what the updated kit asks for. The three instances of
-the banned AOI221x1 (one of each Vt flavor) become the AO221x1 of their flavor, each with a new inverter behind
-it, and one inverter on the path that those swaps slowed takes a faster flavor in place. No cell of the start
+reason = """The ECO keeps the frozen layout and changes only what the updated kit asks for. The four instances of
+the banned AOI221x1 (three SL, one L) become the AO221x1 of their flavor, each with a new inverter behind it,
+and one hold buffer on a burst-log path that the updated kit slowed is sized down in place. No cell of the start
 moves and the clock tree is unchanged. The netlist, the logic and the base layers are not kept, because the
 swaps change cells."""
 
-# The ECO's own bounds, from its start record on the updated kit: three
+# The ECO's own bounds, from its start record on the updated kit: four
 # banned instances, each replaced by its non-inverting twin and an inverter,
-# and a setup miss of 1.0 ps after the swaps, which repair may mend by
+# and a setup miss of 4.0 ps on a burst-log path, which repair may mend by
 # resizing a few cells in place. The nets of the changed cells are routed
 # again, and the detailed router may reroute neighbours to clear its
 # first-pass violations.
@@ -30,11 +30,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 4
 
 [[goal]]
 figure = "cells_resized"
-max = 6
+max = 8
 
 [[goal]]
 figure = "cells_moved"

@@ -868,8 +868,6 @@ module dfs_tb;
           error($sformatf("final.mem: cannot read line '%s'", final_lines[i]));
           continue;
         end
-        // The cases hold release 1.0's identifier
-        if (address == ADDRESS_ID) data = EXPECTED_ID;
         reg_check(address, data, mask, "final");
       end else if (kind == "C") begin
         if ($sscanf(final_lines[i], "C %h", count) != 1) begin
@@ -2876,15 +2874,15 @@ module dfs_tb;
     $display("visit history of %0d reported bins and every sixteenth other bin checked",
              reported_bins);
 
-    // The dfs_mlo design file has no room for a thirteenth run, so the
-    // channels checks follow here on a freshly reset block
+    // The sign-off takes twelve runs at most, so the channels checks follow
+    // here on a freshly reset block
     restart_run();
     $display("matcher part done with %0d errors, channels part follows", error_count);
     channels_checks();
     finish_run();
   endtask
 
-  // Channels: the second range of the dfs_mlo build beside the first
+  // Channels: the second range beside the first
 
   localparam logic [31:0] CHANNELS_DETECT = 32'h0201_F4A0;
   localparam logic [31:0] CHANNELS_BURST = 32'h0000_1003;
@@ -2894,7 +2892,7 @@ module dfs_tb;
   localparam real CHANNELS_AMPLITUDE = 35.0;
   localparam int CHANNELS_PULSE_LENGTH = 8192;
 
-  // Counts held at 0 (dfs_metal): see hold_at_zero_checks
+  // Counts held at 0: see hold_at_zero_checks
   localparam int HOLD_EPOCH = 18;
   localparam int HOLD_FRAME = HOLD_EPOCH + 63;
   localparam int HOLD_LOW = 902;
@@ -3073,7 +3071,7 @@ module dfs_tb;
     end
   endfunction
 
-  // Counts held at 0 (dfs_metal)
+  // Counts held at 0
   //
   // In the overlapping part, the bins of HOLD_RANGE, outside both ranges, set
   // their bits of epoch HOLD_EPOCH, and the even bins 560 to 590 (the rise
@@ -3462,7 +3460,7 @@ module dfs_tb;
     // hops inside both take both counts to the threshold in one cycle.
     // With epochs of one frame the clear of frame 73 takes the first hops
     // back while bins 416 and 250 hop again, and that of frame 77 the
-    // second group. For dfs_metal the bins of HOLD_RANGE, outside both
+    // second group. The bins of HOLD_RANGE, outside both
     // ranges, hop in frame HOLD_EPOCH and those of the rise group inside
     // CHANNEL_2 alone in the frame after; see hold_at_zero_checks.
     new_segment(HOLD_FRAME + 1);
