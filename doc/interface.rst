@@ -173,9 +173,11 @@ may change the fields for a new access or lower ``reg_req``. The port takes a
 new access at the first edge after an acknowledge at which ``reg_req`` is 1.
 Accesses are 32 bits. Addresses are word addresses.
 
-An access is acknowledged 4 ``reg_clk`` edges after the edge that takes it
-(about 5 ``clk`` cycles of it on the core side), plus any wait for a free
-memory cycle. While either domain is in reset no access is taken and
+``reg_ack`` is 1 at the 5th ``reg_clk`` edge after the edge that takes the
+access (about 5 ``clk`` cycles of it on the core side). An access that reads
+or writes a memory word takes 1 or 2 edges more, plus any wait for a free
+memory cycle; a half-0 write and a read served from the snapshot take the time
+of a register access. While either domain is in reset no access is taken and
 ``reg_ack`` stays 0. A request still held when both resets have ended is
 served then, from the start, and acknowledged once. An access that
 ``reg_rst_n`` alone cut off still finishes inside the block, and the next
@@ -303,13 +305,14 @@ keeps its value through ``reg_rst_n`` and takes its reset value at ``rst_n``.
      - ``PERF_CAPTURE``
      - WO
      -
-     - a write copies ``LOG_BUSY_CYCLES`` and ``BURSTS_TAKEN`` in one cycle
+     - a write copies ``LOG_BUSY_CYCLES`` and ``BURSTS_TAKEN`` in one cycle;
+       reads 0
    * - 0x0019
      - ``PERF_BUSY``
      - RO
      - 0
      - copy of ``LOG_BUSY_CYCLES``: cycles in which the log held an unread
-       entry
+       entry, also while ``run`` is 0, when the matcher takes none
    * - 0x001A
      - ``PERF_TAKEN``
      - RO
@@ -363,10 +366,13 @@ A memory word is wider than a register, so it is read in parts, lowest first.
 Reading part 0 reads the whole word from the memory into a snapshot and
 returns part 0; reading another part of the same word returns it from the
 snapshot, so the parts always belong together. Reading another part of a word
-that is not in the snapshot reads the word afresh into the snapshot. A 64-bit
-write takes two accesses: writing half 0 holds it, and writing half 1 writes
-both halves into the memory. ``rst_n`` clears the held half, so after a reset
-software writes both halves again.
+that is not in the snapshot reads the word afresh into the snapshot. One
+snapshot serves all the windows, so reading a word of another window
+replaces it, and a write through a window empties it, so that the next read
+of any part reads the memory afresh. A 64-bit write takes two accesses:
+writing half 0 holds it, and writing half 1 writes that word with the half 0
+written last, whichever word or window that half was written to. ``rst_n``
+clears the held half, so after a reset software writes both halves again.
 
 Per-bin state word, 128 bits:
 
@@ -413,6 +419,10 @@ Where requests meet
        the datapath uses that bank
      - the datapath goes first; the read takes the next free cycle of that
        bank and ``reg_ack`` comes later
+   * - register read of the per-bin state or visit history while the start
+       sweep runs
+     - waits for the end of the sweep (up to 256 ``clk`` cycles) and reads
+       the cleared word
    * - correlator write, matcher read and register read in one log bank
      - the write goes first, then the matcher's read, then the register
        read

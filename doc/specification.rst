@@ -82,9 +82,10 @@ sixth of the block rather than the half first estimated.
 Time base
 ---------
 
-Nothing happens while the ``run`` bit of ``CONTROL`` is 0, apart from
-register accesses. When ``run`` is set, the block clears its state (the
-start sweep, below) and waits for the first cycle with ``s_axis_tvalid``
+While the ``run`` bit of ``CONTROL`` is 0 no sample is taken. Only register
+accesses, the work in flight when ``run`` was cleared and the count of
+``LOG_BUSY_CYCLES`` go on. When ``run`` is set, the block clears its state
+(the start sweep, below) and waits for the first cycle with ``s_axis_tvalid``
 high. That cycle is the start beat. Its sample is sample 0, and every later
 ``clk`` cycle carries the next sample, whether ``s_axis_tvalid`` is high or
 not. Sample n belongs to frame f = n div 2048 at position p = n mod 2048.
@@ -100,8 +101,8 @@ register ``FRAME`` gives f, 16 bits, as the input side sees it.
 
 Clearing ``run`` stops the input side at once: no further sample is taken and
 no further bin leaves the channelizer. Bins, reports, log writes and hops
-already in flight complete. The track matcher takes no new entry from the
-burst log while ``run`` is 0.
+already in flight complete. That work uses every setting as it stands. The
+track matcher takes no new entry from the burst log while ``run`` is 0.
 
 Start sweep
 ~~~~~~~~~~~
@@ -111,7 +112,8 @@ per-bin state and the visit history, four banks in parallel, 256 cycles. The
 track slots, the log pointers, the confirmer's two counts and its epoch, and
 the counters ``GAP_COUNT``, ``LOG_OVERFLOWS``, ``BURSTS_TAKEN``,
 ``LOG_BUSY_CYCLES``, ``HOPS``, ``DROPPED_BURSTS`` and ``CONFIRMATIONS`` are
-cleared in the same cycle. ``STATUS.sweep_busy`` is 1 while the sweep runs.
+cleared in the same cycle, and ``FRAME`` reads 0 until the start beat.
+``STATUS.sweep_busy`` is 1 while the sweep runs.
 The coefficients and twiddles are kept. The sweep ends long before the first
 bin that uses these memories (frame 3), whatever the start beat.
 
@@ -208,17 +210,19 @@ the bin's output position.
 Twiddle storage. Stage 2 uses W_2048^e for e up to 1,533 and stage 4 uses
 W_512^e for e up to 381; both come from memories that software loads. The
 W_2048 memory holds the quarter wave, e = 0..511; a factor with e = 512 q + r
-is (-j)^q W_2048^r, made by swapping and negating exactly. The W_512 memory
-holds the whole circle, e = 0..511. Word w of either memory holds two
-factors: bits 15..0 C(N, 2w), bits 31..16 S(N, 2w), bits 47..32 C(N, 2w + 1)
-and bits 63..48 S(N, 2w + 1). In the quarters whose exponent steps by 2 or 3,
-a multiplier needs a new word every cycle, so each memory is read up to once
-per cycle. Stages 6 and 8 use W_128 and W_32 from constant tables in logic,
-which ``model/twiddles.py`` generates with the same rounding. Stage 10 needs
-only 1, -j and the factors of magnitude C(8, 1) = 11585, so it multiplies by
-that constant with shifts and adds. Each complex product is formed from three
-real products (with the factors C, C + S and C - S), which gives the same
-integer sums before rounding as four.
+is (-j)^q W_2048^r, made by swapping and negating exactly. Only e = 0 reads no
+word. Every other exponent uses the stored factor, so e = 512 q takes the
+factor stored for e = 0, turned by (-j)^q. The W_512 memory holds the whole
+circle, e = 0..511. Word w of either memory holds two factors: bits 15..0 C(N,
+2w), bits 31..16 S(N, 2w), bits 47..32 C(N, 2w + 1) and bits 63..48 S(N, 2w +
+1). In the quarters whose exponent steps by 2 or 3, a multiplier needs a new
+word every cycle, so each memory is read up to once per cycle. Stages 6 and 8
+use W_128 and W_32 from constant tables in logic, which ``model/twiddles.py``
+generates with the same rounding. Stage 10 needs only 1, -j and the factors of
+magnitude C(8, 1) = 11585, so it multiplies by that constant with shifts and
+adds. Each complex product is formed from three real products (with the
+factors C, C + S and C - S), which gives the same integer sums before rounding
+as four.
 
 Delay lines. Stage 1 delays 1,024 real values of 16 bits (four to a word, one
 256-word memory). Stage 2 delays 512 complex values and stage 3 256, one
@@ -374,7 +378,7 @@ score, and of lowest index among equal scores. The winner takes B's last,
 pri, width and amp, its hops rise by one and its age returns to 0. With no
 match, the free slot (invalid or stale) of lowest index is loaded from B with
 hops = 1 and age 0. With no free slot, B is dropped and ``DROPPED_BURSTS``
-counts it. When the slot written has hops >= ``MATCH.min_hops`` afterwards,
+counts it. When the slot written has hops >= ``CONFIRM.min_hops`` afterwards,
 B's bin goes to the confirmer as a hop and ``HOPS`` counts it.
 
 The comparison takes five cycles, one burst at a time:
@@ -406,7 +410,7 @@ The next burst enters cycle 1 no earlier than 5 cycles after the last, so it
 always meets the state that the previous burst left. Two bursts in a row for
 one slot are therefore compared in order. ``BURSTS_TAKEN`` counts the entries
 taken, and ``LOG_BUSY_CYCLES`` the cycles in which the log holds an unread
-entry.
+entry, also while ``run`` is 0, when the matcher takes none.
 
 Window confirmer
 ----------------
@@ -446,7 +450,8 @@ read-modify-write of every word. The clear runs ahead: during epoch e, bit
 leave free, and each count falls by one for each set bit cleared inside its
 range. The clear needs 512 accesses in each bank and a frame offers 2,048,
 of which hops take at most 820, so it ends within the epoch and no hop waits.
-The window is the current epoch and the 63 before it.
+The window is the current epoch, the 62 before it, and the words of epoch
+e - 63 that the clear has not reached yet.
 
 A hop and the clear touch different bits, but each writes the whole word, so
 a word is never under two read-modify-writes at once: a clear does not read a
@@ -606,10 +611,11 @@ registers and delay lines have no reset; their valid bits do.
      - 8 cycles of the slower clock (32 ns at the specified periods), with
        both clocks running
 
-The minimum covers the slower domain's synchronizer (5 cycles) with margin,
-so both halves of the bridge are seen in reset together. Each half of the
-bridge is reset while either pin is low, through its own domain's
-synchronizer, so the two toggles always restart in step.
+The minimum covers the slower domain's synchronizer (5 cycles) with margin, so
+both halves of the bridge are seen in reset together. ``reg_clk`` may stop
+while no access is outstanding. Each half of the bridge is reset while either
+pin is low, through its own domain's synchronizer, so the two toggles always
+restart in step.
 
 No port takes a transfer while the logic behind it is in reset. The sample
 input is ignored while ``rst_n`` is low, and ``run`` is 0 after it. A register
@@ -617,7 +623,11 @@ request is not taken while either domain is in reset. ``reg_req`` and its
 fields are held until ``reg_ack``; a request that is still asserted when both
 domains are out of reset is served from the start and acknowledged once. An
 access cut short by a reset may therefore be performed twice. Every register
-write is idempotent and no read has a side effect, so that is harmless.
+write is idempotent and no read has a side effect, so that is harmless, with
+one exception: a write of 1 to a W1C bit of ``STATUS`` that is performed
+before ``reg_rst_n`` and again after it clears an event that set the bit
+between the two (``radar_confirmed`` and the counters still show that
+event).
 
 Full scan: every flop but the eight asynchronously cleared flops of the four
 reset synchronizers is a scan flop, in 16 chains (15 on ``clk``, 1 on ``reg_clk``, each
