@@ -26,7 +26,7 @@ MACROS := fakeram_256x64 fakeram_256x128 fakeram7_128x64
 FLOW_SDC := constraints/dfs_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: kit measure-capacitance check-kit-bad eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
+.PHONY: kit measure-capacitance check-kit-bad eco-synth eco eco-gds eco-layout check-banned check-frozen check-frozen-bad check-replace-cases check-eco-routed eco-check-targets eco-scan-sim eco-equiv eco-views signoff-eco
 .PHONY: check-model all flow synth floorplan scan place cts route gds layout picture check-floorplan check-placed ci bench early bench-mutants check-routed four-state signoff check-targets check-targets-bad views scan-sim equiv equiv-synth picture-routed clean-flow FORCE
 all: flow
 
@@ -234,19 +234,20 @@ eco-views: eco-layout
 TARGETS_DIR := $(BUILD)/targets
 TARGET_SCENES := slow:func slow:shift typical:func typical:shift fast:func fast:shift
 
-# $(1) the routed database, $(2) the folder of the reports, $(3) the kit
+# $(1) the routed database, $(2) the folder of the reports, $(3) the kit,
+# $(4) the build's name in pending keys (none for dfs)
 define check_targets
 	@mkdir -p $(2)
 	@rm -f $(2)/clock_*.sum $(2)/summary.rpt
 	@for scene in $(TARGET_SCENES); do \
 	  corner=$${scene%:*}; mode=$${scene#*:}; \
-	  PLATFORM_DIR=$(3) LAYOUT_DB=$(1) CORNER=$$corner MODE=$$mode TARGETS_DIR=$(2) timeout 300 $(LAYOUT_RUN) \
+	  PLATFORM_DIR=$(3) LAYOUT_DB=$(1) CORNER=$$corner MODE=$$mode TARGETS_DIR=$(2) TARGETS_BUILD=$(4) timeout 300 $(LAYOUT_RUN) \
 	    -log $(2)/clock_$${corner}_$$mode.log flow/clock_report.tcl > /dev/null; \
 	done; \
 	PLATFORM_DIR=$(3) LAYOUT_DB=$(1) TARGETS_DIR=$(2) CLOCK_SCENES="$(TARGET_SCENES)" timeout 300 $(LAYOUT_RUN) \
 	  -log $(2)/check_targets.log flow/check_targets.tcl > /dev/null; \
 	status=$$?; \
-	if [ -f $(2)/summary.rpt ]; then grep -E '^(PASS|FAIL|INFO)' $(2)/summary.rpt; \
+	if [ -f $(2)/summary.rpt ]; then grep -E '^(PASS|FAIL|OPEN|INFO)' $(2)/summary.rpt; \
 	else grep -E '^FAIL' $(2)/check_targets.log || echo "FAIL targets: no summary, see $(2)/check_targets.log"; fi; \
 	exit $$status
 endef
@@ -351,6 +352,13 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb flow/gds.py
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	@tail -3 $(ECO_DIR)/gds.log | cut -c 1-200
 
+# The RTL synthesized on the updated kit, by the frozen build's rule: the
+# netlist that the ECO's sign-off compares the ECO layout with, since the
+# frozen netlist holds cells that the updated kit bans
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+eco-synth: $(KIT_DIR)/banned_cells.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) PLATFORM_DIR=$(KIT_DIR)
+
 eco: $(ECO_LAYOUT_DIR)/final.odb
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
 eco-layout: eco eco-gds
@@ -405,7 +413,7 @@ check-replace-cases: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/banned_cells.txt
 
 eco-check-targets: THREADS := 4
 eco-check-targets: $(ECO_LAYOUT_DIR)/final.odb
-	$(call check_targets,$(ECO_LAYOUT_DIR)/final.odb,$(BUILD)/eco_targets,$(KIT_DIR))
+	$(call check_targets,$(ECO_LAYOUT_DIR)/final.odb,$(BUILD)/eco_targets,$(KIT_DIR),eco)
 
 # The chains are the frozen layout's, which the ECO keeps
 eco-scan-sim: $(ECO_LAYOUT_DIR)/final.odb
@@ -462,7 +470,7 @@ SIGNOFF_BUILDS ?= frozen eco
 SIGNOFF_RUN_frozen = $(SIGNOFF_FROZEN)
 SIGNOFF_RUN_eco = $(SIGNOFF_ECO)
 
-signoff: layout eco-layout
+signoff: layout eco-layout eco-synth
 	@failed=""; \
 	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -495,7 +503,7 @@ signoff: layout eco-layout
 	echo "PASS make signoff"
 
 # The ECO build alone, with its own checks
-signoff-eco: eco-layout
+signoff-eco: eco-layout eco-synth
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -962,11 +962,12 @@ configuration. That configuration also holds ports, pins, pin order, outline,
 placement and clock tree to the ``dfs`` layout. On the updated kit the start
 record shows the four banned instances, no clock pin over its target and
 setup -4.0 ps at SS on one burst-log path. The bounds are therefore no cell
-removed or moved, at most 4 added (the inverters) and 8 resized (the four
-swaps and a few cells that repair may resize in place), and at most 40 nets
-rerouted (the changed cells' nets and
-a few neighbours that the detailed router may reroute to clear its
-first-pass violations).
+removed, at most 4 added (the inverters), 8 resized (the four swaps and a
+few cells that repair may resize in place) and 4 moved (AO221x1 is 0.216 um
+narrower than AOI221x1, so a swapped cell that stands flipped has its corner
+that much further east), and at most 40 nets rerouted (the changed cells'
+nets and a few neighbours that the detailed router may reroute to clear its
+first-pass violations). Those moved cells are the exceptions to placement.
 
 The folders ``eco/mlo``, ``eco/spare`` and ``eco/metal`` hold the ECO stages
 that made the second-channel, spare and metal builds of release 1.2. They

@@ -51,6 +51,8 @@ file delete $report_file $summary_file
 
 set lines {}
 set failures 0
+#   The pending keys of a build other than dfs start with its name
+set key_prefix [expr {[info exists ::env(TARGETS_BUILD)] && $::env(TARGETS_BUILD) ne "" ? "$::env(TARGETS_BUILD)_" : ""}]
 source [file join [file dirname [info script]] verdicts.tcl]
 
 proc stats {values} {
@@ -262,7 +264,8 @@ if {[catch {
         foreach {name time} $ranked {
             puts $out [format "    %7.1f ps  %s" $time $name]
         }
-        verdict [expr {$skew <= $skew_limit}] [format "%s port-register skew at %s: %.1f ps over %d registers (limit %.0f ps)" \
+        condition ${key_prefix}port_skew_${clock_name}_[string map {" " _} $scene_label] [expr {$skew <= $skew_limit}] \
+            [format "%s port-register skew at %s: %.1f ps over %d registers (limit %.0f ps)" \
             $clock_name $scene_label $skew [dict size $port_times] $skew_limit]
 
         # Slew at every pin of the network

@@ -329,6 +329,27 @@ and the cells without taps and fill.
      - 0; 0
      - 39,908; 39,908
      - 96,097; 96,097
+   * - :doc:`new_layout`
+     - f224255
+     - one RTL with both mends, frozen outline and pins, routed and
+       repaired, GDS
+     - 9.5
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 40,043
+     - 96,886
+   * - :doc:`new_layout` (ECO)
+     - f224255
+     - ECO on the updated kit, routed, GDS
+     - 6.8
+     - 0
+     - 11.5
+     - \-
+     - 0
+     - 40,043
+     - 96,890
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
@@ -371,3 +392,4 @@ signal wiring of the routed layout on M2 to M7.
    spare_build
    metal_eco
    release_1_2
+   new_layout

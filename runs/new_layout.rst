@@ -1,9 +1,9 @@
 New layout with the quiet-band floors and the bridge fix
 ========================================================
 
-Runs ``new_layout`` 1 to 9, on the working tree above commit 63e30f9, each
-a ``make kit route`` and ``make eco`` into the checkout's build folder at 8
-threads. They lay out, for the first time, one RTL that holds the second
+Runs ``new_layout`` 1 to 13, on the working tree above commit 63e30f9 (run
+13 is commit f224255), each a ``make kit route`` and ``make eco`` into the
+checkout's build folder at 8 threads. They lay out, for the first time, one RTL that holds the second
 operating channel, the confirm counts held at 0 and two mends of functional
 faults that every earlier build had. Each run repeats exactly from its
 inputs (runs 4 and 8 gave the same layout).
@@ -126,6 +126,26 @@ Layout runs
      - -46.7
      - -18.7 / 2.0
      - \-
+   * - 10
+     - run 9 on the frozen outline
+     - -120.2
+     - +20.3 / 5.2
+     - +12.8 (3 replaced, 0 resized)
+   * - 11
+     - every signal pin where the frozen floorplan put it
+     - -28.2
+     - +10.1 / -0.1
+     - \-
+   * - 12
+     - hold repaired with 20 ps in hand at global route
+     - -28.2
+     - +9.2 / -1.9
+     - +3.5 (136 added in repair)
+   * - 13
+     - 15 ps again, and a routed repair stage on the original kit
+     - -28.2
+     - +9.5 / 11.4
+     - +6.8 (4 replaced, 1 resized)
 
 Run 1 missed setup by 60.9 ps on the paths from ``scan_en`` to the register
 port's flops. ``scan_en`` has an input delay on each clock, and its arrival
@@ -164,24 +184,43 @@ at SS on ``scan_in[7]`` into chain 7's first flop, and a fenced
 ``frame_tick`` out of the fence lost 18.7 ps in the pulse detector and the
 correlator.
 
-Run 9 is the layout of both builds. Its placement stage stops early: the
-repair at placement met the shift enable's paths to the scan flops first,
-took the whole target to be out of reach and left 153 ends, down to
--192.0 ps in the pulse detector's partial squares and threshold products.
-The tree's and the routes' repair close them all. This stands in
-``signoff/pending`` under ``placed_setup_slack``.
+Runs 1 to 9 had a wrong outline. The floorplan sized the core from the
+netlist at 62%, and the new RTL's larger cell area gave a die of 354.29 x
+178.74 um, against the 353.484 x 178.200 um frozen with the RTL of commit
+d78381c, which the specification's die-area goal holds; the pin placer also
+moved every signal pin. From run 10 the core is the frozen one (starting
+utilization 62.3%), and from run 11 every signal pin is placed from
+``flow/frozen_pins.tcl``, which ``flow/floorplan_record.py`` writes from the
+floorplan DEF of commit b023b74 (the floorplan of d78381c, whose record it
+reproduces). The floorplan of run 13 equals that one in die, core, macros,
+pins and power grid.
+
+On that floorplan detailed routing took 15.1 ps of hold at FF from the
+global route's estimate (run 11), and 21.9 ps when global route kept 20 ps
+in hand (run 12), so more margin there only bought more hold buffers.
+Run 13 keeps 15 ps and ends the flow with a routed repair: the ECO's repair
+and route stages on the routed database, on the original kit. With the
+ECO's 2 ps of hold in hand it added 193 cells and resized 53, none moved.
+Its repair also rebuilt one cone into a fourth AOI221x1, which the kit ECO
+then swaps with the other three.
+
+The placement stage of run 13 ends at -28.2 ps: the repair there reached
++5.8 ps by its own estimate, and detailed placement took three ends, in the
+correlator's close test and FFT stage 5's butterfly, below 0. The tree's and
+the routes' repair close them. This stands in ``signoff/pending`` under
+``placed_setup_slack``.
 
 .. code-block:: text
 
-   dfs (original kit), routed, extracted
-     setup WNS 21.4 ps, TNS 0.0 ps (slow)
-     hold WNS 10.4 ps, TNS 0.0 ps (fast)
-     cells 96219 (taps and fill aside), macros 29, router violations 0
-   dfs_eco (updated kit): 3 added, 0 removed, 4 resized, 0 moved
-     setup WNS 2.4 ps, TNS 0.0 ps (slow)
-     hold WNS 10.2 ps, TNS 0.0 ps (fast)
-     cells 96222 (taps and fill aside), router violations 0
+   dfs (original kit), routed and repaired, extracted
+     setup WNS 9.5 ps, TNS 0.0 ps (slow)
+     hold WNS 11.4 ps, TNS 0.0 ps (fast)
+     cells 96886 (taps and fill aside), macros 29, router violations 0
+   dfs_eco (updated kit): 4 added, 0 removed, 5 resized, 0 moved
+     setup WNS 6.8 ps, TNS 0.0 ps (slow)
+     hold WNS 11.5 ps, TNS 0.0 ps (fast)
+     cells 96890 (taps and fill aside), router violations 0
 
-The ECO's worst path runs from the matcher's ``target_member`` to
-``hop_valid`` through one of the swapped AO221x1 cells and its new
-inverter.
+On the updated kit the start record showed setup -4.0 ps on a burst-log
+path (``fetch_bank`` to ``entry``), which the ECO's repair mended by sizing
+one hold buffer down in place.

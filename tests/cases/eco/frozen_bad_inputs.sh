@@ -12,7 +12,7 @@ status=0
 
 # Cases
 sed -e '/u_history_bank_0.u_macro fakeram/s/( \([0-9]*\) \([0-9]*\) )/( \1 9999 )/' "$eco" > "$scratch/macro.def"
-sed -e '/^    - scan_in\[3\] /,/PLACED/s/PLACED ( \([0-9]*\) /PLACED ( 1\1 /' "$eco" > "$scratch/pin.def"
+sed -e '/^    - scan_in\[3\] /,/\(PLACED\|FIXED\) (/s/\(PLACED\|FIXED\) ( \([0-9]*\) /\1 ( 1\2 /' "$eco" > "$scratch/pin.def"
 awk '/^SPECIALNETS/ { grid = 1 }
      grid && !done && /NEW M7 .*STRIPE/ { sub(/\( [0-9]+ /, "( 1234 "); done = 1 }
      { print }' "$eco" > "$scratch/grid.def"
