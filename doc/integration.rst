@@ -60,14 +60,13 @@ layer RC. The kit ECO takes the routed ``dfs`` database onto that kit by the
 stages in ``eco/`` (start, replace, repair, route), as described in the "Kit
 update" section of :doc:`specification`.
 
-The figures of this paragraph were measured on release 1.2's layouts and will
-be replaced. The netlist held no banned cell, so nothing was replaced and the
-ECO changed a single cell. It resized the clock-tree buffer
-``clkbuf_leaf_1_clk`` from BUFx12f to BUFx16f, because on the updated kit its
-net gave a clock gate 60.7 ps of clock-pin slew at SS against a 60 ps limit.
-``make check-frozen`` found the die, core, macros, pins and supply wiring
-equal to the ``dfs`` layout's, and the PINS sections of the two ``final.def``
-files were identical.
+The ``dfs`` netlist holds four AOI221x1, which the update bans. The ECO
+swaps each for an AO221x1 and an inverter, and sizes one hold buffer down to
+mend a setup miss of 4.0 ps that the updated kit gave a burst-log path; no
+cell of ``dfs`` moves apart from the flipped swapped cells' corners (sign-off
+counted 4 added, 5 resized, 3 moved and 29 nets rerouted). ``make
+check-frozen`` finds the die, core, macros, pins and supply wiring equal to
+the ``dfs`` layout's.
 
 Views
 -----
@@ -248,12 +247,10 @@ The chip joins its supply to these straps from above. The grid is the same
 in both builds. The specification limits the block's static IR drop to 3% of
 the supply on each rail.
 
-The figures of this paragraph were measured on release 1.2's layouts and will
-be replaced. The whole sign-off run of ``signoff/dfs.toml`` read 1.20% on VDD
-and 1.12% on VSS at the workload's power of 274.5 mW, and that of
-``signoff/dfs_eco.toml`` 1.20% on VDD and 1.13% on VSS at 275.1 mW. The
-macros' power is the specification's figure for IR analysis, so these are
-estimates.
+The whole sign-off run of ``signoff/dfs.toml`` read 1.20% on the worse rail at
+the workload's power of 276.5 mW, and that of ``signoff/dfs_eco.toml`` 1.20%
+at 277.1 mW (commits f224255 and 41f9841). The macros' power is the
+specification's figure for IR analysis, so these are estimates.
 
 Clocks and resets
 -----------------
@@ -268,7 +265,7 @@ models (``min_clock_tree_path`` and ``max_clock_tree_path``), from the port
 to the registers, for a rising edge with an ideal transition at the port,
 derates included. A chip clock tree that balances the block against other
 logic should aim at the figures of the build it takes. The figures below were
-measured on release 1.2's layouts and will be replaced.
+measured on release 1.2's layouts and have not been measured again on the current ones.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +312,8 @@ chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 is on
 ``reg_clk`` and the other 15 on ``clk``. The kit's scan flop has only QN, so
 the chains invert. In ``test_mode`` the reset synchronizers are bypassed and
 the resets come straight from the pins. ``dfs_eco`` keeps the chains of
-``dfs``. On release 1.2's layouts the scan simulation of each build shifted
-all 16 chains (28,137 scan flops), a figure that will be replaced.
+``dfs``. The scan simulation of each build shifts all 16 chains (15 of 1,885
+or 1,886 flops on ``clk`` and 92 on ``reg_clk``).
 
 Port budgets
 ------------
@@ -331,7 +328,7 @@ of the build that is integrated.
 Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
 the worst slack of the port paths in the mode's constraints session, setup
 at SS and hold at FF. The pins and margins below were measured on release
-1.2's layouts and will be replaced.
+1.2's layouts and have not been measured again on the current ones.
 
 .. list-table::
    :header-rows: 1

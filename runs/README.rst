@@ -350,6 +350,16 @@ and the cells without taps and fill.
      - 0
      - 40,043
      - 96,890
+   * - :doc:`new_layout` (sign-off)
+     - f224255, 41f9841
+     - sign-offs of both builds in the checkout, SIGNOFF PASS
+     - 24.6; 15.0
+     - 0; 0
+     - 7.4; 7.2
+     - \-; \-
+     - 0; 0
+     - 40,043; 40,043
+     - 96,886; 96,890
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and

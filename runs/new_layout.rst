@@ -224,3 +224,59 @@ the routes' repair close them. This stands in ``signoff/pending`` under
 On the updated kit the start record showed setup -4.0 ps on a burst-log
 path (``fetch_bank`` to ``entry``), which the ECO's repair mended by sizing
 one hold buffer down in place.
+
+Sign-off
+--------
+
+Both sign-offs ran in the checkout on the layouts of run 13, side by side
+at 7 jobs each and with ``--record``: ``signoff/dfs.toml`` at commit
+f224255 (2 h 12 min) and ``signoff/dfs_eco.toml`` at commit 41f9841
+(2 h 17 min). Two earlier starts of the ECO's were stopped. The first
+stopped on the frozen netlist's AOI221x1, which the updated kit has no
+Liberty for (size and equiv), so the ECO's sign-off now compares with the
+RTL synthesized on the updated kit (``make eco-synth``). The second failed
+the frozen check's placement on the three swapped cells that stand
+flipped: AO221x1 is 0.216 um narrower than AOI221x1, so their corner moved
+that much, and they are now its exceptions.
+
+.. code-block:: text
+
+   SIGNOFF PASS dfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed        (dfs_eco: added 4, resized 5, moved 3, 29 nets rerouted)
+   PASS  mutants      2 of 2 items passed        (28 of 30, 18 of 20 in control logic, on both)
+   note: 103996 markers lie in 16 rules that stock blocks break too, and are not judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfs``
+     - ``dfs_eco``
+   * - setup at SS (ps)
+     - +24.6, ``re_cross_3`` to ``cross_sum_4`` in the pulse detector
+     - +15.0, ``write_pointer`` to ``bank_address`` in the burst log
+   * - hold at FF (ps)
+     - +7.4, between two flops of FFT stage 4's shift line
+     - +7.2, the same path
+   * - power, IR drop (estimates)
+     - 276.5 mW, 1.20%
+     - 277.1 mW, 1.20%
+   * - coverage, lines and branches
+     - 99.6%, 99.0%
+     - 99.6%, 99.0%
+   * - bench runs
+     - 43 s in all
+     - 52 s in all
+
+Sign-off reads setup 15 and 8 ps better than the flow's own extraction
+(+9.5 and +6.8 ps). The bench's twelve runs went over the 40 s that the
+bench check notes, on a machine that ran both sign-offs at once. The RTL
+check rests 6 of 87,639 compare points, in the pulse detector's partial
+squares, on random cycles; ``make equiv`` proves both netlists equal to the
+RTL.
+
+Not done: a clean-clone run of ``make signoff`` with the release bars, and a
+measured CI. The project's own checks ran in the checkout on the same
+layouts and all pass, ``check-placed`` and both target checks with their
+pending rows.
