@@ -175,8 +175,8 @@ Accesses are 32 bits. Addresses are word addresses.
 
 ``reg_ack`` is 1 at the 5th ``reg_clk`` edge after the edge that takes the
 access (about 5 ``clk`` cycles of it on the core side). An access that reads
-or writes a memory word takes 1 or 2 edges more, plus any wait for a free
-memory cycle; a half-0 write and a read served from the snapshot take the time
+or writes a memory word takes up to 2 edges more (1 or 2 at 250 MHz), plus
+any wait for a free memory cycle; a half-0 write and a read served from the snapshot take the time
 of a register access. While either domain is in reset no access is taken and
 ``reg_ack`` stays 0. A request still held when both resets have ended is
 served then, from the start, and acknowledged once. An access that
@@ -368,8 +368,9 @@ returns part 0; reading another part of the same word returns it from the
 snapshot, so the parts always belong together. Reading another part of a word
 that is not in the snapshot reads the word afresh into the snapshot. One
 snapshot serves all the windows, so reading a word of another window
-replaces it, and a write through a window empties it, so that the next read
-of any part reads the memory afresh. A 64-bit write takes two accesses:
+replaces it, and a half-1 write through a window, the write that reaches a
+memory, empties it, so that the next read of any part reads the memory
+afresh. A 64-bit write takes two accesses:
 writing half 0 holds it, and writing half 1 writes that word with the half 0
 written last, whichever word or window that half was written to. ``rst_n``
 clears the held half, so after a reset software writes both halves again.
