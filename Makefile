@@ -115,18 +115,22 @@ $(ROUTED_DIR)/final.odb: $(FLOW_DIR)/route.sum
 	LAYOUT_DIR=$(ROUTED_DIR) $(LAYOUT_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null \
 	  || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 
-# Routed repair: the ECO's repair and route stages on the routed database,
-# on the original kit, mend the last setup and hold misses that detailed
-# routing left. Its database is the layout's: final.odb and final.def.
+# Routed repair: the scan chain ends' clocks balanced, then the ECO's repair
+# and route stages on the routed database, on the original kit, mend the
+# last setup and hold misses that detailed routing left. Its database is the
+# layout's: final.odb and final.def.
 FIX_DIR := $(FLOW_DIR)/fix
 FIX_RUN = FLOW_DIR=$(FIX_DIR) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYOUT_RUN)
 $(FIX_DIR)/fix.sum: $(ROUTED_DIR)/final.odb FORCE
 	$(call stamp,$(ROUTED_DIR)/final.def $(SDC_FILES) $(FLOW_COMMON) flow/clocks.tcl eco/common.tcl eco/settings.tcl \
-	  eco/repair.tcl eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(LAYOUT_DIR))
+	  flow/balance_ports.tcl eco/repair.tcl eco/changed_cells.py eco/route.tcl flow/final_report.tcl,$(LAYOUT_DIR))
 $(LAYOUT_DIR)/final.odb: $(FIX_DIR)/fix.sum
 	@mkdir -p $(FIX_DIR)/reports
 	cp $(ROUTED_DIR)/final.odb $(FIX_DIR)/1_replace.odb
 	cp $(ROUTED_DIR)/final.def $(FIX_DIR)/0_start.def
+	$(FIX_RUN) -log $(FIX_DIR)/balance.log flow/balance_ports.tcl > /dev/null \
+	  || { tail -20 $(FIX_DIR)/balance.log; exit 1; }
+	@cat $(FIX_DIR)/reports/balance.rpt
 	$(FIX_RUN) -log $(FIX_DIR)/repair.log eco/repair.tcl > /dev/null \
 	  || { tail -20 $(FIX_DIR)/repair.log; exit 1; }
 	@cat $(FIX_DIR)/reports/repair.rpt | head -12
