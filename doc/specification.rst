@@ -807,8 +807,11 @@ Clock tree and power grid
 M6 and M7, with double width and spacing, to leaf trees. The macros' clock
 pins hang on the register tree, so a macro and the flops that drive it see
 one latency. Skew is within 30 ps at the port registers, clock-pin slew within
-60 ps at the slow corner, and insertion about 300 ps. ``reg_clk`` has a small
-tree of its own behind the south gap.
+60 ps at the slow corner, and insertion about 300 ps. In shift mode the port
+registers are the ends of the scan chains, which lie across the whole die, so
+after routing the earliest of them are given a clock buffer each to bring
+them within 26 ps of the latest. ``reg_clk`` has a small tree of its own
+behind the south gap.
 
 Signals use M1 to M7, and M8 and M9 carry power only. The block's supply
 pins are its M9 straps, which the chip's grid feeds, and each macro's M4
