@@ -62,7 +62,7 @@ update" section of :doc:`specification`.
 
 The ``dfs`` netlist holds four AOI221x1, which the update bans. The ECO
 swaps each for an AO221x1 and an inverter, and sizes one hold buffer down to
-mend a setup miss of 4.0 ps that the updated kit gave a burst-log path; no
+mend a setup miss of 4.8 ps that the updated kit gave a burst-log path; no
 cell of ``dfs`` moves apart from the flipped swapped cells' corners (sign-off
 counted 4 added, 5 resized, 3 moved and 29 nets rerouted). ``make
 check-frozen`` finds the die, core, macros, pins and supply wiring equal to
@@ -264,8 +264,8 @@ The insertion delays below are the clock tree paths of the ``func`` timing
 models (``min_clock_tree_path`` and ``max_clock_tree_path``), from the port
 to the registers, for a rising edge with an ideal transition at the port,
 derates included. A chip clock tree that balances the block against other
-logic should aim at the figures of the build it takes. The figures below were
-measured on release 1.2's layouts and have not been measured again on the current ones.
+logic should aim at the figures of the build it takes. They were read from
+the views of the layouts below (`Timing of the views`_).
 
 .. list-table::
    :header-rows: 1
@@ -277,24 +277,24 @@ measured on release 1.2's layouts and have not been measured again on the curren
      - FF (ps)
    * - ``clk``
      - ``dfs``
-     - 339 to 389
-     - 247 to 286
-     - 193 to 227
+     - 250 to 309
+     - 187 to 228
+     - 150 to 183
    * - ``clk``
      - ``dfs_eco``
-     - 351 to 406
-     - 256 to 298
-     - 201 to 236
+     - 260 to 320
+     - 194 to 236
+     - 155 to 189
    * - ``reg_clk``
      - ``dfs``
-     - 128 to 139
-     - 99 to 108
-     - 83 to 91
+     - 72 to 76
+     - 55 to 59
+     - 45 to 49
    * - ``reg_clk``
      - ``dfs_eco``
-     - 133 to 145
-     - 103 to 113
-     - 86 to 95
+     - 73 to 77
+     - 55 to 59
+     - 46 to 49
 
 ``rst_n`` and ``reg_rst_n`` are active low, may be asserted at any time and
 are synchronized inside. Each must stay low for at least 8 cycles of the
@@ -327,8 +327,8 @@ of the build that is integrated.
 
 Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. The margins are
 the worst slack of the port paths in the mode's constraints session, setup
-at SS and hold at FF. The pins and margins below were measured on release
-1.2's layouts and have not been measured again on the current ones.
+at SS and hold at FF, in the reports ``dfs_func.rpt`` and ``dfs_shift.rpt``
+of each views folder.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +337,11 @@ at SS and hold at FF. The pins and margins below were measured on release
      - Reference pin, ``dfs``
      - Reference pin, ``dfs_eco``
    * - ``clk``
-     - ``u_channelizer.u_fft.u_twiddle10.u_round_re.pair[1][5]$_DFF_P_/CLK``
-     - ``u_burst_log.entry[12]$_DFFE_PP_/CLK``
+     - ``u_channelizer.u_fft.u_twiddle8.value_im[16]$_DFF_P_/CLK``
+     - ``u_channelizer.u_polyphase_filter.u_coefficient_window.read_word[240]$_DFF_P_/CLK``
    * - ``reg_clk``
-     - ``u_bridge_reset_port.stage_4$_DFF_P_/CLK``
-     - ``u_port_reset.stage_4$_DFF_P_/CLK``
+     - ``u_register_port.reg_rdata[8]$_DFFE_PP_/CLK``
+     - ``u_register_port.reg_rdata[26]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -356,56 +356,51 @@ at SS and hold at FF. The pins and margins below were measured on release
    * - ``s_axis_*``
      - ``clk``
      - 310 ps input delay
-     - 34.9
-     - 25.4
-     - 21.9
-     - 21.4
+     - 30.1
+     - 26.2
+     - 21.7
+     - 22.2
    * - ``m_axis_*``, ``radar_confirmed``
      - ``clk``
      - 280 ps output delay
-     - 165.0
-     - 155.6
-     - 29.1
-     - 28.7
+     - 108.6
+     - 109.3
+     - 42.8
+     - 37.0
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.0 ns input delay
-     - 1,148.8
-     - 1,112.3
-     - 14.2
-     - 15.3
+     - 1,603.8
+     - 1,598.3
+     - 15.8
+     - 16.1
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2.0 ns output delay
-     - 1,516.4
-     - 1,488.6
-     - 130.7
-     - 136.0
+     - 1,718.8
+     - 1,711.0
+     - 60.6
+     - 61.8
    * - ``scan_*``, ``test_mode`` (``shift``)
      - ``clk``, and ``reg_clk`` for chain 15
      - 3.0 ns
-     - 6,464.5
-     - 6,435.4
-     - 16.5
-     - 18.6
+     - 6,474.3
+     - 6,465.4
+     - 23.7
+     - 29.4
 
 Timing of the views
 -------------------
 
-The figures of this section were measured on release 1.2's layouts and will
-be replaced.
-
 The ``dfs`` views were written from the routed layout whose ``final.def`` has
 SHA-256
-``c86a1f57328c937f965955c368c6126062e8cbe713de881fb5642da6fdff8283``, and
-the view check passed all 18 of its items. ``make views`` took 1 minute 47
-seconds and 1 minute 54 seconds with 4 threads.
-
-The ``dfs_eco`` views were written from ``build/eco/layout``, whose
-``final.def`` has SHA-256
-``b0f15e82cf6c36ccb59211930b1f887b01e2718db5c964bebfe88ef48ef6a0f9``, as
-recorded in ``build/eco_views/layout.sha256``. The view check passed all 18
-of its items on them as well.
+``a481611a9acbc519fd01a2d2752706cb196242812d884593c44445b9c63f1393``, and
+the view check passed all 18 of its items. The ``dfs_eco`` views were
+written from ``build/eco/layout``, whose ``final.def`` has SHA-256
+``0076bb42558d5ec23cafebca2d65aa7c246e8ad215a3a78f22b3a271b908aebc``, and
+the view check passed all 18 of its items on them as well. Both layouts are
+those of commit 9ae83e8, as recorded in ``layout.sha256`` in each views
+folder.
 
 The slacks below come from the view sessions, one corner each, on parasitics
 extracted with each kit's own rules. The reports of these sessions give the
@@ -422,50 +417,52 @@ slack without its path.
      - Hold WNS, ``dfs_eco`` (ps)
    * - ``func``
      - SS
-     - 26.1
-     - 20.5
-     - 32.2
-     - 31.3
+     - 8.9
+     - 7.4
+     - 28.7
+     - 28.9
    * - ``func``
      - TT
-     - 126.5
-     - 120.7
-     - 18.6
-     - 17.9
+     - 135.5
+     - 131.3
+     - 22.3
+     - 22.8
    * - ``func``
      - FF
-     - 169.0
-     - 163.9
-     - 7.3
-     - 7.7
+     - 184.0
+     - 182.3
+     - 10.8
+     - 11.6
    * - ``shift``
      - SS
-     - 6,471.1
-     - 6,442.5
-     - 22.2
-     - 26.7
+     - 6,474.3
+     - 6,456.6
+     - 16.0
+     - 22.8
    * - ``shift``
      - TT
-     - 6,616.7
-     - 6,599.7
-     - 16.3
-     - 17.9
+     - 6,639.2
+     - 6,617.9
+     - 19.8
+     - 22.9
    * - ``shift``
      - FF
-     - 6,703.4
-     - 6,686.1
-     - 7.3
-     - 7.7
+     - 6,715.0
+     - 6,711.4
+     - 10.8
+     - 11.6
 
-Hold at FF is 7.3 ps in both modes of ``dfs`` and 7.7 ps in both modes of
-``dfs_eco``. The flow's own final report, which loads both corners and the
-flow constraints, reads the same figures on the same layouts, on a register
-to register path on ``clk`` from ``u_control_registers.write_hold[14]`` to
-``u_channelizer.u_fft.u_twiddle2.factor_cosine[11]`` in the FFT's twiddle
-stage. For the ``dfs_eco`` layout that report is
-``build/eco/reports/final.rpt``, which reads setup +20.5 ps at SS and hold
-+7.7 ps at FF. The chip should not count on more hold margin inside the
-block than 7.3 ps with ``dfs`` or 7.7 ps with ``dfs_eco``.
+Hold at FF is 10.8 ps in both modes of ``dfs`` and 11.6 ps in both modes of
+``dfs_eco``. The flow's own final reports, which load both corners and the
+flow constraints, read the same figures on the same layouts. In ``dfs`` the
+worst hold path runs from ``u_channelizer.u_polyphase_filter.history_word[1][2]``
+into the filter history macro ``u_history_3``, whose hold figure rests on
+the macro's typical-only model, and in ``dfs_eco`` from
+``u_pulse_detector.next_floor[7]`` to ``u_pulse_detector.state_7[101]``.
+For the ``dfs_eco`` layout that report is ``build/eco/reports/final.rpt``,
+which reads setup +7.4 ps at SS and hold +11.6 ps at FF. The whole sign-offs
+read hold at FF of +7.4 ps in ``dfs`` and +7.2 ps in ``dfs_eco``, and the
+chip should not count on more hold margin inside the block than those.
 
 The models' minimum period for ``clk`` and their clock-to-output delays
 differ between the builds too. The clock-to-output figure is the largest
@@ -482,38 +479,38 @@ load), as ``flow/check_views.py`` prints it.
      - FF (ps)
    * - ``clk`` minimum period (``func``)
      - ``dfs``
-     - 667.9
-     - 474.7
-     - 381.5
+     - 685.8
+     - 483.6
+     - 382.3
    * - ``clk`` minimum period (``func``)
      - ``dfs_eco``
-     - 673.5
-     - 480.2
-     - 385.7
+     - 687.2
+     - 492.7
+     - 389.0
    * - ``m_axis_tdata[0]`` clock-to-output (``func``)
      - ``dfs``
-     - 873.7
-     - 598.7
-     - 443.9
+     - 763.0
+     - 517.9
+     - 381.6
    * - ``m_axis_tdata[0]`` clock-to-output (``func``)
      - ``dfs_eco``
-     - 894.5
-     - 612.7
-     - 454.1
+     - 779.5
+     - 528.9
+     - 389.6
    * - ``scan_out[0]`` clock-to-output (``shift``)
      - ``dfs``
-     - 1,087.7
-     - 762.7
-     - 574.2
+     - 965.8
+     - 663.6
+     - 495.5
    * - ``scan_out[0]`` clock-to-output (``shift``)
      - ``dfs_eco``
-     - 1,129.5
-     - 791.8
-     - 595.6
+     - 992.3
+     - 680.9
+     - 508.2
 
-The SPEF of both builds holds 101,744 nets. The total net capacitance in
-``dfs_SS.spef`` is 117.15 pF in ``dfs`` and 131.21 pF in ``dfs_eco``, 12%
-more, as the updated kit's M1 to M7 scaling gives.
+The SPEF holds 104,436 nets in ``dfs`` and 104,440 in ``dfs_eco``. The total
+net capacitance in ``dfs_SS.spef`` is 123.15 pF in ``dfs`` and 137.93 pF in
+``dfs_eco``, 12% more, as the updated kit's M1 to M7 scaling gives.
 
 What the views leave out
 ------------------------

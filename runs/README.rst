@@ -360,6 +360,37 @@ and the cells without taps and fill.
      - 0; 0
      - 40,043; 40,043
      - 96,886; 96,890
+   * - :doc:`chain_end_balance`
+     - 9ae83e8
+     - run 13 with the scan chain ends' clock balanced in the routed repair,
+       GDS
+     - 8.8
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - 40,041
+     - 96,870
+   * - :doc:`chain_end_balance` (ECO)
+     - 9ae83e8
+     - ECO on the updated kit, routed, GDS
+     - 7.4
+     - 0
+     - 11.6
+     - \-
+     - 0
+     - 40,041
+     - 96,874
+   * - :doc:`chain_end_balance` (sign-off)
+     - a09d2d4
+     - sign-offs of both builds in the checkout, SIGNOFF PASS
+     - 20.9; 16.2
+     - 0; 0
+     - 7.4; 7.2
+     - \-; \-
+     - 0; 0
+     - 40,041; 40,041
+     - 96,870; 96,874
 
 The record :doc:`drc_seeds` gives the DRC check on a second draw of
 windows for both final layouts, and :doc:`worst_paths` the worst setup and
@@ -403,3 +434,4 @@ signal wiring of the routed layout on M2 to M7.
    metal_eco
    release_1_2
    new_layout
+   chain_end_balance

@@ -3,36 +3,36 @@ dfs,bench_bin_interval_cycles,2
 dfs,bench_burst_interval_cycles,5
 dfs,bench_latency_cycles,2140
 dfs,bench_latency_spread_cycles,0
-dfs,cell_area_um2,17428.8
+dfs,cell_area_um2,17426.7
 dfs,core_area_um2,61847.1
 dfs,die_area_um2,62990.8
 dfs,excepted_endpoints,2728
 dfs,exceptions,12
-dfs,hold_slack_ns,0.007373
+dfs,hold_slack_ns,0.007371
 dfs,max_delays_ns,10.694
 dfs,period_ns,0.694
-dfs,power_mw,276.502
-dfs,setup_slack_ns,0.024642
+dfs,power_mw,276.524
+dfs,setup_slack_ns,0.020883
 dfs,synth_cells,81499
 dfs,timed_endpoints,116977
-dfs,wire_length_um,737583
+dfs,wire_length_um,736557
 dfs_eco,bench_bin_interval_cycles,2
 dfs_eco,bench_burst_interval_cycles,5
 dfs_eco,bench_latency_cycles,2140
 dfs_eco,bench_latency_spread_cycles,0
-dfs_eco,cell_area_um2,17428.7
+dfs_eco,cell_area_um2,17426.6
 dfs_eco,core_area_um2,61847.1
 dfs_eco,die_area_um2,62990.8
 dfs_eco,excepted_endpoints,2728
 dfs_eco,exceptions,12
-dfs_eco,hold_slack_ns,0.007248
+dfs_eco,hold_slack_ns,0.007246
 dfs_eco,max_delays_ns,10.694
 dfs_eco,period_ns,0.694
-dfs_eco,power_mw,277.097
-dfs_eco,setup_slack_ns,0.015026
+dfs_eco,power_mw,277.12
+dfs_eco,setup_slack_ns,0.016219
 dfs_eco,synth_cells,81482
 dfs_eco,timed_endpoints,116977
-dfs_eco,wire_length_um,737590
+dfs_eco,wire_length_um,736565
 dfs_metal,bench_bin_interval_cycles,2
 dfs_metal,bench_burst_interval_cycles,5
 dfs_metal,bench_latency_cycles,2140

@@ -20,7 +20,9 @@ are recorded in [runs/](runs/README.rst).
 ## Status
 
 The block has one RTL and two builds of it, laid out anew in run
-[new_layout](runs/new_layout.rst) (commit f224255):
+[new_layout](runs/new_layout.rst) (commit f224255), with the scan chain
+ends' clock balanced after routing in run
+[chain_end_balance](runs/chain_end_balance.rst) (commit 9ae83e8):
 
 - **`dfs`, original kit** (`signoff/dfs.toml`): the RTL laid out by the flow
   in `flow/`, with the frozen outline, macro places and pins.
@@ -38,14 +40,14 @@ on no access while one that `reg_rst_n` cut off is still outstanding. `ID`
 reads 0x0DF5_0004. A chip on the original kit takes `dfs`, and a chip on the
 updated kit takes `dfs_eco`, with one link or two ([doc/integration.rst](doc/integration.rst)).
 
-Both builds were signed off in the checkout, side by side at 7 jobs each and
-with `--record`, `dfs` at commit f224255 and `dfs_eco` at commit 41f9841
-(its sign-off's netlist and frozen exceptions), on the layouts of f224255: **SIGNOFF PASS dfs** (28 passed) and
-**SIGNOFF PASS dfs_eco** (29 passed). Setup at SS is +24.6 ps and +15.0 ps,
-hold at FF +7.4 ps and +7.2 ps, and the ECO's frozen check passed 7 of 7
-with its bounds. Every project check of both builds passes, three of them
-with the open rows below. This is not a release run: the builds were not
-rebuilt and signed off from a clean clone with the release bars.
+Both builds were signed off in the checkout at commit a09d2d4, side by side
+at 7 jobs each and with `--record`, on the layouts of 9ae83e8: **SIGNOFF
+PASS dfs** (28 passed) and **SIGNOFF PASS dfs_eco** (29 passed). Setup at SS
+is +20.9 ps and +16.2 ps, hold at FF +7.4 ps and +7.2 ps, and the ECO's
+frozen check passed 7 of 7 with its bounds. Every project check of both
+builds passes, `check-placed` with the open row below. This is not a
+release run: the builds were not rebuilt and signed off from a clean clone
+with the release bars.
 
 Release 1.2 is commit b023b74, release 1.1 is commit bcbcb14 and release 1.0
 is commit fd3e2a4 (runs [release_1_2](runs/release_1_2.rst),
@@ -57,14 +59,10 @@ second-channel, spare and metal builds (`eco/mlo`, `eco/spare`, `eco/metal`,
 stay in the tree but are not part of the build or CI; they run at commit
 b023b74. The new builds hold no spare cells.
 
-Open in `signoff/pending`, each with its figure and cause:
+Open in `signoff/pending`, with its figure and cause:
 
 - `placed_setup_slack`: -28.2 ps at placement, which the tree's and the
-  routes' repair close;
-- `port_skew_clk_SS_shift` and `eco_port_skew_clk_SS_shift`: the `clk` scan
-  chains' 30 end flops spread 31.9 ps (32.1 ps on the updated kit) at SS in
-  shift mode, against the 30 ps target; in `func` the port registers spread
-  28.4 ps.
+  routes' repair close.
 
 Known weaknesses:
 
@@ -97,10 +95,6 @@ Known weaknesses:
   the design does not use.
 - The constraints set no slew limit on clock paths. The specification's
   60 ps is judged at clock pins by `make check-targets`.
-- The insertion delays, reference pins, port margins and view timing in
-  [doc/integration.rst](doc/integration.rst) were measured on release 1.2's
-  layouts; they have not been measured again on these layouts, whose views
-  `make views` and `make eco-views` write.
 - The sign-off's RTL-to-netlist check rests 6 of its 87,639 compare points,
   in the pulse detector's partial squares, on random cycles; the project's
   own equivalence proof covers them.
@@ -121,9 +115,9 @@ recorded in [runs/](runs/README.rst).
 
 ## Targets and measured results
 
-The figures are from the sign-offs of `signoff/dfs.toml` at commit f224255
-and `signoff/dfs_eco.toml` at commit 41f9841, or the check named, on the layouts of run
-[new_layout](runs/new_layout.rst). Figures marked (estimate) rest on the
+The figures are from the sign-offs of `signoff/dfs.toml` and
+`signoff/dfs_eco.toml` at commit a09d2d4, or the check named, on the layouts
+of run [chain_end_balance](runs/chain_end_balance.rst) (commit 9ae83e8). Figures marked (estimate) rest on the
 SRAMs' typical-only model or power.
 
 | Target | Specification | `dfs`, original kit | `dfs_eco`, updated kit |
@@ -132,14 +126,14 @@ SRAMs' typical-only model or power.
 | Burst interval at the matcher | at most 5 cycles | 5.00 cycles | 5.00 cycles |
 | Report latency | at most 4,200 cycles, constant | 2,140 cycles, spread 0 | 2,140 cycles, spread 0 |
 | Synthesized cells | about 80,000 (ceiling 160,000) | 81,499 at SLOTS = 31 | 81,482 (the RTL on the updated kit) |
-| Routed cells, taps and fill aside | at most 105,000 | 96,886 (`make check-targets`) | 96,890 (`make eco-check-targets`) |
+| Routed cells, taps and fill aside | at most 105,000 | 96,870 (`make check-targets`) | 96,874 (`make eco-check-targets`) |
 | Outline | 2:1, 62% starting utilization; die 62,990 to 62,991 um2 at freeze | die 353.484 x 178.200 um, 62,990.8 um2; core 351.324 x 176.040 um, 62.3% | identical (`make check-frozen`) |
 | Macros and pins | as frozen at d78381c | identical to the frozen floorplan (`floorplan_record.py compare`) | identical (`make check-frozen`) |
 | Banned cells | none in the ECO netlist | 4 AOI221x1, allowed on the original kit | 0 of 140 (`make check-banned`) |
-| Clock period, setup with 5% OCV | 694 ps | slack +24.6 ps | slack +15.0 ps |
-| Hold, every corner | met | slack +7.4 ps (estimate at the macros) | slack +7.2 ps |
-| Port-register skew | within 30 ps | 28.4 ps (`clk`, SS, func); 31.9 ps in shift, open | 32.1 ps in shift, open |
-| Clock-pin slew at SS | within 60 ps | 53.2 ps | 54.5 ps |
+| Clock period, setup with 5% OCV | 694 ps | slack +20.9 ps | slack +16.2 ps |
+| Hold, every corner | met | slack +7.4 ps, flop to flop (hold into the macros is an estimate) | slack +7.2 ps, the same path |
+| Port-register skew | within 30 ps | 28.5 ps (`clk`, SS, func), 22.5 ps in shift (`make check-targets`) | 28.0 ps in func, 25.0 ps in shift (`make eco-check-targets`) |
+| Clock-pin slew at SS | within 60 ps | 52.9 ps | 54.5 ps |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal wire on M8 or M9 | no signal wire on M8 or M9 |
 | SLVT share | at most 35% of cells | 8.1% | 8.1% |
 | Static IR drop | at most 3% per rail | 1.20% worst rail (estimate) | 1.20% worst rail (estimate) |
@@ -148,7 +142,7 @@ SRAMs' typical-only model or power.
 | Mutants caught | bars 85% and 70% | 28 of 30, 18 of 20 in control logic | 28 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 99.6% and 99.0% | 99.6% and 99.0% |
 | ECO changes | the start record's bounds | not applicable | 4 added, 5 resized, 3 moved, 0 removed, 29 nets rerouted |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (f224255, checkout) | SIGNOFF PASS, 29 passed (41f9841, checkout) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (a09d2d4, checkout) | SIGNOFF PASS, 29 passed (a09d2d4, checkout) |
 
 The runs named here are recorded in [runs/](runs/README.rst).
 
@@ -170,11 +164,8 @@ for banned cells, runs the update script and the scan on bad inputs,
 compares the ECO layout with the frozen one (and sees that comparison fail
 on moved copies), runs the replacement stage on planted banned cells and
 proves the ECO netlist equal to the RTL. CI leaves out the target checks,
-the views and the whole sign-offs. It has 21 steps, against 51 before the
-second-channel, spare and metal builds left the build; a clean-clone CI of
-commit 976a62e was started beside the two sign-offs and stopped after its
-first three steps to leave them the machine, so its length is not measured
-yet.
+the views and the whole sign-offs. It has 21 steps and took 67 minutes
+(4,047 s) on a clean checkout of commit 84dadef.
 
 `make signoff` rebuilds both builds from the RTL to GDS and their hand-off
 views (`make views`, `make eco-views`), runs every project check on each,
