@@ -135,8 +135,13 @@ and ``signoff/dfs_eco.toml`` 2 h 2 min.
      - 7 of 7; added 4, resized 5, moved 3, 29 nets
 
 The setup loss in ``dfs`` is on the start-beat input path from
-``s_axis_tvalid``, which the balance did not touch; the routed repair's
-setup and hold edits moved it. Mutants (28 of 30, 18 of 20), coverage
+``s_axis_tvalid``. Both runs' routed repair found one endpoint below its
+2 ps hold margin (a burst-log macro input at -0.1 ps) and still inserted
+many hold buffers, 193 in run 13 and 168 in run 14 (RSZ-0032). One of run
+14's, ``hold22631``, stands on ``s_axis_tvalid``'s input and adds 30 ps to
+the path, which had 60.3 ps in run 13 and 30.1 ps now in the flow's view
+session. Why the repair inserts so many buffers for one endpoint was not
+traced. Mutants (28 of 30, 18 of 20), coverage
 (99.6% and 99.0%) and the bench (twelve runs in 44 and 45 s, over the 40 s
 that the bench check notes) are as in run 13. Not done: a clean-clone run
 with the release bars.

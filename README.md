@@ -71,6 +71,10 @@ Known weaknesses:
   changes of the netlist or constraints (run
   [new_layout](runs/new_layout.rst)), and the routed repair stage mends what
   detailed routing takes from hold.
+- The routed repair's hold pass inserts over 150 hold buffers for the one
+  endpoint that it finds below its 2 ps margin; one of them on
+  `s_axis_tvalid`'s input takes 30 ps from the start-beat path, now the
+  worst setup path of `dfs` (run [chain_end_balance](runs/chain_end_balance.rst)).
 - The DRC deck runs on a sample of 130 of the 648 windows, markers in the
   rules that stock blocks break are not judged, and the kit has no antenna
   rules.
@@ -85,7 +89,7 @@ Known weaknesses:
   their statistics, not bit by bit.
 - The sign-off allows twelve bench runs, so the channels checks run inside
   the matcher run and the quiet-band and radar cases inside the spectrum
-  run. The twelve runs took 48 s when these cases were added, over the 40 s
+  run. The twelve runs took 44 and 45 s in the last sign-offs, over the 40 s
   that the bench check notes as slowing gate-level and mutant runs.
 - The bench cannot aim some cases at a cycle from the ports: a write of 1 to
   `STATUS.confirmed_2` in the cycle in which the second count reaches the
