@@ -249,7 +249,7 @@ the supply on each rail.
 
 The whole sign-off run of ``signoff/dfs.toml`` read 1.20% on the worse rail at
 the workload's power of 276.5 mW, and that of ``signoff/dfs_eco.toml`` 1.20%
-at 277.1 mW (commits f224255 and 41f9841). The macros' power is the
+at 277.1 mW (commit a09d2d4). The macros' power is the
 specification's figure for IR analysis, so these are estimates.
 
 Clocks and resets
