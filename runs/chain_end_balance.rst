@@ -140,8 +140,15 @@ The setup loss in ``dfs`` is on the start-beat input path from
 many hold buffers, 193 in run 13 and 168 in run 14 (RSZ-0032). One of run
 14's, ``hold22631``, stands on ``s_axis_tvalid``'s input and adds 30 ps to
 the path, which had 60.3 ps in run 13 and 30.1 ps now in the flow's view
-session. Why the repair inserts so many buffers for one endpoint was not
-traced. Mutants (28 of 30, 18 of 20), coverage
+session. The same pass on run 14's start, with its hold margin set to 0,
+1, 2 and 5 ps, inserted 103, 129, 168 and 428 buffers, and each time ended
+with the worst hold at +11.0 ps or more, while a timing session on that
+start finds only the one endpoint below 2.5 ps. Why the pass inserts so
+many buffers was not found.
+
+A clean clone of commit f9e66a3 ran ``.ci/run`` with an empty ``HOME``. It
+passed all 21 steps in 63 minutes, and its ``final.def`` of both builds had
+the same SHA-256 as the signed-off layouts'. Mutants (28 of 30, 18 of 20), coverage
 (99.6% and 99.0%) and the bench (twelve runs in 44 and 45 s, over the 40 s
 that the bench check notes) are as in run 13. Not done: a clean-clone run
 with the release bars.

@@ -168,8 +168,10 @@ for banned cells, runs the update script and the scan on bad inputs,
 compares the ECO layout with the frozen one (and sees that comparison fail
 on moved copies), runs the replacement stage on planted banned cells and
 proves the ECO netlist equal to the RTL. CI leaves out the target checks,
-the views and the whole sign-offs. It has 21 steps and took 67 minutes
-(4,047 s) on a clean checkout of commit 84dadef.
+the views and the whole sign-offs. It has 21 steps. On a clean clone of
+commit f9e66a3 it passed in 63 minutes, 52 of them in the bench's mutant
+step, and rebuilt both layouts with the same `final.def` as the signed-off
+ones.
 
 `make signoff` rebuilds both builds from the RTL to GDS and their hand-off
 views (`make views`, `make eco-views`), runs every project check on each,
